@@ -86,7 +86,7 @@ testbench (see the verification note) unless a flow stage is named.
    * - 14
      - One host lane quiet for 1,000 cycles empties its slices, reads stop for all lanes, the other 28 slices overflow and can only rejoin at a read-side AM that the stopped reads never reach.
      - serious
-     - Only aligned, used slices gate reads. When they stop reads while another aligned slice reaches 116 words, the slices holding reads up leave alignment and reading goes on. A candidate rejoins at a later AM.
+     - Only aligned, used slices gate reads. When they stop reads while another aligned slice reaches 116 words, the slices holding reads up leave alignment and reading goes on. A candidate rejoins at a later AM. An AM mark serves only the read-side AM it was matched to and is cleared when that AM word is read, so the quiet lane's slices rejoin on a new mark and never on one made before the quiet period, which the one-bit epoch would match again two AMs later.
      - run ``faults``: one host lane quiet for 1,000 cycles while the other seven run without loss
    * - 15
      - A relocking slice 20 words later than the read side sees its AM after the top has moved on to the next AM's position, so it lands one symbol off for good.

@@ -470,4 +470,4 @@ Requests that meet
    * - Two slices join at one read-side AM
      - Both join in the same cycle.
    * - A frame to a node that is in ring reset
-     - The ring port accepts no bytes while ``ring_rst_n`` or its synchronized copy is low; ``ring_out_valid`` stays low.
+     - The ring reset takes effect at the second ``ring_clk`` edge after ``ring_rst_n`` falls, when its synchronizer output falls. A byte presented before that edge may be taken and is then cleared by the reset, with no response. From that edge until the synchronized reset rises again the ring port accepts no bytes and ``ring_out_valid`` is low.

@@ -169,7 +169,9 @@ write-side AM is matched to. During the first half of each read-side AM period
 (fewer than ``floor(P / 10)`` read words since the last read-side AM word) it is
 the last read-side AM. During the second half it is the coming one. A slice
 whose AM is written up to half a period before or after the read side reads
-the same AM is therefore matched to it.
+the same AM is therefore matched to it. The first half begins with the read of
+the AM word itself, so the broadcast names that AM while the schedule moves on
+and never names the next AM early.
 
 Read enable
 ~~~~~~~~~~~
@@ -185,7 +187,15 @@ Joining
 A candidate that is not aligned joins at a read-side AM word, in the read that
 reads that word. Let the coming read-side AM be ``k`` with epoch ``e(k)``.
 
-- If the slice's last AM mark carries epoch ``e(k)``, its AM ``k`` is already
+A mark serves only the read-side AM that it was matched to. The top does not
+keep a mark of an AM that the read side has already read, and the read of an
+AM word clears every mark of that AM, whether its slice joins in that read or
+not. The epoch is one bit, so otherwise a mark two AMs old, such as the last
+mark of a host lane that has been quiet for a period, would pass for a mark of
+AM ``k``. A candidate without a mark of AM ``k``, a quiet one included, is
+therefore late as in the second case below.
+
+- If the slice holds a mark of epoch ``e(k)``, its AM ``k`` is already
   announced. If its words since that mark are at most 120, it joins in the read
   of AM word ``k``: ``dsk_join`` loads its read pointer with the address of the
   marked word, its occupancy becomes its words since the mark, and it is
@@ -466,8 +476,12 @@ Sizes and margins
   (1,124 um2) give 7,240 um2 at 52% utilization. The height must put the M6
   tracks (0.064 um pitch) on the top's tracks in both orientations, which holds
   for heights of 0.27 x (32j + 16) um, and column origins sit on a 0.144 um grid.
-  The plan is 88.128 um wide by 82.08 um high, and the die about 402 by 268 um
-  with a spine of about 84 um.
+  The plan was 88.128 um wide by 82.08 um high. Synthesis gave fewer cells
+  than estimated, so at 52% the partition came out 79.632 um wide at that
+  height, and the top's spine shrank to 64.8 um, which overflowed in global
+  route. We took the same area on a lower outline: 88.56 um wide by 73.44 um
+  high (0.27 x (32 x 8 + 16) um, 52.2% at the floorplan). The die is then
+  403.92 by 269.28 um with a 108 um spine.
 - Static IR drop. The limit of 2.5% is shared as 1.8% for the top and 0.7%
   inside a partition, with 1.4 mW for each SRAM.
 - Cell counts. The first synthesis of the whole RTL, counted by the flow's

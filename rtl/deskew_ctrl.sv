@@ -19,7 +19,8 @@ module deskew_ctrl (
   output logic        xbar_am_word,
   output logic [2:0]  xbar_am_pos,
   output logic [31:0] overflow_event,
-  output logic [31:0] drop_event,       // underflow and gap drop
+  output logic [31:0] underflow_event,
+  output logic [31:0] gap_event,
   output logic        recovery_event
 );
 
@@ -69,8 +70,7 @@ module deskew_ctrl (
   logic [31:0] available;       // occupancy of at least one
   logic [31:0] at_gap_mark;     // occupancy of at least 116
   logic [31:0] at_limit;        // occupancy of at least 120
-  logic [31:0] has_mark;
-  logic [31:0] mark_epoch_q;
+  logic [31:0] marked;          // marked the coming AM
   logic [31:0] since_ok;        // at most 120 words since the mark
   logic [31:0] fresh;           // marked the coming AM while the read side waits at its word
   logic [6:0]  occupancy [0:31];
@@ -104,7 +104,6 @@ module deskew_ctrl (
   logic        all_marked;      // every aligned slice has marked the coming AM
 
   // READ DECISION
-  logic [31:0] marked;
   logic        any_aligned;
   logic [31:0] blocked;
   logic        any_blocked;
@@ -121,7 +120,6 @@ module deskew_ctrl (
   logic        am_read;
   logic [31:0] on_time;
 
-  assign marked      = has_mark & ~(mark_epoch_q ^ {32{next_epoch}});
   assign any_aligned = aligned != 32'd0;
   assign blocked     = aligned & used_q & ~available;
   assign any_blocked = blocked != 32'd0;
@@ -170,6 +168,7 @@ module deskew_ctrl (
     logic [6:0] occupancy_idle;
     logic [6:0] occupancy_read;
     logic [6:0] since_next;
+    logic       mark_kept;
     logic       fresh_hold;
 
     assign write    = wr_valid[s / 4];
@@ -217,6 +216,12 @@ module deskew_ctrl (
     assign marked_next[s] = new_mark ? mark_epoch[s] == next_epoch : marked[s];
     assign fresh_hold  = fresh[s] || (am_now && new_mark && mark_epoch[s] == next_epoch);
 
+    // A mark serves only the read-side AM that it was matched to. A mark of an
+    // AM already read is not kept, and the read of the AM word clears it. With a
+    // one-bit epoch, a mark two AMs old, left by a host lane that was quiet for a
+    // period, would otherwise pass for the coming one.
+    assign mark_kept = am_read ? new_mark && mark_epoch[s] != next_epoch : marked_next[s];
+
     // Late candidates for the stall, exact while reads are held
     assign late_next[s] = !aligned[s] && candidate[s] && (!marked_next[s] || (!any_aligned && !fresh_hold));
 
@@ -229,8 +234,7 @@ module deskew_ctrl (
         at_limit[s]     <= 1'b0;
         since[s]        <= 7'd0;
         since_ok[s]     <= 1'b0;
-        has_mark[s]     <= 1'b0;
-        mark_epoch_q[s] <= 1'b0;
+        marked[s]       <= 1'b0;
         fresh[s]        <= 1'b0;
       end else begin
         if (read) begin
@@ -248,8 +252,7 @@ module deskew_ctrl (
         end
         since[s]        <= since_next;
         since_ok[s]     <= since_next <= LIMIT;
-        has_mark[s]     <= !restart && (has_mark[s] || new_mark);
-        mark_epoch_q[s] <= new_mark ? mark_epoch[s] : mark_epoch_q[s];
+        marked[s]       <= !restart && mark_kept;
         fresh[s]        <= !am_read && !restart && fresh_hold;
       end
     end
@@ -288,6 +291,8 @@ module deskew_ctrl (
   end
 
   // Half period of the broadcast
+  // The first half begins at the same edge as the schedule moves on to the
+  // next AM, so that the broadcast never names that AM for a cycle too early.
   always_ff @(posedge clock) begin
     if (!reset_n || restart) begin
       words_tenfold <= 18'h3ffff;
@@ -298,7 +303,7 @@ module deskew_ctrl (
       end else if (read && words_tenfold < 18'h3fff5) begin
         words_tenfold <= words_tenfold + 18'd10;
       end
-      first_half <= {1'b0, words_tenfold} + 19'd10 <= {3'b000, period};
+      first_half <= am_read || {1'b0, words_tenfold} + 19'd10 <= {3'b000, period};
     end
   end
 
@@ -335,23 +340,25 @@ module deskew_ctrl (
   // OUTPUT REGISTERS
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      rd_en          <= 1'b0;
-      join_slice     <= 32'd0;
-      drop           <= 32'd0;
-      am_pos         <= 3'd0;
-      epoch          <= 1'b0;
-      overflow_event <= 32'd0;
-      drop_event     <= 32'd0;
-      recovery_event <= 1'b0;
+      rd_en           <= 1'b0;
+      join_slice      <= 32'd0;
+      drop            <= 32'd0;
+      am_pos          <= 3'd0;
+      epoch           <= 1'b0;
+      overflow_event  <= 32'd0;
+      underflow_event <= 32'd0;
+      gap_event       <= 32'd0;
+      recovery_event  <= 1'b0;
     end else begin
-      rd_en          <= read;
-      join_slice     <= join_now;
-      drop           <= drop_now;
-      am_pos         <= first_half ? last_pos : next_pos;
-      epoch          <= first_half ? last_epoch : next_epoch;
-      overflow_event <= over | join_over;
-      drop_event     <= under | gap;
-      recovery_event <= (read && skip) || skip_defer;
+      rd_en           <= read;
+      join_slice      <= join_now;
+      drop            <= drop_now;
+      am_pos          <= first_half ? last_pos : next_pos;
+      epoch           <= first_half ? last_epoch : next_epoch;
+      overflow_event  <= over | join_over;
+      underflow_event <= under;
+      gap_event       <= gap;
+      recovery_event  <= (read && skip) || skip_defer;
     end
   end
 

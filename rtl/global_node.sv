@@ -28,7 +28,7 @@ module global_node (
   input  logic        commit_resolved,
   input  logic        commit_applied,
   input  logic [31:0] aligned,
-  input  logic [5:0]  events_seen,
+  input  logic [6:0]  events_seen,
   input  logic        core_reset_seen,
   output logic        status_current,
   output logic        status_aligned,
@@ -164,8 +164,7 @@ module global_node (
   end
 
   // EVENTS
-  // Underflows and gap drops share one count, so a change of it sets both bits
-  assign events_set = status_updated ? {core_reset_seen, events_seen[5:2], events_seen[1], events_seen[1:0]} : '0;
+  assign events_set = status_updated ? {core_reset_seen, events_seen} : '0;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin

@@ -67,7 +67,8 @@ module ifm_top (
   logic        read_am_word;
   logic [2:0]  read_am_pos;
   logic [31:0] overflow_event;
-  logic [31:0] drop_event;
+  logic [31:0] underflow_event;
+  logic [31:0] gap_event;
   logic        recovery_event;
 
   logic [287:0] active_map;
@@ -149,7 +150,8 @@ module ifm_top (
     .commit_applied        (commit_applied),
     .lock_loss_event       (stat_lock_loss),
     .overflow_event        (overflow_event),
-    .drop_event            (drop_event),
+    .underflow_event       (underflow_event),
+    .gap_event             (gap_event),
     .parity_event          (stat_parity_err),
     .position_event        (stat_position_err),
     .recovery_event        (recovery_event)
@@ -176,7 +178,8 @@ module ifm_top (
     .xbar_am_word   (read_am_word),
     .xbar_am_pos    (read_am_pos),
     .overflow_event (overflow_event),
-    .drop_event     (drop_event),
+    .underflow_event(underflow_event),
+    .gap_event      (gap_event),
     .recovery_event (recovery_event)
   );
 

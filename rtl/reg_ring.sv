@@ -37,7 +37,8 @@ module reg_ring (
   input  logic         commit_applied,
   input  logic [31:0]  lock_loss_event,
   input  logic [31:0]  overflow_event,
-  input  logic [31:0]  drop_event,
+  input  logic [31:0]  underflow_event,
+  input  logic [31:0]  gap_event,
   input  logic [31:0]  parity_event,
   input  logic [31:0]  position_event,
   input  logic         recovery_event
@@ -45,7 +46,7 @@ module reg_ring (
 
   localparam int CONFIG_WIDTH = 506;
   localparam int STATUS_WIDTH = 1604;
-  localparam int EVENTS       = 6;
+  localparam int EVENTS       = 7;
   localparam int NODES        = 10;
 
   // Lane h slice p expects PCS lane 4h + p after reset
@@ -276,7 +277,7 @@ module reg_ring (
     ) u_drop (
       .clock    (core_clock),
       .reset_n  (core_reset_n),
-      .pulse    (drop_event[index]),
+      .pulse    (underflow_event[index] | gap_event[index]),
       .count    (drop_count[8*index +: 8]),
       .increment(drop_increment[index])
     );
@@ -302,9 +303,10 @@ module reg_ring (
     );
   end
 
-  // A class of events is seen when one of its counts changes
+  // A class of events is seen when one of its counts changes. Underflows and
+  // gap drops share a count, so the kind of the pulse tells them apart.
   assign event_pulse = {recovery_event, |lock_loss_increment, |position_increment, |parity_increment,
-                        |drop_increment, |overflow_increment};
+                        |(gap_event & drop_increment), |(underflow_event & drop_increment), |overflow_increment};
 
   // STATUS SNAPSHOT
   status_snapshot #(
