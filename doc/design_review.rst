@@ -4,7 +4,8 @@ Design review
 Before design work the plan was worked through concrete cases by hand: area
 and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. A second
-reading of the plan added rows 14 to 19. Every row below was a fault of the
+reading of the plan added rows 14 to 19, and row 20 came later from bench runs
+on seeds other than the sign-off ones. Every row below was a fault of the
 plan as written. The fix is in the specification, and the last column names the
 testbench run or flow run that must show it. Runs are those of the top-level
 testbench (see the verification note) unless a flow stage is named.
@@ -113,6 +114,11 @@ testbench (see the verification note) unless a flow stage is named.
      - moderate
      - A withdraw ends a pending commit and reopens the shadow. Each commit ends as applied or withdrawn, and the status shows which.
      - run ``retrain``: a commit naming a dead lane, then a withdraw
+   * - 20
+     - Recovery acted only eight or more words before the AM word. A join stall that ended without its candidate (a late slice that lost lock during the stall) and a deferred skip whose stall ended at once both left up to seven words that were never given back, so the latest slice stayed at 15 to 20 cycles.
+     - serious
+     - Recovery skips as soon as every aligned slice has marked the coming AM and at least one word lies before its AM word. The latest slice then holds what a join leaves it, and any other delay is given back at the next AM. Each slice moves to its own marked word, so its AM stays in the read-side AM word.
+     - runs ``gaps`` (a slice late for a few cycles that loses lock in its stall, after gap drops), ``retrain`` and ``faults`` over seeds 1 to 8: latency of the latest slice within 14 cycles in every steady window
 
 The budgets recomputed in the first reading held: the partition area and
 aspect, the 3:2 die with 10 um channels, the crossbar hop (about 730 of 941 ps at

@@ -207,7 +207,8 @@ therefore late as in the second case below.
 - Several candidates can join in one read. A stall waits for every late
   candidate of that AM. It ends without them when they stop being candidates,
   when an aligned slice reaches an occupancy of 116, or after ``floor(P / 10)``
-  cycles. Those left over stay unaligned and try again at the next AM.
+  cycles. Those left over stay unaligned and try again at the next AM, and the
+  words that the stall added are given back then (Latency recovery).
 - While no slice is aligned, every candidate is treated as late, so that the
   first slice to join starts with the smallest occupancy.
 
@@ -232,12 +233,41 @@ Latency recovery
 
 Stalls only ever add delay to the read side, so the read side also gives delay
 back. When no join is in progress, every aligned slice has marked the coming AM
-``k``, and the read side is still eight or more words before AM word ``k``, the
-read side skips to AM word ``k``: every aligned slice reads its marked word in
-the next read (``dsk_join``), its occupancy becomes its words since the mark,
-and the words in between are not read. ``GLOBAL.EVENTS[6]`` records it. In
-steady state the latest slice marks its AM a few words before the read side
-reaches it, so no skip occurs.
+``k``, and the read side has not yet reached AM word ``k`` (at least one word
+lies before it), the read side skips to AM word ``k``: every aligned slice reads
+its marked word in the next read (``dsk_join``), its occupancy becomes its words
+since the mark, and the words in between are not read. ``GLOBAL.EVENTS[6]``
+records it. When a late candidate is waiting at the same time, the schedule only
+moves to AM word ``k``, the candidate's stall follows, and every aligned slice
+reads its marked word in the read that ends the stall.
+
+After a skip the latest slice holds what it holds after a join that ends a
+stall: its AM word and the two words that came with its mark. That is the least
+delay with which it can mark its AM before the read side reaches it, and it
+gives the latency of 14 cycles. In steady state the latest slice's mark comes
+just as the read side reaches its AM word, so no skip occurs. Every word of
+delay beyond that is given back at the next AM, whatever added it:
+
+- a join stall that ends without its candidate, which adds one word for each
+  cycle of the stall;
+- the read that a deferred skip takes before its stall, which adds one word when
+  the stall ends at once;
+- a slice that joins on time while the read side is behind it and then becomes
+  the latest.
+
+A latest slice that holds less, for example after valid gaps on its host lane,
+marks its AM only after the read side has read that AM word, so recovery never
+adds delay. Each aligned slice moves to its own marked word in the same read,
+so every slice keeps its AM in the read-side AM word. The occupancy after a skip
+is the words since the mark, never more than before the skip, so a skip stays
+within the limit of 120 words and the FIFO margins (Sizes and margins).
+
+A host lane that is quiet but still locked keeps its slices as candidates
+without marks, since lock counts only valid words. At each AM they are late,
+and the stall runs until an aligned slice reaches 116 words or the timeout. The
+deferred path at the next AM gives those words back, but the stall that follows
+it can add them again. The extra delay therefore lasts until the quiet slices
+lose lock or return with their marks, and each such AM counts as a recovery.
 
 Crossbar and lane map
 ---------------------

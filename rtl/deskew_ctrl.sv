@@ -132,10 +132,11 @@ module deskew_ctrl (
   assign read        = !restart && !hold && (!any_blocked || release_gap);
 
   // LATENCY RECOVERY
-  // With every aligned slice marked, this read becomes the AM word's read and
-  // the words before it are left unread. A late candidate still needs its stall
-  // before that read, so then the schedule only moves to the AM word.
-  assign skip_ready = !stall && !stall_done && !skip_pending && any_aligned && all_marked && remaining >= 17'd40;
+  // With every aligned slice marked before the read side reaches the AM word,
+  // this read becomes the AM word's read and the words before it are left
+  // unread, however few. A late candidate still needs its stall before that
+  // read, so then the schedule only moves to the AM word.
+  assign skip_ready = !stall && !stall_done && !skip_pending && any_aligned && all_marked && !am_now;
   assign skip       = skip_ready && !late_any;
   assign skip_defer = skip_ready && late_any;
   assign am_word    = am_now || skip;
