@@ -18,6 +18,7 @@ module deskew_ctrl (
   output logic        xbar_valid,       // read word at the crossbar, three cycles after rd_en
   output logic        xbar_am_word,
   output logic [2:0]  xbar_am_pos,
+  output logic        xbar_am_zero_next, // AM word at position 0 at the crossbar in the next cycle
   output logic [31:0] overflow_event,
   output logic [31:0] underflow_event,
   output logic [31:0] gap_event,
@@ -393,5 +394,7 @@ module deskew_ctrl (
   assign xbar_valid   = valid_delay[2];
   assign xbar_am_word = am_word_delay[2];
   assign xbar_am_pos  = am_pos_delay[8:6];
+
+  assign xbar_am_zero_next = valid_delay[1] & am_word_delay[1] & (am_pos_delay[5:3] == 3'd0);
 
 endmodule

@@ -66,13 +66,15 @@ module ifm_top (
   logic        read_valid;
   logic        read_am_word;
   logic [2:0]  read_am_pos;
+  logic        read_am_zero_next;
   logic [31:0] overflow_event;
   logic [31:0] underflow_event;
   logic [31:0] gap_event;
   logic        recovery_event;
 
   logic [287:0] active_map;
-  logic [287:0] select_map;
+  logic [255:0] select_pick;
+  logic [159:0] select_lane_num;
   logic [31:0]  used;
   logic         named_aligned;
   logic         commit_resolved;
@@ -177,6 +179,7 @@ module ifm_top (
     .xbar_valid     (read_valid),
     .xbar_am_word   (read_am_word),
     .xbar_am_pos    (read_am_pos),
+    .xbar_am_zero_next(read_am_zero_next),
     .overflow_event (overflow_event),
     .underflow_event(underflow_event),
     .gap_event      (gap_event),
@@ -193,11 +196,10 @@ module ifm_top (
     .withdraw_request (withdraw_request),
     .aligned          (aligned),
     .reading          (reading),
-    .word_valid       (read_valid),
-    .am_word          (read_am_word),
-    .am_pos           (read_am_pos),
+    .next_am_zero     (read_am_zero_next),
     .active_map       (active_map),
-    .select_map       (select_map),
+    .select_pick      (select_pick),
+    .select_lane_num  (select_lane_num),
     .used             (used),
     .named_aligned    (named_aligned),
     .commit_resolved  (commit_resolved),
@@ -212,7 +214,8 @@ module ifm_top (
     .in_am         (xbar_out_am),
     .in_valid      (read_valid),
     .in_am_pos     (read_am_pos),
-    .select_map    (select_map),
+    .in_pick       (select_pick),
+    .in_lane_num   (select_lane_num),
     .out_data      (xbar_in_data),
     .out_sym_valid (xbar_in_sym_valid),
     .out_am        (xbar_in_am),

@@ -1,4 +1,4 @@
-// Active lane map and the commit that copies the shadow map into it.
+// Active lane map, the commit that copies the shadow map into it, and the crossbar select.
 module lane_map (
   input  logic         clock,
   input  logic         reset_n,
@@ -10,19 +10,17 @@ module lane_map (
 
   input  logic [31:0]  aligned,
   input  logic         reading,
-  input  logic         word_valid,
-  input  logic         am_word,
-  input  logic [2:0]   am_pos,
+  input  logic         next_am_zero,
 
   output logic [287:0] active_map,
-  output logic [287:0] select_map,
+  output logic [255:0] select_pick,
+  output logic [159:0] select_lane_num,
   output logic [31:0]  used,
   output logic         named_aligned,
   output logic         commit_resolved,
   output logic         commit_applied
 );
 
-  // Slice 4h+p is named when a used entry [o][p] has source h.
   function automatic logic [31:0] named_slices(input logic [287:0] map);
     named_slices = '0;
     for (int o = 0; o < 8; o++) begin
@@ -34,31 +32,51 @@ module lane_map (
     end
   endfunction
 
-  logic [31:0] named;
-  logic        pending;
-  logic        commit_ready;
-  logic        switch_word;
-  logic        apply;
-  logic        withdraw;
-  logic        map_clock;
+  function automatic logic [255:0] picks(input logic [287:0] map);
+    for (int entry = 0; entry < 32; entry++) begin
+      picks[8*entry +: 8] = {7'd0, map[9*entry+3]} << map[9*entry +: 3];
+    end
+  endfunction
 
-  assign named = named_slices(shadow_map);
+  logic [31:0]  named;
+  logic [255:0] shadow_decoded;
+  logic         request;
+  logic         withdraw_requested;
+  logic         pending;
+  logic         switch_next;
+  logic         switch_word;
+  logic [7:0]   lane_switch;
+  logic         apply;
+  logic         withdraw;
+  logic         map_clock;
 
-  // COMMIT
-  assign pending     = commit_request & ~commit_resolved;
-  assign switch_word = commit_ready & commit_request & word_valid & am_word & (am_pos == 3'd0);
-  assign apply       = switch_word | (pending & ~reading);
-  assign withdraw    = pending & withdraw_request & ~apply;
+  assign named          = named_slices(shadow_map);
+  assign shadow_decoded = picks(shadow_map);
 
-  // Ready for the next word: still pending, every named slice aligned
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      commit_ready    <= 1'b0;
+      request            <= 1'b0;
+      withdraw_requested <= 1'b0;
+    end else begin
+      request            <= commit_request;
+      withdraw_requested <= withdraw_request;
+    end
+  end
+
+  assign pending  = request & ~commit_resolved;
+  assign apply    = switch_word | (pending & ~reading);
+  assign withdraw = pending & withdraw_requested & ~apply;
+
+  assign switch_next = pending & ~apply & ~withdraw & (&(aligned | ~named)) & commit_request & next_am_zero;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      switch_word     <= 1'b0;
       commit_resolved <= 1'b0;
       commit_applied  <= 1'b0;
     end else begin
-      commit_ready <= pending & ~apply & ~withdraw & (&(aligned | ~named));
-      if (!commit_request) begin
+      switch_word <= switch_next;
+      if (!request) begin
         commit_resolved <= 1'b0;
         commit_applied  <= 1'b0;
       end else if (apply | withdraw) begin
@@ -68,7 +86,6 @@ module lane_map (
     end
   end
 
-  // ACTIVE MAP
   clock_gate u_map_gate (
     .clock       (clock),
     .enable      (apply),
@@ -89,9 +106,31 @@ module lane_map (
 
   assign named_aligned = &(aligned | ~used);
 
-  // CROSSBAR SELECT
-  // The switching AM word is known only in the cycle in which it sits at the
-  // crossbar, so that word takes the shadow map before the active copy loads.
-  assign select_map = switch_word ? shadow_map : active_map;
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      select_pick <= '0;
+    end else if (switch_next | apply) begin
+      select_pick <= shadow_decoded;
+    end else begin
+      select_pick <= picks(active_map);
+    end
+  end
+
+  for (genvar o = 0; o < 8; o++) begin : lane
+    (* keep *)
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        lane_switch[o] <= 1'b0;
+      end else begin
+        lane_switch[o] <= switch_next;
+      end
+    end
+
+    for (genvar p = 0; p < 4; p++) begin : entry
+      localparam int INDEX = 4*o + p;
+
+      assign select_lane_num[5*INDEX +: 5] = lane_switch[o] ? shadow_map[9*INDEX+4 +: 5] : active_map[9*INDEX+4 +: 5];
+    end
+  end
 
 endmodule

@@ -97,6 +97,9 @@ module reg_ring (
   logic [31:0]             parity_increment;
   logic [31:0]             position_increment;
   logic [EVENTS-1:0]       event_pulse;
+  logic [31:0]             lock_loss_seen;
+  logic [31:0]             parity_seen;
+  logic [31:0]             position_seen;
 
   logic [STATUS_WIDTH-1:0] status;
   logic [EVENTS-1:0]       events_seen;
@@ -251,13 +254,25 @@ module reg_ring (
   );
 
   // EVENT COUNTERS
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      lock_loss_seen <= '0;
+      parity_seen    <= '0;
+      position_seen  <= '0;
+    end else begin
+      lock_loss_seen <= lock_loss_event;
+      parity_seen    <= parity_event;
+      position_seen  <= position_event;
+    end
+  end
+
   for (genvar index = 0; index < 32; index++) begin : g_counter
     event_counter #(
       .WIDTH(8)
     ) u_lock_loss (
       .clock    (core_clock),
       .reset_n  (core_reset_n),
-      .pulse    (lock_loss_event[index]),
+      .pulse    (lock_loss_seen[index]),
       .count    (lock_loss_count[8*index +: 8]),
       .increment(lock_loss_increment[index])
     );
@@ -287,7 +302,7 @@ module reg_ring (
     ) u_parity (
       .clock    (core_clock),
       .reset_n  (core_reset_n),
-      .pulse    (parity_event[index]),
+      .pulse    (parity_seen[index]),
       .count    (parity_count[4*index +: 4]),
       .increment(parity_increment[index])
     );
@@ -297,7 +312,7 @@ module reg_ring (
     ) u_position (
       .clock    (core_clock),
       .reset_n  (core_reset_n),
-      .pulse    (position_event[index]),
+      .pulse    (position_seen[index]),
       .count    (position_count[4*index +: 4]),
       .increment(position_increment[index])
     );

@@ -7,7 +7,8 @@ module xbar (
   input  logic [31:0]   in_am,
   input  logic          in_valid,
   input  logic [2:0]    in_am_pos,
-  input  logic [287:0]  select_map,
+  input  logic [255:0]  in_pick,
+  input  logic [159:0]  in_lane_num,
 
   output logic [1599:0] out_data,
   output logic [159:0]  out_sym_valid,
@@ -29,9 +30,9 @@ module xbar (
 
   // DESTINATION REGISTERS
   // Each optical lane has its own registers, placed beside its partition. The
-  // select is a one-hot AND-OR mux with the used bit in its decode, so that
-  // the wire across half the die can take the rest of the cycle. An unused
-  // entry selects nothing and gives a zero slice.
+  // select is a one-hot AND-OR mux on the lane map's picks, so that the wire
+  // across half the die can take the rest of the cycle. An unused entry picks
+  // nothing and gives a zero slice.
   for (genvar o = 0; o < 8; o++) begin : lane
     logic [199:0] data;
     logic [19:0]  sym_valid;
@@ -41,14 +42,10 @@ module xbar (
     logic [19:0]  lane_num;
 
     for (genvar p = 0; p < 4; p++) begin : entry
-      logic [2:0]  source;
-      logic        used;
       logic [7:0]  pick;
       logic [55:0] word;
 
-      assign source = select_map[9*(4*o+p) +: 3];
-      assign used   = select_map[9*(4*o+p)+3];
-      assign pick   = {7'd0, used} << source;
+      assign pick = in_pick[8*(4*o+p) +: 8];
 
       always_comb begin
         word = '0;
@@ -61,7 +58,7 @@ module xbar (
         data[50*p +: 50]    <= word[49:0];
         sym_valid[5*p +: 5] <= word[54:50];
         am[p]               <= word[55];
-        lane_num[5*p +: 5]  <= select_map[9*(4*o+p)+4 +: 5];
+        lane_num[5*p +: 5]  <= in_lane_num[20*o+5*p +: 5];
       end
     end
 
