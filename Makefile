@@ -6,7 +6,8 @@ export THREADS
 export COMMON_DIR := flow/common
 
 .DELETE_ON_ERROR:
-.PHONY: all ci pictures lane lane_synth lane_floorplan lane_pdn lane_place lane_abstract lane_reports clean_lane FORCE
+.PHONY: all ci pictures lane lane_synth lane_floorplan lane_pdn lane_place lane_cts lane_groute lane_route lane_final \
+  lane_lef lane_views lane_abstract lane_signoff lane_reports clean_lane FORCE
 
 # The top's makefile reads the partition's views when it is parsed, so it runs once they exist.
 all: lane
@@ -49,7 +50,10 @@ export SYNTH_VTS SYNTH_ABC SYNTH_TARGET_PS SYNTH_KEEP_MODULES
 
 # floorplan and power grid
 LANE_UTILIZATION ?= 0.52
-LANE_DIE ?=
+# 88.56 by 73.44 um gives the synthesized partition 52.2% at the floorplan, as 79.632 by 82.08 did,
+# and its lower height raises the top's spine from 64.8 to 108 um (runs top-03 and top-05).
+# Empty: the width follows LANE_UTILIZATION at a height of 82.08 um.
+LANE_DIE ?= 88.56 73.44
 # The supply pitches hold the static drop under the specification's 0.7% with the M6 wires fed
 # every 10 um (flow/lane/ir.tcl): about 0.45% at placement, most of it at the SRAMs.
 LANE_M6_POWER_TRIPLES ?= 2
@@ -62,6 +66,14 @@ FLOW_VTS ?= LVT RVT SLVT
 LANE_PLACE_DENSITY ?= 0.6
 export FLOW_VTS LANE_PLACE_DENSITY LANE_SDC
 
+# routing
+LANE_ROUTE_ADJUSTMENT ?= 0.25
+export LANE_ROUTE_ADJUSTMENT
+
+# sign-off
+PYTHON_EXE ?= python3
+LANE_SIGNOFF := $(BUILD)/signoff/ifm_lane
+
 lane: lane_abstract lane_reports
 
 # CONTINUOUS INTEGRATION
@@ -73,12 +85,15 @@ lane: lane_abstract lane_reports
 CI := $(BUILD)/ci
 floorplan_check = openroad -no_init -exit scripts/check_floorplan.tcl
 
-ci: lane_place lane_abstract top_floorplan
+ci: lane_place lane_lef top_floorplan
 	@mkdir -p $(CI)
-	signoff run signoff/ifm_lane.toml --only lock,design,bench --out $(CI)/ifm_lane
-	signoff run signoff/ifm_top.toml --only lock,design,bench --out $(CI)/ifm_top
-	signoff run signoff/ifm_lane.toml --early $(LANE)/4_place.odb
-	signoff run signoff/ifm_top.toml --early $(TOP)/1_synth.v
+	@# The two levels' function checks run side by side: the mutant draws take most of CI's time.
+	signoff run signoff/ifm_lane.toml --only lock,design,bench,mutants --out $(CI)/ifm_lane > $(CI)/signoff_lane.log 2>&1 & lane=$$!; \
+	signoff run signoff/ifm_top.toml --only lock,design,bench,mutants,goals --out $(CI)/ifm_top > $(CI)/signoff_top.log 2>&1; top=$$?; \
+	wait $$lane; lane=$$?; tail -3 $(CI)/signoff_lane.log $(CI)/signoff_top.log; \
+	if [ $$lane -ne 0 ] || [ $$top -ne 0 ]; then cat $(CI)/signoff_lane.log $(CI)/signoff_top.log; exit 1; fi
+	signoff run signoff/ifm_lane.toml --early $(LANE)/4_place.odb --out $(CI)/early_lane
+	signoff run signoff/ifm_top.toml --early $(TOP)/1_synth.v --out $(CI)/early_top
 	LEVEL=ifm_lane DB=$(LANE)/4_place.odb FLOORPLAN_DB=$(LANE)/2_floorplan.odb $(floorplan_check) > $(CI)/floorplan_lane.txt 2>&1 || { cat $(CI)/floorplan_lane.txt; exit 1; }
 	@grep -E '^(PASS|FAIL)|checks,' $(CI)/floorplan_lane.txt
 	LEVEL=ifm_top DB=$(TOP)/2_floorplan.odb LANE_LEF=$(LANE_LEF) $(floorplan_check) > $(CI)/floorplan_top.txt 2>&1 || { cat $(CI)/floorplan_top.txt; exit 1; }
@@ -98,7 +113,14 @@ lane_synth: $(LANE)/1_synth.v
 lane_floorplan: $(LANE)/2_floorplan.odb
 lane_pdn: $(LANE)/3_pdn.odb
 lane_place: $(LANE)/4_place.odb
-lane_abstract: $(LANE)/ifm_lane.lef $(LANE)/ifm_lane_slow.lib $(LANE)/ifm_lane_typical.lib $(LANE)/ifm_lane_fast.lib
+lane_cts: $(LANE)/5_cts.odb $(LANE)/reports/5_cts_timing.rpt
+lane_groute: $(LANE)/6_1_groute.odb $(LANE)/reports/6_1_groute_timing.rpt
+lane_route: $(LANE)/6_route.odb
+lane_final: $(LANE)/6_final.odb $(LANE)/6_final.gds $(LANE)/reports/6_final_timing.rpt
+lane_lef: $(LANE)/ifm_lane.lef
+lane_views: $(LANE)/ifm_lane_slow.lib $(LANE)/ifm_lane_typical.lib $(LANE)/ifm_lane_fast.lib
+lane_abstract: lane_lef lane_views
+lane_signoff: $(LANE_SIGNOFF)/report.json
 lane_reports: $(LANE)/reports/4_place.png $(LANE)/reports/4_place_ir.rpt
 
 $(LANE_STAMPS)/synth: FORCE
@@ -122,21 +144,101 @@ $(LANE)/3_pdn.odb: $(LANE_STAMPS)/pdn
 	$(call run,env $(lane_env) openroad -no_init -exit $(LANE_DIR)/pdn.tcl,$(LANE_LOGS)/3_pdn.log)
 
 $(LANE_STAMPS)/place: $(LANE)/3_pdn.odb FORCE
-	$(call stamp,$< $(LANE_DIR)/place.tcl $(LANE_DIR)/reports.tcl $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(LANE_SDC_FILES),FLOW_VTS LANE_PLACE_DENSITY SYNTH_KEEP_MODULES)
+	$(call stamp,$< $(LANE_DIR)/place.tcl $(LANE_DIR)/scan_swap.tcl $(LANE_DIR)/scan_stitch.tcl $(LANE_DIR)/reports.tcl $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(LANE_SDC_FILES),FLOW_VTS LANE_PLACE_DENSITY SYNTH_KEEP_MODULES)
 
 $(LANE)/4_place.odb: $(LANE_STAMPS)/place
 	$(call run,env $(lane_env) openroad -no_init -exit $(LANE_DIR)/place.tcl,$(LANE_LOGS)/4_place.log)
 
-# ABSTRACT
-$(LANE_STAMPS)/abstract: $(LANE)/4_place.odb FORCE
-	$(call stamp,$< $(LANE_DIR)/abstract.tcl $(LANE_DIR)/write_lef.tcl $(LANE_DIR)/grid.tcl $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(LANE_SDC_FILES),LANE_M6_POWER_TRIPLES LANE_M5_STRAP_PITCH LANE_M5_STRAP_WIDTH)
+# CLOCK TREE
+LANE_TIMING_FILES := $(LANE_DIR)/timing.tcl $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl \
+  constraints/ifm_lane.func.sdc constraints/ifm_lane.shift.sdc constraints/longlife.tcl /opt/signoff/sdc.tcl
 
-$(LANE)/ifm_lane.lef: $(LANE_STAMPS)/abstract
+# Each mode and corner in a session of its own, as sign-off times them: $(1) is the stage's
+# database, $(2) its parasitics without the ending (none: estimated from placement). One line a
+# session in $@.
+define timing_reports
+	@for mode in func shift; do for corner in slow fast; do \
+	  $(call run,env $(lane_env) STAGE=$(1) SPEF=$(2) MODE=$$mode CORNER=$$corner openroad -no_init -exit $(LANE_DIR)/timing.tcl,$(LANE_LOGS)/$(1)_timing_$${mode}_$${corner}.log); \
+	done; done
+	@for mode in func shift; do for corner in slow fast; do \
+	  printf '%s %s ' $$mode $$corner; tr '\n' ' ' < $(LANE)/reports/$(1)_$${mode}_$${corner}_summary.rpt; echo; \
+	done; done > $@
+	@cat $@
+endef
+
+$(LANE_STAMPS)/cts: $(LANE)/4_place.odb FORCE
+	$(call stamp,$< $(LANE_DIR)/cts.tcl $(LANE_DIR)/reports.tcl $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(LANE_SDC_FILES),FLOW_VTS)
+
+$(LANE)/5_cts.odb: $(LANE_STAMPS)/cts
+	$(call run,env $(lane_env) openroad -no_init -exit $(LANE_DIR)/cts.tcl,$(LANE_LOGS)/5_cts.log)
+
+$(LANE_STAMPS)/cts_timing: $(LANE)/5_cts.odb FORCE
+	$(call stamp,$< $(LANE_TIMING_FILES),)
+
+$(LANE)/reports/5_cts_timing.rpt: $(LANE_STAMPS)/cts_timing
+	$(call timing_reports,5_cts,)
+
+# ROUTING
+# Global route is judged on its own, overflow and slack, before detailed routing starts.
+$(LANE_STAMPS)/groute: $(LANE)/5_cts.odb FORCE
+	$(call stamp,$< $(LANE_DIR)/groute.tcl $(LANE_DIR)/reports.tcl $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(LANE_SDC_FILES),FLOW_VTS LANE_ROUTE_ADJUSTMENT)
+
+$(LANE)/6_1_groute.odb: $(LANE_STAMPS)/groute
+	$(call run,env $(lane_env) openroad -no_init -exit $(LANE_DIR)/groute.tcl,$(LANE_LOGS)/6_1_groute.log)
+
+$(LANE_STAMPS)/groute_timing: $(LANE)/6_1_groute.odb FORCE
+	$(call stamp,$< $(LANE)/6_1_groute_slow.spef $(LANE)/6_1_groute_fast.spef $(LANE_TIMING_FILES),)
+
+$(LANE)/reports/6_1_groute_timing.rpt: $(LANE_STAMPS)/groute_timing
+	$(call timing_reports,6_1_groute,$(LANE)/6_1_groute)
+
+$(LANE_STAMPS)/route: $(LANE)/6_1_groute.odb FORCE
+	$(call stamp,$< $(LANE_DIR)/route.tcl $(COMMON_DIR)/platform.tcl,FLOW_VTS)
+
+$(LANE)/6_route.odb: $(LANE_STAMPS)/route
+	$(call run,env $(lane_env) openroad -no_init -exit $(LANE_DIR)/route.tcl,$(LANE_LOGS)/6_2_route.log)
+
+# FINAL
+$(LANE_STAMPS)/final: $(LANE)/6_route.odb FORCE
+	$(call stamp,$< $(LANE_DIR)/final.tcl $(LANE_DIR)/gds.py $(COMMON_DIR)/platform.tcl,FLOW_VTS)
+
+$(LANE)/6_final.odb: $(LANE_STAMPS)/final
+	$(call run,env $(lane_env) openroad -no_init -exit $(LANE_DIR)/final.tcl,$(LANE_LOGS)/6_final.log)
+
+$(LANE)/6_final.gds: $(LANE)/6_final.odb
+	$(call run,$(PYTHON_EXE) $(LANE_DIR)/gds.py --design $(DESIGN) --def $(LANE)/6_final.def --out $@ --vts $(FLOW_VTS),$(LANE_LOGS)/6_gds.log)
+
+$(LANE_STAMPS)/final_timing: $(LANE)/6_final.odb FORCE
+	$(call stamp,$< $(LANE)/6_final.spef $(LANE_TIMING_FILES),)
+
+$(LANE)/reports/6_final_timing.rpt: $(LANE_STAMPS)/final_timing
+	$(call timing_reports,6_final,$(LANE)/6_final)
+
+# ABSTRACT
+# The LEF follows the outline, pins and supply wires, all fixed before placement; the Liberty
+# views time the routed partition with its extracted parasitics and propagated clock.
+$(LANE_STAMPS)/lef: $(LANE)/4_place.odb FORCE
+	$(call stamp,$< $(LANE_DIR)/write_lef.tcl $(LANE_DIR)/grid.tcl $(COMMON_FILES),LANE_M6_POWER_TRIPLES LANE_M5_STRAP_PITCH LANE_M5_STRAP_WIDTH)
+
+$(LANE)/ifm_lane.lef: $(LANE_STAMPS)/lef
 	$(call run,env $(lane_env) openroad -no_init -exit $(LANE_DIR)/write_lef.tcl,$(LANE_LOGS)/5_lef.log)
 
+$(LANE_STAMPS)/views: $(LANE)/6_final.odb FORCE
+	$(call stamp,$< $(LANE)/6_final.spef $(LANE_DIR)/abstract.tcl $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(LANE_SDC_FILES),)
+
 # One session a corner: with both loaded, the fast view would get the slow clock-to-output.
-$(LANE)/ifm_lane_%.lib: $(LANE_STAMPS)/abstract
-	$(call run,env $(lane_env) CORNER=$* openroad -no_init -exit $(LANE_DIR)/abstract.tcl,$(LANE_LOGS)/5_abstract_$*.log)
+$(LANE)/ifm_lane_%.lib: $(LANE_STAMPS)/views
+	$(call run,env $(lane_env) CORNER=$* openroad -no_init -exit $(LANE_DIR)/abstract.tcl,$(LANE_LOGS)/7_abstract_$*.log)
+
+# SIGN-OFF
+# The configuration's files follow BUILD through its variable build.
+$(LANE_STAMPS)/signoff: $(LANE)/6_final.odb FORCE
+	$(call stamp,$< $(LANE)/6_final.gds $(LANE)/1_synth.v signoff/ifm_lane.toml signoff/ifm_lane.limits.toml signoff/pending $(LANE_JSON) $(LANE_RTL) $(LANE_SDC_FILES) constraints/ifm_lane.shift.sdc,)
+
+$(LANE_SIGNOFF)/report.json: $(LANE_STAMPS)/signoff
+	signoff run signoff/ifm_lane.toml -D build=$(BUILD) --out $(LANE_SIGNOFF) > $(LANE_LOGS)/8_signoff.log 2>&1 || true
+	@tail -3 $(LANE_LOGS)/8_signoff.log
+	@test -f $@
 
 # REPORTS
 $(LANE_STAMPS)/image: $(LANE)/4_place.odb FORCE
@@ -167,3 +269,6 @@ FORCE:
 
 # TOP
 -include flow/top.mk
+
+# OWN CHECKS
+include flow/checks.mk

@@ -39,11 +39,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # host side
-set_input_delay {*}$outside -max 625 [get_ports host_*]
-set_input_delay {*}$outside -min 0 [get_ports host_*]
+# The data bits go straight into the host input register. The valid bit also
+# enables lock and deskew logic ahead of that register, so the top carries it
+# faster, on one wire a lane.
+set_input_delay {*}$outside -max 780 [get_ports host_data*]
+set_input_delay {*}$outside -min 0 [get_ports host_data*]
+set_input_delay {*}$outside -max 625 [get_ports host_valid]
+set_input_delay {*}$outside -min 0 [get_ports host_valid]
 
 # optical side
-set_output_delay {*}$outside -max 580 [get_ports opt_*]
+set_output_delay {*}$outside -max 760 [get_ports opt_*]
 set_output_delay {*}$outside -min 0 [get_ports opt_*]
 
 # crossbar out

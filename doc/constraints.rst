@@ -168,14 +168,18 @@ control, the ring and the top registers.
      - Dir
      - Budget
      - Derivation
-   * - ``host_*``
+   * - ``host_data``
+     - in
+     - 780
+     - the top's 425 plus up to 355 of top wiring from the west edge to the far column; inside, only the port buffer and the host input register (pipeline cycle 1) remain
+   * - ``host_valid``
      - in
      - 625
-     - the top's 425 plus up to 200 of top wiring from the west edge to the far column
+     - the top's 425 plus up to 200 of top wiring on one fast wire a lane; inside, the valid bit also enables the lock and deskew logic ahead of the host input register
    * - ``opt_*``
      - out
-     - 580
-     - the top's 380 plus up to 200 of top wiring from the far column to the east edge
+     - 760
+     - the optical output register (cycle 12) drives its pin at once; the top's 380 plus up to 380 of top wiring from the far column to the east edge
    * - ``xbar_out_*``
      - out
      - 760
@@ -208,6 +212,18 @@ control, the ring and the top registers.
      - in, out
      - 500 func, 2000 shift
      - the top's 300 or 1800 plus up to 200 of top wiring to the north pins
+
+The first budgets gave the top 200 ps for a host or optical wire and left the
+partition 288 ps for a port buffer and one register. The far column's wires
+are about 420 um long, and at 80 ps transition on the slow corner their
+repeated delay is 200 to 240 ps on M4 and M5, so the top could not meet its
+share. The partition's share now holds only what it contains.
+
+In budgets mode, before the partition's views exist, the top times each
+partition pin as the complement of these budgets: an output delay of 913 ps
+less the partition's input budget on a partition input, and an input delay of
+913 ps less its output budget on a partition output (941 ps less the 28 ps
+uncertainty, which both levels apply).
 
 The partition's timing views carry no derate (OpenSTA's model writer sets
 derates aside). The top derates the views' delay arcs, but not their setup and

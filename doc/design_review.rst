@@ -5,7 +5,9 @@ Before design work the plan was worked through concrete cases by hand: area
 and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. A second
 reading of the plan added rows 14 to 19, and row 20 came later from bench runs
-on seeds other than the sign-off ones. Every row below was a fault of the
+on seeds other than the sign-off ones. Rows 21 to 25 come from the same kind of
+review of the change to a lower partition and to port pins within the spine's
+height. Every row below was a fault of the
 plan as written. The fix is in the specification, and the last column names the
 testbench run or flow run that must show it. Runs are those of the top-level
 testbench (see the verification note) unless a flow stage is named.
@@ -119,6 +121,31 @@ testbench (see the verification note) unless a flow stage is named.
      - serious
      - Recovery skips as soon as every aligned slice has marked the coming AM and at least one word lies before its AM word. The latest slice then holds what a join leaves it, and any other delay is given back at the next AM. Each slice moves to its own marked word, so its AM stays in the read-side AM word.
      - runs ``gaps`` (a slice late for a few cycles that loses lock in its stall, after gap drops), ``retrain`` and ``faults`` over seeds 1 to 8: latency of the latest slice within 14 cycles in every steady window
+   * - 21
+     - The top timed each partition pin as a register at the pin (60 ps clock to output, 40 ps setup), so a host wire got 448 ps and an optical wire 473 ps where the partition's constraints left 200. In top-06, 1,738 of 3,264 port wires were too slow by up to 268 ps while the flow read +5.0 ps.
+     - serious
+     - The top times each partition pin by the complement of the partition's own budget (constraints note, Port budgets).
+     - top placement reports from run top-08 on
+   * - 22
+     - A far host or optical wire of about 420 um takes 200 to 240 ps on M4 and M5 at 80 ps transition on the slow corner, against the 200 ps that the partition's budgets left the top.
+     - serious
+     - The partition's host data and optical budgets hold only its port buffer and one register (780 and 760 ps), which gives the top 355 and 380 ps. ``host_valid`` keeps 625 ps because it enables logic ahead of the host input register, and the top carries it on one fast wire a lane.
+     - partition placement and the top's port paths at placement and global route (runs top-09 on)
+   * - 23
+     - With all port wires in the spine, the 408 wires that turn into each channel between columns met 596 open vertical tracks at the channel's mouth, and 607 to 678 route guides crossed it when the turn buffers were placed after global placement (run top-06).
+     - serious
+     - Port and turn buffers are placed before global placement and held, so the placer's repeaters follow the straight runs; channel overflow fell to about 100 (run top-07).
+     - top global route congestion map
+   * - 24
+     - The crossbar block at the middle of the spine saturates M2, M4 and M6 at its edges (94 to 101% of the tracks), and the middle-cut report, which samples only the die middle and the column middles, reads clean.
+     - serious
+     - Open: the crossbar select moves into registers, and the block's wiring needs its own plan. Listed in the pending list with its figure.
+     - top global route congestion map
+   * - 25
+     - The global router merges a hardened block's obstructions on a layer into one box, so it sees no reserved M6 track over a partition. It also gave the M7 above the partitions no capacity in top-06 (cause not found), so every north-south run must use the 9.936 um channels.
+     - moderate
+     - The pin plan keeps the port wires in the spine and channels. Detailed routing judges the reserved tracks.
+     - top detailed routing (not run yet)
 
 The budgets recomputed in the first reading held: the partition area and
 aspect, the 3:2 die with 10 um channels, the crossbar hop (about 730 of 941 ps at

@@ -18,13 +18,13 @@ hand-off views are written under ``build/``:
      - Partition
      - Top
    * - netlist
-     - ``build/ifm_lane/1_synth.v`` (synthesis), final netlist after routing
+     - ``build/ifm_lane/1_synth.v`` (synthesis), ``4_place.v`` (scan stitched), ``6_final.v`` (routed)
      - ``build/ifm_top/1_synth.v``
    * - LEF
      - ``build/ifm_lane/ifm_lane.lef``
      - written with the routed top
    * - Liberty
-     - ``build/ifm_lane/ifm_lane_slow.lib``, ``ifm_lane_fast.lib``
+     - ``build/ifm_lane/ifm_lane_slow.lib``, ``ifm_lane_typical.lib``, ``ifm_lane_fast.lib``
      - written with the routed top
    * - SDC
      - ``constraints/ifm_lane.func.sdc``, ``ifm_lane.shift.sdc``
@@ -33,12 +33,70 @@ hand-off views are written under ``build/``:
      - ``constraints/longlife.tcl``
      - the same file
    * - GDS, SPEF
-     - after routing
+     - ``build/ifm_lane/6_final.gds``, ``6_final.spef``
      - after routing
 
-The layout currently ends at placement for the partition and at global route
-for the top. GDS, SPEF and the top's own LEF and Liberty follow from routing
-and are not built yet; the README's table says what has been measured.
+The partition's layout runs to GDS; the top's ends at global route, and its
+own LEF and Liberty follow from its routing. The README's table says what has
+been measured.
+
+Partition views
+~~~~~~~~~~~~~~~
+
+``make lane`` builds the partition from synthesis to its views. The stages and
+their make targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stage
+     - Result
+   * - ``lane_place``
+     - synthesis, floorplan, power grid, placement with scan
+     - ``4_place.odb``, ``4_place.v``
+   * - ``lane_cts``
+     - clock tree, setup and hold repair
+     - ``5_cts.odb``
+   * - ``lane_groute``
+     - global route and repair
+     - ``6_1_groute.odb``
+   * - ``lane_route``
+     - fill and detailed route
+     - ``6_route.odb``
+   * - ``lane_final``
+     - extraction, netlist, DEF and GDS
+     - ``6_final.odb``, ``6_final.v``, ``6_final.spef``, ``6_final.gds``
+   * - ``lane_abstract``
+     - LEF and Liberty
+     - ``ifm_lane.lef``, ``ifm_lane_*.lib``
+   * - ``lane_signoff``
+     - ``signoff run`` on the final database
+     - ``build/signoff/ifm_lane/report.json``
+
+Each stage after placement also writes a timing table,
+``reports/STAGE_timing.rpt``, with one line for each mode and corner, each
+timed in a session of its own.
+
+The views are made as follows:
+
+- The LEF holds the outline, the pins as placed and the M6 supply wires,
+  with M1 to M5 obstructed but at the pins and M6 obstructed but on the top's
+  reserved tracks. None of this changes after placement, so the LEF is
+  written from the placed database.
+- The Liberty views time the routed partition: parasitics extracted from
+  the final layout, the clock propagated through the partition's tree, no
+  driving cell on the ports and no case analysis, so that one view serves both
+  modes. Each corner (slow, typical, fast) is written in a session of its own;
+  with several loaded, every view would get the slow corner's clock to output.
+  The clock pin's arcs therefore carry the partition's insertion delay, which
+  the top's tree must allow for.
+- The GDS is streamed by KLayout from the final DEF with the kit's layer map
+  and cell layouts. The SRAMs have no layout and stay empty cells.
+- The scan chains are four, of 698 or 699 flops, each from ``scan_in[i]`` to
+  ``scan_out[i]``, stitched by location after global placement. ``SDFH``
+  has only an inverted output, so each chain inverts at every flop.
+  ``4_place.v`` holds the stitched netlist for a shift simulation.
 
 Clocks and resets
 -----------------

@@ -14,9 +14,12 @@ Bench design
   side sent, and the optical word predicted for a pair of read words.
 - ``ifm_stimulus_pkg``: interleaves the PCS lanes four per host lane, with a
   word boundary (slot shift) per host lane, a skew in symbols per PCS lane and a
-  lead in words per host lane. Valid gaps hold the stream; quiet periods and
-  dead lanes drive ``host_valid`` low while the stream moves on, as after a
-  retrain. Words with ``host_valid`` low carry random data.
+  lead in words per host lane. The PCS lanes of one host lane are skewed
+  against each other by up to 4 symbols on the latest host lane and up to 19
+  on the others. Valid gaps hold the stream; quiet periods and dead lanes drive
+  ``host_valid`` low while the stream moves on, as after a retrain. Words with
+  ``host_valid`` low carry random data. Chosen AMs can carry a wrong symbol 0,
+  either the number of another PCS lane or a pattern that matches no lane.
 - ``ifm_checker_pkg``: the cycle checker (rules below) and the figures.
 - ``ifm_tb``: clocks, resets, the host driver, a ring driver that sends six-byte
   frames with one idle cycle between them, a ring monitor that checks every
@@ -61,8 +64,13 @@ Optical side, every cycle from the 32nd cycle of the first reset:
   read point found anywhere in the streams is allowed only while it is unknown
   (power-up) or in a declared disruption (core reset, period change, ring reset
   that restores the reset period).
-- A lane enters service only within two read words after an AM word (a join
-  or a commit).
+- A lane enters service only at a join or a commit, in the first word that
+  can be valid. In the AM word the positions before the AM ``q`` are not
+  valid, and so is the word before it, from which slots below the slot offset
+  ``r`` take indices ``20 - r`` and up. Whichever slices join, the lane enters
+  0 to 1 words after the AM word when ``q`` is 0 (0 only when ``r`` is below
+  4), 1 word after it when ``q`` is 1 or more and no index from ``20 - r`` up
+  lies before the AM, and else 1 to 2 words after it.
 - A lane in service is valid in every read unless its host lane is under a
   declared fault (skew step, quiet period, retrain, missing slices). Only after
   a skew step may the faulted lane's PCS lanes carry wrong symbols, until it is
@@ -72,24 +80,41 @@ Optical side, every cycle from the 32nd cycle of the first reset:
   read. Once ``STATUS`` shows the commit applied, no word follows the old map.
   After a withdraw, no switch ever. After a core reset the map is the shadow
   if the ring still requested the commit when the reset ended, else empty.
-- Core reset: no valid word from 24 cycles after ``core_rst_n`` falls until 100
-  cycles after it rises.
+- Core reset: no valid word from the fourth ``core_clk`` edge after
+  ``core_rst_n`` falls (two synchronizer edges, the partition reset register
+  and the optical output register) until 100 cycles after it rises.
 - Latency, in steady windows. A symbol sampled at edge ``n`` and launched from
   edge ``m`` counts ``m - n + 1``, less the valid-low cycles of its host lane
   in between (Pipeline and latency). Per cycle, each PCS lane shown takes its
   worst symbol, and the lowest of these (the latest slice) must be at most 14.
+- Steady windows. Without valid gaps the read side reads in every cycle, so a
+  window has no blank cycle. At its end ``EVENTS[5:0]`` reads as at its start
+  and ``STATUS[5:4]`` reads 11: no count moved and every slice that the active
+  map names stayed aligned.
+- Join stalls. While the lanes of the ``skew`` run come up one after another,
+  the read side stalls, once words flow, for no more than the lead of the first
+  lane to join over the latest one and two cycles a join.
 
 Ring side:
 
 - Every frame leaves exactly ten ``ring_clk`` cycles after it entered, with
   operation, node and address unchanged and the expected response. Reads that
-  are served carry the register; every other frame keeps its data. Any other
-  frame, or a partial one, is an error.
-- ``ring_out_valid`` is low from the fourth cycle of a ring reset until it
-  ends. Frames sent during the reset and in its first cycle after leave nothing.
+  are served carry the register; every other frame, and every frame that no
+  node served, keeps its data. Any other frame, or a partial one, is an error.
+- Ring reset, from the pin. The monitor samples ``ring_rst_n`` at every
+  ``ring_clk`` edge. The reset is in effect at every edge whose sample two
+  edges earlier was low: from the third edge after the pin falls, when the
+  registers first see the synchronizer output low, to the second edge after
+  the pin rises. At each such edge ``ring_out_valid`` must be low, and every
+  frame whose first byte came at or before it is cleared and must never come
+  back. A frame sent wholly after it must come back as usual. A frame already
+  leaving may be cut off, and its part is not an error.
 - Register values, reset values, counters and ``LOCK``/``PHASE_LANES`` are
-  checked at the points each run names. The four ``status_*`` pins are compared
-  with ``STATUS`` and ``EVENTS`` at quiet moments.
+  checked at the points each run names, ``DROPS``, ``OVERFLOW`` and
+  ``LOCK_LOSS`` exactly where the run makes them move. ``EVENTS`` bits are
+  checked apart: an underflow sets bit 1 alone and a gap drop bit 2 alone. The
+  four ``status_*`` pins are compared with ``STATUS`` and ``EVENTS`` at quiet
+  moments.
 
 Readings of the documents
 -------------------------
@@ -118,6 +143,21 @@ Readings of the documents
 - In the workload, "the AM of the latest slice at position 4" is covered by a
   period of 4 mod 5, so the read-side AM takes every position in the window.
   The latest host lane goes to optical lane 5 with slot offset 18.
+- Ring reset entry. The interface note (Requests that meet) has the reset take
+  effect at the second ``ring_clk`` edge after the pin falls, when the
+  synchronizer output falls. The registers see that output at the next edge,
+  so a byte already on its way out can still show ``ring_out_valid`` in the
+  cycle after the second edge. We check ``ring_out_valid`` low from the third
+  edge on and read "until the synchronized reset rises again" as up to and
+  including the second edge after the pin rises. A byte taken at the second
+  edge is cleared at the third, which is the same as not taken.
+- Core reset entry. The interface note states no edge for the core. We take
+  the fourth edge from the reset structure in the specification (Resets and
+  modes).
+- An AM with a wrong symbol 0 is a miss, but the prediction moves on, so the
+  AM flag of that slice word still marks it and the remap writes symbol 0 on
+  the optical side. The optical word is then the same as with a good AM. A
+  slice that leaves by losing lock counts in ``LOCK_LOSS``, not in ``DROPS``.
 
 Runs
 ----
@@ -220,3 +260,91 @@ first cycle of a core reset (``reset_core``, ``reset_both``), and a slice set
 its offset and joined at a predicted AM whose compare had missed
 (``retrain``). The second fix delays each AM mark by two words, which raised
 the latency of the latest slice from 12 to 14 cycles.
+
+Own checks
+----------
+
+These checks cover what the sign-off command does not measure. Each prints a
+PASS or FAIL line with its figure for every item and a summary, and fails when
+it cannot run (a missing file, an unread report, a crash). Each is also run on
+a planted fault and must fail on it (``make check_faults``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it measures
+     - Limit
+     - README target
+   * - ``check_vt_share``
+     - Share of standard cells whose master is SLVT, by count, in a level's
+       database. Fill, decap and tap cells are not counted; ties, buffers,
+       clock cells and flops are.
+     - 32% at each level
+     - SLVT share
+   * - ``check_aging_derate``
+     - The late derate that the timer applies after the SDC is read as the
+       flow reads it, in each mode and corner: buffers, inverters and clock
+       gates on the worst path of each clock, and the SRAM's read arc, timed
+       with and without the SDC's derates.
+     - 1.10 on cells (data and clock paths), 1.15 on the SRAM
+     - the aged setup and hold rows
+   * - ``check_reset_x``
+     - Four-state simulation of the synthesized netlists of both levels from
+       power-up, with both resets held for their minimum lengths and the host
+       idle: the control outputs (``opt_valid``, ``opt_am``,
+       ``opt_am_slot``, ``ring_out_valid``, ``ring_out_data``,
+       ``status_*``), ``opt_data`` while not valid, and every flop behind a
+       clock gate.
+     - no unknown value after the release; ``opt_data`` zero
+     - none (Resets and modes)
+   * - ``check_scan_shift``
+     - Traces each chain from ``scan_out`` to ``scan_in`` in the
+       scan-stitched netlist, counts its flops and inversions, then shifts a
+       random pattern through every chain in shift mode.
+     - every chain whole, every scan flop on one chain, no wrong or unknown
+       bit
+     - none (Resets and modes: full scan)
+   * - ``check_clock_trunks``
+     - Wire length of the clock trunks on their layers, in a routed
+       database. A trunk is a clock net that drives only clock-tree cells;
+       at the top, every net into a partition's clock pin is one too.
+     - 100% on M5 and M6 in a partition, M6 and M7 at the top, M6 alone into
+       a partition; vias, and wires within 1 um of a pin of the net, aside
+     - clock trunks
+   * - ``check_reserved_tracks``
+     - Signal and power wires, their vias, pins and cell shapes of the
+       partition on the reserved M6 tracks, with the spacing that the top's
+       wire needs.
+     - none
+     - reserved tracks
+   * - ``check_flat_timing``
+     - Setup and hold slack of the top with the eight partitions linked from
+       their final netlist and each level's parasitics, per mode and corner;
+       also the clock insertion at every register of both levels, as a
+       figure.
+     - WNS 0, every register clocked, every loaded net annotated
+     - the setup and hold rows, across both levels
+
+Some targets stay with the sign-off command and have no own check:
+
+- latency and throughput, which are goals of the top's configuration
+  (``signoff run signoff/ifm_top.toml --only lock,design,bench,goals`` judges
+  them without a layout);
+- the clock transition of 50 ps, held by its electrical check in every mode
+  and corner, and clock insertion and skew at each level, given by its clocks
+  check;
+- the 5% derates of on-chip variation, early and late, and the SRAM's 10%,
+  held by its SDC check; the aging check holds only the late share above
+  them.
+
+OpenSTA passes no rising edge through an ASAP7 clock gate whose test enable
+holds it open, so in ``shift`` the registers behind the gates would go
+untimed. The flat timing reads the sequential libraries from copies in which
+the gate's falling arc has no condition, and checks that every register sees a
+clock.
+
+The reset simulation judges flops that take the SRAMs' read data straight
+apart: they hold the memory's content, which no reset defines, and the run
+only counts them. A swap of two flops inside one chain does not change what
+the shift shows, so the scan check cannot find it.

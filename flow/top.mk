@@ -7,11 +7,15 @@ TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP
 TOP_SDC ?= constraints/ifm_top.func.sdc
 TOP_SDC_FILES := $(TOP_SDC) constraints/longlife.tcl /opt/signoff/sdc.tcl
 
-# The partition's views. Without its Liberty the top times the partition's
-# pins against the budgets in flow/top/partition_budgets.tcl.
+# The partition's views. With TOP_PARTITION_TIMING = budgets the top times the
+# partition's pins against the budgets in flow/top/partition_budgets.tcl; with
+# views, by the partition's Liberty. Views are usable only once they come from a
+# partition with its clock tree: one written from placement puts the whole
+# ideal-clock latency of the view on its clock pin (run top-03).
+TOP_PARTITION_TIMING ?= budgets
 LANE_LEF ?= $(LANE)/ifm_lane.lef
-LANE_LIB_SLOW ?= $(wildcard $(LANE)/ifm_lane_slow.lib)
-LANE_LIB_FAST ?= $(wildcard $(LANE)/ifm_lane_fast.lib)
+LANE_LIB_SLOW ?= $(if $(filter views,$(TOP_PARTITION_TIMING)),$(LANE)/ifm_lane_slow.lib)
+LANE_LIB_FAST ?= $(if $(filter views,$(TOP_PARTITION_TIMING)),$(LANE)/ifm_lane_fast.lib)
 TOP_LANE_VIEWS := $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
 
 export TOP_DIR := flow/top
@@ -30,7 +34,7 @@ export TOP_ASPECT TOP_CHANNEL_LIMIT TOP_EDGE_LEAST
 
 # placement
 TOP_PLACE_DENSITY ?= 0.55
-TOP_CROSSBAR_DENSITY ?= 0.5
+TOP_CROSSBAR_DENSITY ?= 0.4
 export TOP_PLACE_DENSITY TOP_CROSSBAR_DENSITY TOP_SDC
 
 # global route
@@ -98,3 +102,62 @@ $(TOP)/reports/4_place.png: $(TOP_STAMPS)/image
 # The provisional views under $(TOP)/provisional stay.
 clean_top:
 	rm -rf $(TOP_STAMPS) $(TOP_LOGS) $(TOP)/reports $(TOP)/*.odb $(TOP)/*.v $(TOP)/*.guide
+
+# CLOCK TREE
+# The partition's insertion delay in ps, the mean late arrival at its flops at each corner after its
+# tree: the partition pins lead the top's registers by it while the partition is timed by its
+# budgets. A view after the partition's tree gives its own.
+TOP_PARTITION_INSERTION_SLOW ?= 215
+TOP_PARTITION_INSERTION_FAST ?= 138
+export TOP_PARTITION_INSERTION_SLOW TOP_PARTITION_INSERTION_FAST
+
+TOP_TIMING_FILES := $(TOP_DIR)/timing.tcl $(TOP_DIR)/partition_budgets.tcl $(TOP_DIR)/partition_clock.tcl \
+  $(TOP_LANE_VIEWS) $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl \
+  constraints/ifm_top.func.sdc constraints/ifm_top.shift.sdc constraints/longlife.tcl /opt/signoff/sdc.tcl
+
+# Each mode and corner in a session of its own: $(1) is the stage's database, $(2) its parasitics
+# (none: estimated from placement). One line a session in $@.
+define top_timing_reports
+	@for mode in func shift; do for corner in slow fast; do \
+	  $(call run,env $(top_env) STAGE=$(1) SPEF=$(2) MODE=$$mode CORNER=$$corner openroad -no_init -exit $(TOP_DIR)/timing.tcl,$(TOP_LOGS)/$(1)_timing_$${mode}_$${corner}.log); \
+	done; done
+	@for mode in func shift; do for corner in slow fast; do \
+	  printf '%s %s ' $$mode $$corner; tr '\n' ' ' < $(TOP)/reports/$(1)_$${mode}_$${corner}$(if $(LANE_LIB_SLOW),_views)_summary.rpt; echo; \
+	done; done > $@
+	@cat $@
+endef
+
+.PHONY: top_cts
+top_cts: $(TOP)/6_cts.odb $(TOP)/reports/6_cts_timing.rpt
+
+$(TOP_STAMPS)/cts: $(TOP)/4_place.odb FORCE
+	$(call stamp,$< $(TOP_DIR)/cts.tcl $(TOP_DIR)/partition_budgets.tcl $(TOP_DIR)/partition_clock.tcl $(TOP_LANE_VIEWS) \
+	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_SDC_FILES),LANE_LIB_SLOW LANE_LIB_FAST TOP_PARTITION_INSERTION_SLOW TOP_PARTITION_INSERTION_FAST)
+
+$(TOP)/6_cts.odb: $(TOP_STAMPS)/cts
+	$(call run,env $(top_env) openroad -no_init -exit $(TOP_DIR)/cts.tcl,$(TOP_LOGS)/6_cts.log)
+
+$(TOP_STAMPS)/cts_timing: $(TOP)/6_cts.odb FORCE
+	$(call stamp,$< $(TOP_TIMING_FILES),LANE_LIB_SLOW LANE_LIB_FAST TOP_PARTITION_INSERTION_SLOW TOP_PARTITION_INSERTION_FAST)
+
+$(TOP)/reports/6_cts_timing.rpt: $(TOP_STAMPS)/cts_timing
+	$(call top_timing_reports,6_cts,)
+
+# ROUTING
+# Global route is judged on its own, overflow and slack, before detailed routing starts.
+.PHONY: top_route_global top_route
+top_route_global: $(TOP)/7_1_groute.odb
+top_route: $(TOP)/7_2_route.odb
+
+$(TOP_STAMPS)/route_global: $(TOP)/6_cts.odb FORCE
+	$(call stamp,$< $(TOP_DIR)/route.tcl $(TOP_DIR)/partition_budgets.tcl $(TOP_DIR)/partition_clock.tcl $(TOP_LANE_VIEWS) \
+	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_SDC_FILES),LANE_LIB_SLOW LANE_LIB_FAST TOP_GROUTE_ITERATIONS)
+
+$(TOP)/7_1_groute.odb: $(TOP_STAMPS)/route_global
+	$(call run,env $(top_env) ROUTE_STEP=global openroad -no_init -exit $(TOP_DIR)/route.tcl,$(TOP_LOGS)/7_1_groute.log)
+
+$(TOP_STAMPS)/route: $(TOP)/7_1_groute.odb FORCE
+	$(call stamp,$< $(TOP_DIR)/route.tcl $(COMMON_DIR)/platform.tcl,)
+
+$(TOP)/7_2_route.odb: $(TOP_STAMPS)/route
+	$(call run,env $(top_env) ROUTE_STEP=detailed openroad -no_init -exit $(TOP_DIR)/route.tcl,$(TOP_LOGS)/7_2_route.log)

@@ -79,3 +79,53 @@ and routing. The commit is the one whose files made the run.
      - not run
      - 90,384 die
      - the commit that adds this row
+   * - `top-05 <top-05-spine.rst>`_
+     - ifm_top
+     - global route
+     - +7.2 at placement, -127.8 after global route
+     - 0 at placement, -11,042 after global route
+     - not run
+     - 41,426 (M2 22,276)
+     - not run
+     - 108,768 die (partition budgets as pins with registers; old pin plan)
+     - the commit that adds this row
+   * - `top-06 <top-05-spine.rst>`_
+     - ifm_top
+     - global route
+     - +5.0 at placement, -335.0 after global route
+     - 0 / -53,537
+     - not run
+     - 154,664 (M3 59,861)
+     - not run
+     - 108,768 die (pins within the spine, turn buffers after placement)
+     - the commit that adds this row
+   * - `top-07 <top-05-spine.rst>`_
+     - ifm_top
+     - global route
+     - -18.1 at placement, -86.7 after global route
+     - -42 / -7,087
+     - not run
+     - 33,948 (M2 12,751)
+     - not run
+     - 108,768 die (port and turn buffers held through placement)
+     - the commit that adds this row
+   * - `top-08 <top-05-spine.rst>`_
+     - ifm_top
+     - global route
+     - -194.6 at placement, -309.8 after global route
+     - -37,945 / -127,630
+     - not run
+     - 150,599 (M2 59,504)
+     - not run
+     - 108,768 die (partition budgets as the partition constraints, crossbar density 0.2, top scan flops)
+     - the commit that adds this row
+   * - `top-09 <top-05-spine.rst>`_
+     - ifm_top
+     - global route
+     - -67.1 at placement, -148.3 after global route
+     - -3,094 / -32,113
+     - not run
+     - 51,699 (M2 20,075)
+     - not run
+     - 108,768 die (crossbar density 0.4)
+     - the commit that adds this row

@@ -210,15 +210,54 @@ if {$level eq "ifm_lane"} {
   result routing_layers [expr {$signal eq "M2-M6"}] "signal $signal"
 
   # SCAN
-  set chains 0
-  foreach bterm [$block getBTerms] {
-    if {[string match scan_out* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-      foreach iterm [[$bterm getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} { incr chains; break }
-      }
-    }
+  # Each chain is traced from scan_out back to its scan_in through the scan inputs of the flops,
+  # past any buffers and inverters. Every scan flop must lie on one chain, and the chains must
+  # differ in length by one flop at most.
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
   }
-  result scan_chains [expr {$chains == 4}] "$chains of 4 scan_out pins driven by a scan flop"
+  set chains 0
+  set lengths {}
+  set seen [dict create]
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set length 0
+    set reached 0
+    while {$net ne "NULL"} {
+      set in_port ""
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { set in_port [$bterm getName] }
+      }
+      if {$in_port ne ""} {
+        set reached [expr {$in_port eq "scan_in\[$chain\]"}]
+        break
+      }
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "NULL"} break
+      set master [[$driver getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        set net NULL
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+        continue
+      }
+      if {![string match SDF* $master] || [dict exists $seen [$driver getName]]} break
+      dict set seen [$driver getName] $chain
+      incr length
+      set net [[$driver findITerm SI] getNet]
+    }
+    if {$reached && $length > 0} { incr chains }
+    lappend lengths $length
+  }
+  result scan_chains [expr {$chains == 4}] "$chains of 4 chains from scan_in to scan_out, lengths [join $lengths {, }]"
+  set balanced [expr {$scan_flops > 0 && [dict size $seen] == $scan_flops && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}]
+  result scan_coverage $balanced "[dict size $seen] of $scan_flops scan flops on the chains"
 } else {
   # OUTLINE
   set aspect [expr {double($die_width) / $die_height}]

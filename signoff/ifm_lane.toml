@@ -1,10 +1,14 @@
 include = "signoff/ifm_lane.limits.toml"
 design = "designs/ifm_lane.json"
 
+# The flow's build folder, for a build elsewhere: signoff run ... -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/ifm_lane/1_synth.v"
-odb = "build/ifm_lane/6_final.odb"
-gds = "build/ifm_lane/6_final.gds"
+synth = "$build/ifm_lane/1_synth.v"
+odb = "$build/ifm_lane/6_final.odb"
+gds = "$build/ifm_lane/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,11 +29,14 @@ stage = "layout"
 reason = "scan flops are swapped in and the four chains stitched by location after placement"
 
 [[timing.port]]
-name = ["host_*"]
+name = ["host_valid"]
 input_ns = [0.0, 0.625]
 [[timing.port]]
+name = ["host_data*"]
+input_ns = [0.0, 0.780]
+[[timing.port]]
 name = ["opt_*"]
-output_ns = [0.0, 0.580]
+output_ns = [0.0, 0.760]
 [[timing.port]]
 name = ["xbar_out_*"]
 output_ns = [0.0, 0.760]

@@ -27,9 +27,9 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_out*"]
+ports = ["scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]"]
 stage = "layout"
-reason = "scan flops are swapped in and the top's four chains stitched by location after placement"
+reason = "scan flops are swapped in before global placement and the top's four chains stitched by location after it, 32 and 33 on core_clk and 34 and 35 on ring_clk"
 
 [[timing.port]]
 name = ["scan_*"]

@@ -5,7 +5,6 @@ package ifm_checker_pkg;
   localparam int LATENCY_LIMIT = 14;
   localparam int SKIP_RANGE    = 260;    // words searched ahead for a recovery skip
   localparam int RESYNC_RANGE  = 3000;   // symbols searched back for a new read point
-  localparam int ENTRY_RANGE   = 2;      // words after an AM word where a lane may enter
   localparam int SHOWN         = 40;     // error lines printed
 
   class ifm_checker;
@@ -58,6 +57,7 @@ package ifm_checker_pkg;
     longint cycles_checked;
     longint reads;
     longint blanks;
+    longint first_blanks;    // blank cycles before the first valid word
     longint skips;
     longint resyncs;
     longint entries;
@@ -105,6 +105,7 @@ package ifm_checker_pkg;
       cycles_checked = 0;
       reads = 0;
       blanks = 0;
+      first_blanks = -1;
       skips = 0;
       resyncs = 0;
       entries = 0;
@@ -330,6 +331,32 @@ package ifm_checker_pkg;
       return int'((cur - word) / 5);
     endfunction
 
+    // Position of the AM in the last AM word up to read word cur
+    function int am_position(longint cur);
+      longint a;
+      a = model.last_am(cur + 4);
+      return int'(positive_mod(a - cur, 5));
+    endfunction
+
+    // Words from the AM word to the first valid word of optical lane o when
+    // slices join or the map switches there, whichever slices they are. The
+    // AM word's positions before the AM are not valid, and neither is the word
+    // before it, from which slots below the slot offset r take indices 20 - r
+    // and up. The lowest position among those indices is ceil((17 - r) / 4).
+    function int entry_earliest(int q, int o);
+      int r;
+      r = model.slot_offset[o];
+      return (q == 0 && r < SLICES) ? 0 : 1;
+    endfunction
+
+    function int entry_latest(int q, int o);
+      int r;
+      r = model.slot_offset[o];
+      if (q == 0 && r == 0) return 0;
+      if (r > 0 && q > (17 - r + 3) / 4) return 2;
+      return 1;
+    endfunction
+
     // Which PCS lane and index three symbols of one slice actually carry
     function string identify(logic [1599:0] data, int o, int s);
       longint center;
@@ -426,6 +453,7 @@ package ifm_checker_pkg;
       int  kind;
       int  anchor;
       int  distance;
+      int  position;
       now_cycle = cycle;
       cycles_checked++;
 
@@ -491,6 +519,7 @@ package ifm_checker_pkg;
                          (current - last_read) / 5 - 1));
       end
       if (kind == 3) resyncs++;
+      if (reads == 0) first_blanks = blanks;
       reads++;
       fault_symbols += faults;
 
@@ -500,8 +529,10 @@ package ifm_checker_pkg;
           if (!in_service[o]) begin
             entries++;
             distance = words_after_am(current);
-            if (distance > ENTRY_RANGE)
-              fail($sformatf("optical lane %0d entered service %0d words after an AM word", o, distance));
+            position = am_position(current);
+            if (distance < entry_earliest(position, o) || distance > entry_latest(position, o))
+              fail($sformatf("optical lane %0d entered service %0d words after an AM word at position %0d, not %0d to %0d",
+                             o, distance, position, entry_earliest(position, o), entry_latest(position, o)));
           end
           in_service[o] = 1;
         end else begin

@@ -21,6 +21,11 @@ package ifm_stimulus_pkg;
     int  gap_permille [LANES];   // random valid gaps
     bit  junk;                   // random data in words with valid low
 
+    // AM ERRORS
+    // Symbol 0 of an AM, keyed by PCS lane and stream index: another lane
+    // number, or a pattern that matches no lane
+    int am_error [longint];
+
     // COUNTS
     longint gaps [LANES];
     longint sent [LANES];
@@ -76,6 +81,8 @@ package ifm_stimulus_pkg;
             g = int'(u % 4);
             j = u / 4 - delay[h][g];
             data[200 * h + 10 * s +: 10] = model.source_symbol(lane[h][g], j);
+            if (am_error.size() != 0 && am_error.exists(error_key(lane[h][g], j)))
+              data[200 * h + 10 * s +: 10] = broken_am(lane[h][g], am_error[error_key(lane[h][g], j)]);
             model.note_capture(lane[h][g], j, cycle, gaps[h], h);
           end
           word[h]++;
@@ -98,6 +105,22 @@ package ifm_stimulus_pkg;
       for (int g = 0; g < SLICES; g++)
         if (model.newest_index[lane[h][g]] > best) best = model.newest_index[lane[h][g]];
       return best;
+    endfunction
+
+    // AM ERRORS
+
+    function longint error_key(int n, longint j);
+      return (longint'(n) << 48) | j;
+    endfunction
+
+    // Kind 1 carries the number of another PCS lane, kind 2 breaks {~n, n}
+    function logic [9:0] broken_am(int n, int kind);
+      if (kind == 1) return am_number_symbol(n ^ 1);
+      return am_number_symbol(n) ^ 10'h200;
+    endfunction
+
+    function void add_am_error(int n, longint j, int kind);
+      am_error[error_key(n, j)] = kind;
     endfunction
 
     // RETRAINS

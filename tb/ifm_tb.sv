@@ -39,11 +39,12 @@ module ifm_tb;
   localparam logic [3:0] RESP_REFUSED = 4'b0100;
   localparam logic [3:0] RESP_BAD     = 4'b1000;
 
-  localparam logic [31:0] BLOCK_ID       = 32'h1f4d_0001;
-  localparam int          RESET_PERIOD   = 16384;
-  localparam longint      BASE_WORD      = 1_000_000;
-  localparam int          CORE_RESET_MIN = 64;
-  localparam int          RING_RESET_MIN = 16;
+  localparam logic [31:0] BLOCK_ID         = 32'h1f4d_0001;
+  localparam int          RESET_PERIOD     = 16384;
+  localparam longint      BASE_WORD        = 1_000_000;
+  localparam int          CORE_RESET_MIN   = 64;
+  localparam int          RING_RESET_MIN   = 16;
+  localparam int          CORE_RESET_REACH = 4;
 
   // PLUSARGS
   string test_name;
@@ -147,8 +148,12 @@ module ifm_tb;
   logic [47:0] ring_seen;
   longint      ring_seen_at;
   bit          ring_monitor_on;
-  bit          ring_in_reset;
+  logic [2:0]  ring_pin = 3'b111;
+  bit          ring_streaming;
+  bit          ring_stream_busy;
+  longint      ring_stream_origin;
   longint      ring_reset_at;
+  longint      ring_cleared;
   bit          ring_junk;
   longint      ring_frames;
 
@@ -212,12 +217,34 @@ module ifm_tb;
     end
   end
 
+  // RING RESET AT THE PIN
+  // The synchronizer output falls at the second ring_clk edge after the pin
+  // and rises at the second edge after it, so the ring's registers see the
+  // reset at every edge whose pin sample two edges earlier was low. Bit 0
+  // holds the pin at the newest edge.
+  always @(posedge ring_clk) ring_pin <= {ring_pin[1:0], ring_rst_n};
+
+  function automatic bit ring_held();
+    return !ring_pin[2];
+  endfunction
+
+  // Frames whose first byte came at or before an edge of the reset are cleared
+  function automatic void ring_purge();
+    ring_frame_t kept [$];
+    foreach (ring_queue[k])
+      if (ring_queue[k].sent >= 64'(ring_cycle)) kept.push_back(ring_queue[k]);
+    ring_cleared += ring_queue.size() - kept.size();
+    ring_queue = kept;
+  endfunction
+
   // RING MONITOR
   always @(negedge ring_clk) begin : ring_side
     if (!bench_ready) disable ring_side;
-    if (ring_in_reset && ring_cycle - ring_reset_at >= 4 && ring_out_valid)
-      bench_fail("ring_out_valid is high during ring reset");
-    if (!ring_monitor_on || ring_in_reset) begin
+    if (ring_held()) begin
+      if (ring_out_valid) bench_fail("ring_out_valid is high while the ring reset is in effect");
+      ring_purge();
+      ring_bytes = 0;
+    end else if (!ring_monitor_on) begin
       ring_bytes = 0;
     end else if (ring_out_valid) begin
       if (ring_bytes == 0) ring_seen_at = ring_cycle;
@@ -260,7 +287,8 @@ module ifm_tb;
                              ring_name.exists(int'(expected.tag)) ? ring_name[int'(expected.tag)] :
                              $sformatf("node %0d address %02h", expected.frame[3:0], expected.frame[15:8]),
                              ring_seen[47:16], expected.expect_data, expected.expect_mask));
-    end else if (expected.frame[7:6] != 2'(OP_READ) && ring_seen[47:16] != expected.frame[47:16]) begin
+    end else if ((expected.frame[7:6] != 2'(OP_READ) || response == 2'd0) &&
+                 ring_seen[47:16] != expected.frame[47:16]) begin
       bench_fail($sformatf("frame %012h changed its data to %08h", expected.frame, ring_seen[47:16]));
     end
     ring_result[int'(expected.tag)]   = ring_seen[47:16];
@@ -303,6 +331,24 @@ module ifm_tb;
     tag = ring_tag;
     if (name != "") ring_name[tag] = name;
     ring_send(frame_of(op, node, address, data), responses, check_data, expect_data, tag, 1, expect_mask);
+  endtask
+
+  // Frames back to back until ring_streaming falls: reads of ID, and writes
+  // to a node that no one serves
+  task automatic ring_stream();
+    int count;
+    count = 0;
+    ring_stream_busy = 1;
+    @(negedge ring_clk);
+    ring_stream_origin = ring_cycle;
+    while (ring_streaming) begin
+      if (count % 2 == 0)
+        ring_send(frame_of(OP_READ, NODE_GLOBAL, REG_ID, 32'h0), RESP_DONE, 1, BLOCK_ID, 0, 1);
+      else
+        ring_send(frame_of(OP_WRITE, 13, 4 * random.below(64), random.next()), RESP_NONE, 0, 0, 0, 1);
+      count++;
+    end
+    ring_stream_busy = 0;
   endtask
 
   task automatic ring_wait(int tag);
@@ -549,13 +595,18 @@ module ifm_tb;
     end
   endfunction
 
-  // Host lane skew: latest lane at lead 0, the others leads words earlier
+  // Host lane skew: latest lane at lead 0, the others leads words earlier.
+  // The PCS lanes of one host lane are skewed against each other by up to
+  // four symbols on the latest lane and up to 19 on the others, never so far
+  // that another lane holds the latest slice.
   function automatic void plan_skew(int latest, int low, int high);
+    int spread;
+    spread = (5 * low - 4 < 20) ? 5 * low - 4 : 20;
     for (int h = 0; h < LANES; h++) begin
       lead[h] = (h == latest) ? 0 : random.between(low, high);
       stimulus.word[h]     = BASE_WORD + lead[h];
       stimulus.boundary[h] = random.below(20);
-      for (int g = 0; g < SLICES; g++) stimulus.delay[h][g] = random.below(5);
+      for (int g = 0; g < SLICES; g++) stimulus.delay[h][g] = random.below(h == latest ? 5 : spread);
     end
   endfunction
 
@@ -643,12 +694,17 @@ module ifm_tb;
   task automatic power_up();
     model.period_length[0] = period;
     for (int h = 0; h < LANES; h++)
-      $display("PLAN host lane %0d: PCS lanes %0d %0d %0d %0d, lead %0d words, boundary %0d, slot offset %0d",
+      $display("PLAN host lane %0d: PCS lanes %0d %0d %0d %0d delayed %0d %0d %0d %0d symbols, slices %0d %0d %0d %0d, lead %0d words, boundary %0d, slot offset %0d",
                h, stimulus.lane[h][0], stimulus.lane[h][1], stimulus.lane[h][2], stimulus.lane[h][3],
+               stimulus.delay[h][0], stimulus.delay[h][1], stimulus.delay[h][2], stimulus.delay[h][3],
+               slice_lanes[h][0], slice_lanes[h][1], slice_lanes[h][2], slice_lanes[h][3],
                lead[h], stimulus.boundary[h], slot_offset[h]);
+    for (int o = 0; o < LANES; o++)
+      $display("PLAN optical lane %0d: slices from host lanes %0d %0d %0d %0d, used %b", o, shadow[o][0].source,
+               shadow[o][1].source, shadow[o][2].source, shadow[o][3].source,
+               {shadow[o][3].used, shadow[o][2].used, shadow[o][1].used, shadow[o][0].used});
     core_rst_n = 0;
     ring_rst_n = 0;
-    ring_in_reset = 1;
     ring_reset_at = 0;
     host_on = 1;
     fork
@@ -663,7 +719,6 @@ module ifm_tb;
         repeat (20) @(posedge ring_clk);
         #(1.9);
         ring_rst_n = 1;
-        ring_in_reset = 0;
         ring_monitor_on = 1;
       end
       begin
@@ -708,22 +763,42 @@ module ifm_tb;
 
   // Checked steady window: no skip, latency limit, every lane of serving in service
   task automatic steady(int cycles, logic [7:0] serving, string name, bit latency = 1);
-    longint reads;
-    longint blanks;
+    longint      reads;
+    longint      blanks;
+    longint      gaps;
+    logic [31:0] events;
     scoreboard.skip_allowed  = 0;
     scoreboard.latency_check = latency;
     reads  = scoreboard.reads;
     blanks = scoreboard.blanks;
-    core_cycles(cycles);
+    gaps   = live_gaps();
+    fork
+      ring_read(NODE_GLOBAL, REG_EVENTS, events);
+      core_cycles(cycles);
+    join
     for (int o = 0; o < LANES; o++)
       if (serving[o] && !scoreboard.in_service[o])
         bench_fail($sformatf("%s: optical lane %0d is not in service", name, o));
     if (scoreboard.reads == reads) bench_fail($sformatf("%s: no valid optical word", name));
+    // Without valid gaps the read side reads in every cycle
+    if (live_gaps() == gaps && scoreboard.blanks != blanks)
+      bench_fail($sformatf("%s: %0d blank cycles without a valid gap", name, scoreboard.blanks - blanks));
     $display("STEADY %s: %0d cycles, %0d reads, %0d blank cycles, latest-slice latency %0d",
              name, cycles, scoreboard.reads - reads, scoreboard.blanks - blanks, scoreboard.latency_now);
+    // No count moves, and every slice that the active map names stays aligned
+    expect_register(NODE_GLOBAL, REG_EVENTS, events, $sformatf("%s: EVENTS", name), 32'h3f);
+    expect_register(NODE_GLOBAL, REG_STATUS, 32'h30, $sformatf("%s: STATUS", name), 32'h30);
     scoreboard.latency_check = 0;
     scoreboard.skip_allowed  = 1;
   endtask
+
+  // Valid gaps so far on host lanes that are not dead
+  function automatic longint live_gaps();
+    longint total;
+    total = 0;
+    for (int h = 0; h < LANES; h++) if (!stimulus.dead[h]) total += stimulus.gaps[h];
+    return total;
+  endfunction
 
   // Source period change at an AM start that no lane has reached
   function automatic void source_period(int value);
@@ -764,9 +839,11 @@ module ifm_tb;
     #(phase);
     core_rst_n = 0;
     note("core reset asserted");
-    core_cycles(24);
+    // Two synchronizer edges, the partition reset register and the optical
+    // output register: no valid word from the fourth edge on
+    core_cycles(CORE_RESET_REACH);
     scoreboard.quiet = 1;
-    core_cycles(cycles - 24);
+    core_cycles(cycles - CORE_RESET_REACH);
     #(core_period - phase - 0.05);
     core_rst_n = 1;
     scoreboard.core_reset(status_commit_pending);
@@ -774,25 +851,19 @@ module ifm_tb;
     scoreboard.quiet = 0;
   endtask
 
-  // Ring reset of the given length; a frame in its first cycle after it ends
-  task automatic ring_reset(int cycles, bit frame_after, bit disrupt);
-    ring_drain();
+  // Ring reset of the given length; the ring monitor decides from the pin
+  // which frames in flight come back
+  task automatic ring_reset(int cycles, bit disrupt);
     @(posedge ring_clk);
     #(1.7);
     ring_rst_n    = 0;
-    ring_in_reset = 1;
     ring_reset_at = ring_cycle;
-    ring_queue.delete();
     scoreboard.ring_reset();
-    // A frame while in reset is not taken
-    if (cycles >= 10) ring_send(frame_of(OP_READ, NODE_GLOBAL, REG_ID, 0), RESP_DONE, 0, 0, 0, 0);
     while (ring_cycle - ring_reset_at < cycles) @(posedge ring_clk);
     #(2.3);
-    ring_rst_n    = 1;
-    ring_in_reset = 0;
+    ring_rst_n = 1;
     // The snapshot of the reset values follows within a few cycles
     if (disrupt) scoreboard.free = 1;
-    if (frame_after) ring_send(frame_of(OP_READ, NODE_GLOBAL, REG_ID, 0), RESP_DONE, 0, 0, 0, 0);
     // Ring-side registers are back at their reset values
     period = RESET_PERIOD;
     for (int h = 0; h < LANES; h++) begin
@@ -978,6 +1049,7 @@ module ifm_tb;
     power_up();
     bring_up(8'hff, 0);
     steady(600, 8'hff, "before gaps");
+    clear_events();
 
     // Early lane: random gaps, then one gap that outlasts its lead
     scoreboard.latency_check = 1;
@@ -1023,9 +1095,31 @@ module ifm_tb;
       expect_register(NODE_LANE + h, REG_DROPS, 32'h0, $sformatf("LANE[%0d].DROPS", h));
       expect_register(NODE_LANE + h, REG_OVERFLOW, 32'h0, $sformatf("LANE[%0d].OVERFLOW", h));
     end
+    expect_register(NODE_GLOBAL, REG_EVENTS, 32'h0, "EVENTS after valid gaps", 32'h3f);
+
+    // Half the host lanes quiet at a time: each of their slices holds the
+    // reads up once it runs empty and leaves by one gap drop, and returns
+    for (int half = 0; half < 2; half++) begin
+      scoreboard.free = 1;
+      for (int h = 4 * half; h < 4 * half + 4; h++) begin
+        allow_fault(h, 0, 1);
+        stimulus.retrain(h, random.between(200, 320), stimulus.boundary[h], 0);
+      end
+      core_cycles(320);
+      for (int h = 4 * half; h < 4 * half + 4; h++) wait_counts(h, REG_DROPS, 1);
+      wait_aligned(32'hffff_ffff);
+      core_cycles(2 * am_cycles());
+      clear_faults();
+      scoreboard.free = 0;
+      steady(600, 8'hff, $sformatf("after gap drops on host lanes %0d to %0d", 4 * half, 4 * half + 3));
+    end
+    for (int h = 0; h < LANES; h++)
+      expect_register(NODE_LANE + h, REG_DROPS, 32'h0101_0101, $sformatf("LANE[%0d].DROPS after gap drops", h));
+    expect_register(NODE_GLOBAL, REG_EVENTS, 32'h04, "EVENTS after gap drops", 32'h1f);
+    expect_status_pins();
   endtask
 
-  // AM periods of 0, 1, 3 and 4 mod 5
+  // AM periods of every residue mod 5
   task automatic test_period();
     period = 1500;
     plan_lanes(1);
@@ -1042,13 +1136,15 @@ module ifm_tb;
     steady(200, 8'hff, "after refused period writes");
     change_period(1501, 0, 8'hff, 8'hff);
     change_period(1503, 1, 8'hff, 8'hff);
-    change_period(1504, 0, 8'hff, 8'hff);
+    change_period(1509, 0, 8'hff, 8'hff);
+    change_period(1512, 0, 8'hff, 8'hff);
   endtask
 
   // Lanes locking one AM period apart, a commit that adds a lane, skew steps
   task automatic test_skew();
     int order [LANES];
     int step;
+    int stall;
     period = 1500;
     plan_lanes(0);
     plan_skew(6, 10, 40);
@@ -1066,8 +1162,31 @@ module ifm_tb;
     end
     wait_aligned(32'hffff_ffff);
     core_cycles(2 * am_cycles());
+    // Once words flow, the read side stalls only for late slices, each time
+    // until they mark their AM. In all that comes to the lead of the first
+    // lane to join over the latest, and two cycles a join.
+    stall = 0;
+    for (int h = 0; h < LANES; h++) if (lead[h] > stall) stall = lead[h];
+    stall += 2 * LANES;
+    $display("STALLS after the first valid word: %0d cycles, at most %0d", scoreboard.blanks - scoreboard.first_blanks,
+             stall);
+    if (scoreboard.blanks - scoreboard.first_blanks > stall)
+      bench_fail($sformatf("the read side stalled %0d cycles while lanes joined, more than %0d",
+                           scoreboard.blanks - scoreboard.first_blanks, stall));
     // The latest slices are unused, so the limit is not visible on any lane
     steady(600, 8'hbf, "host lane 6 aligned and unused", 0);
+
+    // A valid gap on the unused latest lane: reads go on and empty its slices,
+    // which leave by underflow and join again late
+    clear_events();
+    stimulus.hold[6] = 8;
+    wait_counts(6, REG_DROPS, 1);
+    wait_aligned(32'hffff_ffff);
+    core_cycles(am_cycles());
+    expect_register(NODE_LANE + 6, REG_DROPS, 32'h0101_0101, "LANE[6].DROPS after underflows");
+    expect_register(NODE_LANE + 6, REG_OVERFLOW, 32'h0, "LANE[6].OVERFLOW after underflows");
+    expect_register(NODE_GLOBAL, REG_EVENTS, 32'h02, "EVENTS after underflows", 32'h3f);
+    steady(300, 8'hbf, "host lane 6 joined again", 0);
 
     // A commit that names host lane 6
     for (int p = 0; p < SLICES; p++) begin
@@ -1351,21 +1470,37 @@ module ifm_tb;
     commit();
     core_cycles(200);
 
-    // The core keeps every word through the ring reset
+    // The core keeps every word through the ring reset. Frames go round back
+    // to back, and the reset starts once at each cycle of the seven-cycle
+    // frame stream, so that both of its ends meet every byte of a frame.
     scoreboard.skip_allowed = 0;
-    ring_reset(RING_RESET_MIN, 1, 1);
+    ring_streaming = 1;
+    fork
+      ring_stream();
+    join_none
+    wait (ring_stream_origin >= 0);
+    for (int phase = 0; phase < 7; phase++) begin
+      while (positive_mod(ring_cycle - ring_stream_origin, 7) != phase) @(posedge ring_clk);
+      ring_reset(RING_RESET_MIN, 1);
+    end
+    ring_streaming = 0;
+    wait (!ring_stream_busy);
+    ring_drain();
+    $display("RING %0d frames cleared by the ring resets", ring_cleared);
+    if (ring_cleared < 7) bench_fail($sformatf("only %0d frames met the ring resets", ring_cleared));
     // Registers back at reset values, the active map as the core holds it
     expect_reset_values(0);
     expect_active_map();
     if (scoreboard.map_active != kept) bench_fail("the active map changed in a ring reset");
-    // The reset-value snapshot changes the period: the lanes realign after a new write
+    // The snapshot of the reset values brings the reset period, 16384, and
+    // the lanes lock and align again at it
     wait_unaligned(32'hffff_ffff);
-    write_period(1500);
+    source_period(RESET_PERIOD);
     stimulus.dead[7] = 0;
     wait_aligned(32'hffff_ffff);
-    core_cycles(2 * am_cycles());
+    core_cycles(am_cycles() / 2);
     scoreboard.free = 0;
-    steady(600, 8'h7f, "after ring reset");
+    steady(600, 8'h7f, "after ring reset, at the reset period");
     read_status(data);
     if (data[2:0] != 3'b000) bench_fail($sformatf("STATUS %08h: the commit request survived the ring reset", data));
     expect_active_map();
@@ -1399,7 +1534,6 @@ module ifm_tb;
     core_rst_n = 0;
     #(5.5);
     ring_rst_n = 0;
-    ring_in_reset = 1;
     ring_reset_at = ring_cycle;
     fork
       begin
@@ -1414,9 +1548,8 @@ module ifm_tb;
         while (ring_cycle - ring_reset_at < RING_RESET_MIN) @(posedge ring_clk);
         #(2.3);
         ring_rst_n = 1;
-        ring_in_reset = 0;
         ring_monitor_on = 1;
-        ring_send(frame_of(OP_READ, NODE_GLOBAL, REG_ID, 0), RESP_DONE, 0, 0, 0, 0);
+        ring_send(frame_of(OP_READ, NODE_GLOBAL, REG_ID, 0), RESP_DONE, 1, BLOCK_ID, 0, 1);
       end
     join
     core_cycles(100);
@@ -1432,9 +1565,7 @@ module ifm_tb;
     #(0.9);
     ring_drain();
     ring_rst_n = 0;
-    ring_in_reset = 1;
     ring_reset_at = ring_cycle;
-    ring_queue.delete();
     scoreboard.ring_reset();
     #(31.3);
     fork
@@ -1443,8 +1574,7 @@ module ifm_tb;
         while (ring_cycle - ring_reset_at < RING_RESET_MIN) @(posedge ring_clk);
         #(2.3);
         ring_rst_n = 1;
-        ring_in_reset = 0;
-        ring_send(frame_of(OP_READ, NODE_GLOBAL, REG_ID, 0), RESP_DONE, 0, 0, 0, 0);
+        ring_send(frame_of(OP_READ, NODE_GLOBAL, REG_ID, 0), RESP_DONE, 1, BLOCK_ID, 0, 1);
       end
     join
     for (int h = 0; h < LANES; h++) begin
@@ -1534,6 +1664,10 @@ module ifm_tb;
   task automatic test_faults();
     longint   distance;
     longint   skips;
+    longint   limit;
+    longint   first;
+    longint   blanks;
+    int       stall;
     lane_map_t next;
     logic [31:0] data;
     logic [31:0] saved;
@@ -1547,6 +1681,62 @@ module ifm_tb;
     power_up();
     bring_up(8'hff, 1);
     steady(600, 8'hff, "before faults");
+    clear_events();
+
+    // AM errors on the PCS lanes of host lane 0: one or two misses in a row
+    // keep lock and alignment, and the remap hides the wrong symbol 0
+    first = model.next_am(stimulus.newest(0) + 200);
+    stimulus.add_am_error(stimulus.lane[0][0], first, 1);
+    stimulus.add_am_error(stimulus.lane[0][1], first, 2);
+    stimulus.add_am_error(stimulus.lane[0][1], first + period, 1);
+    stimulus.add_am_error(stimulus.lane[0][2], first, 1);
+    stimulus.add_am_error(stimulus.lane[0][2], first + 2 * period, 2);
+    stimulus.add_am_error(stimulus.lane[0][3], first + period, 2);
+    steady(4 * am_cycles(), 8'hff, "AM errors on host lane 0");
+    expect_register(NODE_LANE + 0, REG_LOCK_LOSS, 32'h0, "LANE[0].LOCK_LOSS after one and two misses");
+    expect_register(NODE_LANE + 0, REG_LOCK, 32'h0000_f00f, "LANE[0].LOCK after one and two misses");
+
+    // Three misses in a row lose lock, one PCS lane an AM after the other, so
+    // that each slice leaves and joins again on its own at another position
+    allow_fault(0, 0, 1);
+    first = model.next_am(stimulus.newest(0) + 200);
+    for (int g = 0; g < SLICES; g++)
+      for (int k = 0; k < 3; k++)
+        stimulus.add_am_error(stimulus.lane[0][g], first + (g + k) * period, 1 + (g + k) % 2);
+    wait_counts(0, REG_LOCK_LOSS, 1);
+    wait_aligned(32'hffff_ffff);
+    core_cycles(2 * am_cycles());
+    clear_faults();
+    steady(600, 8'hff, "after three missed AMs on host lane 0");
+    expect_register(NODE_LANE + 0, REG_LOCK_LOSS, 32'h0101_0101, "LANE[0].LOCK_LOSS after three misses");
+    expect_register(NODE_LANE + 0, REG_DROPS, 32'h0, "LANE[0].DROPS after three misses");
+
+    // Host lane 0 leaves by missing slices and comes back while its next two
+    // AMs miss. A slice whose offset was set at a missed AM is no candidate,
+    // so the read side stalls once, for the lateness of lane 0 behind the
+    // next latest lane, and two cycles.
+    allow_fault(0, 0, 1);
+    saved = slice_lanes_word(0);
+    ring_write(NODE_LANE + 0, REG_SLICE_LANES, slice_lanes_word(1));
+    wait_unaligned(32'h0000_000f);
+    core_cycles(am_cycles());
+    wait_lane_after_am(0, 10);
+    blanks = scoreboard.blanks;
+    ring_write(NODE_LANE + 0, REG_SLICE_LANES, saved);
+    first = model.next_am(stimulus.newest(0));
+    for (int g = 0; g < SLICES; g++)
+      for (int k = 0; k < 2; k++) stimulus.add_am_error(stimulus.lane[0][g], first + k * period, 1 + (g + k) % 2);
+    wait_aligned(32'hffff_ffff);
+    stall = 1000;
+    for (int h = 1; h < LANES; h++) if (lead[h] < stall) stall = lead[h];
+    stall += 2;
+    $display("STALLS while host lane 0 joined again: %0d cycles, at most %0d", scoreboard.blanks - blanks, stall);
+    if (scoreboard.blanks - blanks > stall)
+      bench_fail($sformatf("the read side stalled %0d cycles while host lane 0 joined again, more than %0d",
+                           scoreboard.blanks - blanks, stall));
+    core_cycles(2 * am_cycles());
+    clear_faults();
+    steady(600, 8'hff, "after host lane 0 joined again");
     clear_events();
 
     // One quiet host lane; the other seven keep running
@@ -1569,6 +1759,7 @@ module ifm_tb;
     end
     ring_read(NODE_GLOBAL, REG_EVENTS, data);
     if (!data[2]) bench_fail($sformatf("EVENTS %02h: no gap drop recorded", data));
+    if (data[1] || data[0]) bench_fail($sformatf("EVENTS %02h: an underflow or overflow recorded", data));
     if (!status_error) bench_fail("status_error low with EVENTS set");
     clear_events();
     core_cycles(40);
@@ -1621,8 +1812,13 @@ module ifm_tb;
     // Its slices ask for PCS lanes that host lane 6 does not carry
     saved = slice_lanes_word(6);
     ring_write(NODE_LANE + 6, REG_SLICE_LANES, slice_lanes_word(7));
-    core_cycles(3 * am_cycles());
-    if (scoreboard.skips == skips) bench_fail("no latency recovery after the latest lane left");
+    wait_unaligned(32'h0f00_0000);
+    // The slices still aligned lead the read side by 20 words or more and mark
+    // every AM in time, so the first AM after the lane has left gives the skip
+    limit = core_cycle + am_cycles() + 40;
+    while (scoreboard.skips == skips && core_cycle < limit) @(posedge core_clk);
+    if (scoreboard.skips == skips)
+      bench_fail("no latency recovery within an AM period of the latest lane leaving");
     scoreboard.latency_check = 1;
     core_cycles(am_cycles());
     $display("STEADY latest lane gone: latest-slice latency %0d", scoreboard.latency_now);
@@ -1715,8 +1911,11 @@ module ifm_tb;
     ring_seen       = '0;
     ring_seen_at    = 0;
     ring_monitor_on = 0;
-    ring_in_reset   = 0;
     ring_reset_at   = 0;
+    ring_cleared    = 0;
+    ring_streaming  = 0;
+    ring_stream_busy = 0;
+    ring_stream_origin = -1;
     ring_junk       = 1;
     ring_frames     = 0;
     core_rst_n      = (test_name == "reset_both");

@@ -127,10 +127,13 @@ set pin_room [expr {2 * ($inputs * (5 * $buffer_area + $flop_area) + $outputs * 
 set channel [expr {int(ceil(($pin_room + 2 * $halo_x) / $site_width)) * $site_width}]
 
 # The block sits on the spine edge, centred, with its lower edge on both the row grid and the M4
-# track grid (48 nm) so that the SRAM pins land on M4 tracks.
+# track grid (48 nm) so that the SRAM pins land on M4 tracks. The SRAMs obstruct M1 to M4, and
+# the read words reach their spine pins, which spread wider than the pin channel, under them:
+# with 4 rows below the block, global routing overflowed there and the crossbar outputs missed
+# by over 300 ps on detours. 12 rows leave room for those wires and the port buffers.
 set block_width [expr {$macro_count * $macro_width + $macro_count / 2 * $channel}]
 set block_x [expr {$core_x0 + (($die_width - $block_width) / 2 - $core_x0) / $site_width * $site_width}]
-set block_y [expr {$core_y0 + 4 * $row_height}]
+set block_y [expr {$core_y0 + 12 * $row_height}]
 while {$block_y % 48 != 0} {
   incr block_y $row_height
 }

@@ -27,6 +27,9 @@ buffer_ports -inputs -outputs
 read_sdc_checked $::env(LANE_SDC)
 check_constrained $reports/4_place_check_setup.rpt
 
+# SCAN SWAP
+source $::env(LANE_DIR)/scan_swap.tcl
+
 # SRAM REGISTERS
 # Each register on an SRAM pin stands in the pin channel at the height of its pin, with the
 # inverter or buffer between them next to the pin. These cells stay fixed through global
@@ -111,6 +114,29 @@ foreach {left right} [lmap entry $macros { lindex $entry 1 }] {
 }
 puts "SRAM registers and repeaters anchored in [llength $channels] channels: [llength $anchored]"
 
+# HOST AND OPTICAL PORT BUFFERS
+# Global placement would pull a port's buffer towards its loads, and the wire from the pin would
+# hang on the SDC's driving cell. The host and optical budgets leave the partition only its port
+# buffer and one register, so these buffers stay at their pins through global placement. On the
+# spine edge, held buffers crowded the rows under the SRAMs and overflowed global routing there.
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(host|opt)_} [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1} continue
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [lsearch -exact $anchored $inst] >= 0} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $row_height)}]
+  $inst setLocation [expr {$x / $site_width * $site_width}] [expr {$core_y0 + ($y - $core_y0) / $row_height * $row_height}]
+  $inst setPlacementStatus FIRM
+  lappend anchored $inst
+  incr port_buffers
+}
+puts "port buffers anchored at their pins: $port_buffers"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(LANE_PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
@@ -120,6 +146,9 @@ foreach inst $anchored {
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
 }
+
+# SCAN STITCH
+source $::env(LANE_DIR)/scan_stitch.tcl
 write_db $out/4_1_global.odb
 
 # ELECTRICAL REPAIR
@@ -150,3 +179,7 @@ report_place $reports 4_place
 report_channels $reports/4_place_channels.rpt $::env(SYNTH_KEEP_MODULES)
 
 write_db $out/4_place.odb
+
+# SCAN NETLIST
+# For shift simulation of the stitched chains; taps have no logic.
+write_verilog -remove_cells [lmap vt $flow_vts { cell_name TAPCELL $vt }] $out/4_place.v

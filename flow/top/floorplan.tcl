@@ -131,8 +131,11 @@ tapcell -distance $tap_distance \
   -halo_width_x 1.08 -halo_width_y 0.54
 
 # TOP PINS
-# Host lanes on the west edge and optical lanes on the east, each lane in an
-# eighth of the edge, lane 0 at the north; the placer orders pins within it.
+# Host lanes on the west edge and optical lanes on the east, in lane order with
+# lane 0 at the north, all within the spine's height: a wire to a far column
+# then runs along the spine, where repeaters can stand, and turns into the
+# channel beside its partition, rather than crossing the partitions, which leave
+# the top only the reserved M6 tracks. The placer orders pins within a lane's band.
 proc bits_of_lane {pattern lane} {
   set names {}
   foreach port [get_ports $pattern] {
@@ -144,17 +147,18 @@ proc bits_of_lane {pattern lane} {
   return [lsort -dictionary $names]
 }
 
-proc edge_eighth {edge lane} {
-  global die_height
-  set margin [nm 2.0]
-  set length [expr {$die_height - 2 * $margin}]
-  set top [expr {$die_height - $margin - $lane * $length / 8}]
-  return "$edge:[um [expr {$top - $length / 8}]]-[um $top]"
+set band_margin [nm 1.0]
+set band_top [expr {$north_y - $band_margin}]
+set band_length [expr {($spine_height - 2 * $band_margin) / 8}]
+proc spine_band {edge lane} {
+  global band_top band_length
+  set top [expr {$band_top - $lane * $band_length}]
+  return "$edge:[um [expr {$top - $band_length}]]-[um $top]"
 }
 
 foreach lane [lsort -integer [dict keys $lanes]] {
-  set_io_pin_constraint -pin_names [bits_of_lane {host_*} $lane] -region [edge_eighth left $lane]
-  set_io_pin_constraint -pin_names [bits_of_lane {opt_*} $lane] -region [edge_eighth right $lane]
+  set_io_pin_constraint -pin_names [bits_of_lane {host_*} $lane] -region [spine_band left $lane]
+  set_io_pin_constraint -pin_names [bits_of_lane {opt_*} $lane] -region [spine_band right $lane]
 }
 
 # The clock enters at the middle of the north edge on an M7 track, the trunk

@@ -26,8 +26,11 @@ set_global_routing_layer_adjustment M4-M7 0.1
 # GLOBAL ROUTE
 # The clocks have no tree yet: their nets, thousands of sinks each, are left
 # to the tree stage. Overflow is reported here rather than stopping the run.
+# The tenth of nets with the least slack, the long port and crossbar wires
+# among them, keep their routes when congestion is repaired.
 tee -file $reports/5_groute_layers.rpt [list global_route -congestion_iterations $::env(TOP_GROUTE_ITERATIONS) \
-  -allow_congestion -verbose -skip_large_fanout_nets 1000 -congestion_report_file $reports/5_groute_congestion.rpt]
+  -allow_congestion -verbose -skip_large_fanout_nets 1000 -critical_nets_percentage 10 \
+  -congestion_report_file $reports/5_groute_congestion.rpt]
 
 write_guides $out/5_groute.guide
 

@@ -1,14 +1,37 @@
 # PARTITION BUDGETS
-# Without the partition's timing views its pins have no arcs, and the
-# crossbar hop would go untimed. Until the views exist, each partition pin is
-# taken as a register at the pin: outputs launch at a clock-to-output of
-# 60 ps, inputs keep 40 ps for the setup and the wire inside.
+# Without the partition's timing views its pins have no arcs, and every path
+# through a partition pin would go untimed. Until the views exist, each pin
+# gets the complement of the partition's own budget (section Port budgets of
+# the constraints note): the partition needs its input by its budget, and its
+# output is valid its budget before the end of the cycle, both counted against
+# the 913 ps that the period leaves after the uncertainty.
 if {[llength [get_lib_cells -quiet */ifm_lane]] == 0} {
-  set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == ifm_lane" *]]
-  set outputs [get_pins -filter "direction == output" $lane_pins]
-  set inputs [get_pins -filter "direction == input && name !~ core_clk && name !~ scan_*" $lane_pins]
-  set_input_delay -clock core_clk 60 $outputs
-  set_output_delay -clock core_clk 40 $inputs
-  puts "ifm_lane has no timing views: [llength $outputs] outputs launch at 60 ps,\
-    [llength $inputs] inputs keep 40 ps"
+  set lane_cells [get_cells -filter "ref_name == ifm_lane" *]
+  set cycle 913
+  set budgets {
+    input  host_data*  780
+    input  host_valid  625
+    input  xbar_in_*   400
+    input  dsk_*       500
+    input  cfg_*       500
+    input  core_rst_n  500
+    output opt_*       760
+    output xbar_out_*  760
+    output dsk_*       600
+    output stat_*      500
+  }
+  set timed 0
+  foreach {direction pattern budget} $budgets {
+    set pins [get_pins -quiet -of_objects $lane_cells -filter "direction == $direction && name =~ $pattern"]
+    if {[llength $pins] == 0} {
+      error "no partition $direction pin matches $pattern"
+    }
+    if {$direction eq "input"} {
+      set_output_delay -clock core_clk [expr {$cycle - $budget}] $pins
+    } else {
+      set_input_delay -clock core_clk [expr {$cycle - $budget}] $pins
+    }
+    incr timed [llength $pins]
+  }
+  puts "ifm_lane has no timing views: $timed partition pins timed by the partition's budgets"
 }

@@ -123,15 +123,12 @@ foreach inst [dict keys $cone] {
 puts [format "crossbar: %d select cells, %.0f um2, in a block %.1f um wide at the middle of the spine" \
   [dict size $cone] [expr {$cone_area / 1e6}] [expr {$width / 1000.0}]]
 
-# GLOBAL PLACEMENT
-global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY) -pad_left 1 -pad_right 1
-write_db $out/4_1_global.odb
-
 # PORT BUFFERS
-# buffer_ports passes over an input whose loads are all partition pins, which
-# would leave the host lanes unbuffered from the die edge to the far columns
-# and out of the resizer's reach: those inputs get their buffer here, beside
-# the pin.
+# Port and turn buffers are placed before global placement and held there, so
+# that the placer's own repeaters follow the planned route. buffer_ports passes
+# over an input whose loads are all partition pins, which would leave the host
+# lanes unbuffered from the die edge to the far columns and out of the
+# resizer's reach: those inputs get their buffer here, beside the pin.
 buffer_ports -inputs -outputs
 set port_buffer [cell_name BUFx2 [lindex $flow_vts 0]]
 set core [$block getCoreArea]
@@ -157,6 +154,62 @@ foreach bterm [$block getBTerms] {
 }
 puts "input buffers beside pins that feed only partitions: $added"
 
+# TURN BUFFERS
+# A host or optical wire runs along the spine and turns into the channel beside
+# its partition. A buffer at that corner, in the channel at the spine's edge,
+# splits the wire into a straight run in the spine and a short one in the
+# channel, so that repair puts its repeaters where rows are.
+set turn_buffer [cell_name BUFx4 [lindex $flow_vts 0]]
+set channel_half [[$block getDieArea] xMax]
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] isBlock]} {
+    set channel_half [expr {min($channel_half, [[$lane getBBox] xMin] / 2)}]
+  }
+}
+set turns 0
+foreach lane [$block getInsts] {
+  if {![[$lane getMaster] isBlock]} continue
+  set box [$lane getBBox]
+  if {[$lane getOrient] eq "MX"} {
+    set turn_y [expr {[$box yMax] + $band_gap}]
+  } else {
+    set turn_y [expr {[$box yMin] - $band_gap}]
+  }
+  foreach iterm [$lane getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL"} continue
+    if {[string match host_* $pin]} {
+      set turn_x [expr {[$box xMin] - $channel_half}]
+    } elseif {[string match opt_* $pin]} {
+      set turn_x [expr {[$box xMax] + $channel_half}]
+    } else {
+      continue
+    }
+    insert_buffer -buffer_cell $turn_buffer -net [[$iterm getNet] getName] \
+      -location [list [ord::dbu_to_microns $turn_x] [ord::dbu_to_microns $turn_y]] \
+      -buffer_name turn_buffer$turns -net_name turn_net$turns
+    incr turns
+  }
+}
+puts "turn buffers at the spine's edge beside the partitions: $turns"
+
+set held {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(pin_buffer|turn_buffer|input|output)\d+$} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+source $::env(TOP_DIR)/scan_swap.tcl
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY) -pad_left 1 -pad_right 1
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+write_db $out/4_1_global.odb
+source $::env(TOP_DIR)/scan_stitch.tcl
+
 # ELECTRICAL REPAIR
 # The mission mode holds the scan enables at 0, and repair passes over a
 # constant net; they reach every scan flop and all partitions, so they are
@@ -174,14 +227,26 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
 # DETAILED PLACEMENT
-detailed_placement
+# A repeater that repair puts over the middle of a partition is 136 rows from
+# the nearest row, beyond the legaliser's default reach of 100.
+set reach {1000 160}
+detailed_placement -max_displacement $reach
 
 # Repeaters that repair put over a partition are legalised into the nearest
 # channel, up to half a partition away, which costs the long port and
 # crossbar wires their margin: repair once more on legal positions.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement $reach
+
+# Timing repair removes and moves buffers without looking at slew, and
+# legalisation moves the rest: the first electrical repair is undone on about
+# 700 nets (run top-06). One more pass on the final positions.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+detailed_placement -max_displacement $reach
 optimize_mirroring
 check_placement -verbose -report_file_name $reports/4_place_check_placement.rpt
 

@@ -1,0 +1,187 @@
+source $::env(COMMON_DIR)/platform.tcl
+source $::env(COMMON_DIR)/sdc.tcl
+source $::env(LANE_DIR)/reports.tcl
+set_thread_count $::env(THREADS)
+set out $::env(OUT_DIR)
+set reports $out/reports
+
+read_db $out/4_place.odb
+set corners {slow fast}
+source $::env(COMMON_DIR)/libraries.tcl
+source $::env(COMMON_DIR)/rc.tcl
+set_dont_use $dont_use
+set_routing_layers -signal M2-M6 -clock M5-M6
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# The test ports stay free in this stage: with scan_en at 0 the timer would see no shift path,
+# and hold repair would leave the chains alone.
+set ::no_case_analysis 1
+read_sdc_checked $::env(LANE_SDC)
+
+# CLOCK ROOT
+# Port budgets count from the mean late arrival at the registers, and a register captures on its
+# early arrival: the late and early derates cost 15% of the insertion delay on every port path,
+# in setup and in hold. The tree is therefore kept short, of SLVT buffers. Built from behind the
+# port's buffer, the tree's latency balancing strung 26 delay buffers on the root and put up to
+# 970 ps on some flops, so the buffer goes now and comes back at the pin after the tree.
+set clock_vt SLVT
+set clock_port [$block findBTerm core_clk]
+set clock_net [$clock_port getNet]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    remove_buffers [get_cells [$inst getName]]
+  }
+}
+set clock_net [$clock_port getNet]
+
+# SRAM CLOCK PINS
+# The tree builder puts macros on a tree of their own, apart from the flops. The SRAM clock pins
+# leave the net here and join an early branch of the flops' tree afterwards.
+set sram_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend sram_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+set clock_buffers [lmap size {4 8 12} { cell_name BUFx$size $clock_vt }]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
+  -sink_clustering_enable -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+
+# The port drives one buffer at the pin, within the 50 ps clock transition.
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+insert_buffer -buffer_cell [cell_name BUFx12 $clock_vt] -net [get_nets [$clock_net getName]] \
+  -location [list [expr {[$pin_box xMin] / 1000.0}] [expr {[[$block getCoreArea] yMin] / 1000.0}]] \
+  -buffer_name clock_port_buffer -net_name clock_root
+set port_buffer [[lindex [[$clock_port getNet] getITerms] 0] getInst]
+set clock_net [[$port_buffer findITerm Y] getNet]
+puts "clock port buffer [$port_buffer getName] drives [$clock_net getName]"
+
+set ::clock_tree_built 1
+read_sdc_checked $::env(LANE_SDC)
+estimate_parasitics -placement
+
+# SRAM BRANCH
+# Each SRAM gets a buffer beside its two clock pins, which take 25 fF each: a BUFx24 keeps them
+# within the 50 ps clock transition at SS. The buffers hang on the net of the flops' tree that
+# clocks the SRAMs about 85 ps ahead of the mean flop at SS, with at least 45 ps at the fast
+# corner's early arrival (design review, row 9): the offset meets the SRAMs' 50 ps hold at the
+# cost of the write path's setup slack.
+set sram_buffer [$db findMaster [cell_name BUFx24 $clock_vt]]
+set sram_buffers {}
+set srams {}
+foreach iterm $sram_pins {
+  dict lappend srams [$iterm getInst] $iterm
+}
+dict for {sram iterms} $srams {
+  set index [llength $sram_buffers]
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  set ys 0
+  foreach iterm $iterms {
+    $iterm connect $net
+    lassign [$iterm getAvgXY] - x y
+    incr ys $y
+  }
+  set box [$sram getBBox]
+  set x [expr {$x == [$box xMin] ? $x - [$sram_buffer getWidth] : $x}]
+  $buffer setLocation $x [expr {$ys / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  lappend sram_buffers $buffer
+}
+global_connect
+
+# The flops' tree, from the root to the last buffer level before the clock gates and flops.
+set candidates [list $clock_net]
+for {set i 0} {$i < [llength $candidates]} {incr i} {
+  foreach iterm [[lindex $candidates $i] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [lsearch -exact $sram_buffers $inst] >= 0} continue
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set next [[$inst findITerm Y] getNet]
+    if {$next ne "NULL"} { lappend candidates $next }
+  }
+}
+
+set flop_clocks [lmap pin [all_registers -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match fakeregfile* $cell] || [string match ICG* $cell]} continue
+  set pin
+}]
+proc mean_arrival {pins min_max} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_${min_max}_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+set sram_outputs [lmap buffer $sram_buffers { get_pins [$buffer getName]/Y }]
+set flops_late [mean_arrival $flop_clocks max]
+set flops_early [mean_arrival $flop_clocks min]
+set best ""
+foreach net $candidates {
+  set driver [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
+  if {$driver ne "" && [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise] > $flops_late - 60} continue
+  foreach buffer $sram_buffers {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+  }
+  estimate_parasitics -placement
+  set late [expr {$flops_late - [mean_arrival $sram_outputs max]}]
+  set early [expr {$flops_early - [mean_arrival $sram_outputs min]}]
+  puts [format "SRAM tap %s: %.1f ps ahead at SS, %.1f ps at FF early" [$net getName] $late $early]
+  if {$early >= 45 && ($best eq "" || abs($late - 85) < abs([lindex $best 1] - 85))} {
+    set best [list $net $late $early]
+  }
+}
+if {$best eq ""} {
+  error "no net of the clock tree clocks the SRAMs 45 ps ahead at FF"
+}
+lassign $best net late early
+foreach buffer $sram_buffers {
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+}
+puts [format "SRAM clock from %s: %.1f ps ahead at SS, %.1f ps at FF early" [$net getName] $late $early]
+
+# Every net of the tree is a clock net, the SRAM branch's too.
+set tree [list $clock_net]
+for {set i 0} {$i < [llength $tree]} {incr i} {
+  set net [lindex $tree $i]
+  $net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|ICG)} $master]} continue
+    set next [[[$iterm getInst] findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+    if {$next ne "NULL"} { lappend tree $next }
+  }
+}
+
+# REPAIR
+# Setup at SS with the tree's latencies in the port budgets, then hold at SS and FF together.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80
+repair_timing -hold -hold_margin 5 -max_utilization 80
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $reports/5_cts_check_placement.rpt
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_cts -out_file $reports/5_cts_tree.rpt
+report_place $reports 5_cts
+report_worst_slack -min -digits 1 > $reports/5_cts_hold.rpt
+
+write_db $out/5_cts.odb

@@ -1,0 +1,293 @@
+source $::env(COMMON_DIR)/platform.tcl
+source $::env(COMMON_DIR)/sdc.tcl
+set_thread_count $::env(THREADS)
+set out $::env(OUT_DIR)
+set reports $out/reports
+
+read_db $out/4_place.odb
+set corners {slow fast}
+source $::env(COMMON_DIR)/libraries.tcl
+if {$::env(LANE_LIB_SLOW) ne ""} {
+  read_liberty -corner slow $::env(LANE_LIB_SLOW)
+  read_liberty -corner fast $::env(LANE_LIB_FAST)
+}
+read_sdc_checked $::env(TOP_SDC)
+source $::env(COMMON_DIR)/rc.tcl
+set_wire_rc -signal -layers {M4 M5}
+source $::env(TOP_DIR)/partition_budgets.tcl
+source $::env(TOP_DIR)/partition_clock.tcl
+set_dont_use $dont_use
+set_routing_layers -signal M2-M7 -clock M6-M7
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# PARTITION CLOCK PINS
+# The tree builder puts hardened blocks on a macro tree of their own and balances it coarsely
+# against the registers. The partitions' clock pins leave the net here and get a branch of their
+# own after the register trees are built.
+set core_port [$block findBTerm core_clk]
+set lane_pins {}
+foreach iterm [[$core_port getNet] getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend lane_pins $iterm
+    $iterm disconnect
+  }
+}
+if {[llength $lane_pins] != 8} {
+  error "core_clk reaches [llength $lane_pins] partition clock pins, not 8"
+}
+
+# CLOCK TREES
+# Both clocks, of SLVT buffers to keep the insertion delay short: the port budgets count from the
+# mean late arrival and a register captures on its early arrival, so the derates take 15% of the
+# insertion from every port path.
+set clock_vt SLVT
+set clock_buffers [lmap size {4 8 12} { cell_name BUFx$size $clock_vt }]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
+  -sink_clustering_enable -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+
+# PORT BUFFERS
+# Each clock port drives one buffer at its pin, within the 50 ps clock transition from the
+# driving cell of the SDC.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set roots [dict create]
+foreach name {core_clk ring_clk} {
+  set port [$block findBTerm $name]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  insert_buffer -buffer_cell [cell_name BUFx12 $clock_vt] -net [get_nets [[$port getNet] getName]] \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [expr {[$core yMax] - $row_height}]]] \
+    -buffer_name ${name}_port_buffer -net_name ${name}_root
+  set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
+  dict set roots $name [[$buffer findITerm Y] getNet]
+}
+
+# TRUNK BUFFERS
+# From a north pin to the spine the trunk runs 130 um, beyond the 50 ps clock transition in one
+# span (116 ps in run top-cts-01): a second buffer at the spine's north edge splits it.
+set spine_top [tcl::mathfunc::max {*}[lmap iterm $lane_pins { lindex [$iterm getAvgXY] 2 }]]
+set trunks [dict create]
+dict for {name root} $roots {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  insert_buffer -buffer_cell [cell_name BUFx24 $clock_vt] -net [get_nets [$root getName]] \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [expr {$spine_top - 2 * $row_height}]]] \
+    -buffer_name ${name}_trunk_buffer -net_name ${name}_trunk
+  set port_buffer [[lindex [[[$block findBTerm $name] getNet] getITerms] 0] getInst]
+  set trunk_buffer [[lindex [[[$port_buffer findITerm Y] getNet] getITerms] 0] getInst]
+  if {$trunk_buffer eq $port_buffer} {
+    set trunk_buffer [[lindex [[[$port_buffer findITerm Y] getNet] getITerms] 1] getInst]
+  }
+  dict set trunks $name [[$trunk_buffer findITerm Y] getNet]
+}
+set core_root [dict get $trunks core_clk]
+puts "core_clk trunk [$core_root getName] drives [llength [$core_root getITerms]] pins"
+
+# PARTITION BRANCH
+# A balanced tree from the trunk buffer to the eight clock pins, as short as the slew limit allows,
+# since whatever it takes beyond the lead is added to the register tree: from the centre of the
+# spine out along it to the middle of each half, then to each column, where one buffer drives the
+# pins of the north and the south partition.
+set branch_buffers {}
+proc branch_buffer {name size x y input} {
+  global block db clock_vt branch_buffers
+  set master [$db findMaster [cell_name $size $clock_vt]]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  lappend branch_buffers $buffer
+  return $output
+}
+
+set columns [dict create]
+foreach iterm $lane_pins {
+  lassign [$iterm getAvgXY] - x y
+  dict lappend columns $x $iterm
+}
+set ys [lmap iterm $lane_pins { lindex [$iterm getAvgXY] 2 }]
+set spine_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+set spine_y [expr {$spine_y / $row_height * $row_height}]
+set column_xs [lsort -integer [dict keys $columns]]
+set half_xs [list [expr {([lindex $column_xs 0] + [lindex $column_xs 1]) / 2}] \
+  [expr {([lindex $column_xs 2] + [lindex $column_xs 3]) / 2}]]
+set centre_x [expr {([lindex $half_xs 0] + [lindex $half_xs 1]) / 2}]
+
+set centre [branch_buffer partition_clock_centre BUFx24 $centre_x $spine_y $core_root]
+foreach half {west east} half_x $half_xs half_columns [list [lrange $column_xs 0 1] [lrange $column_xs 2 3]] {
+  set half_net [branch_buffer partition_clock_$half BUFx16f $half_x $spine_y $centre]
+  foreach column_x $half_columns {
+    set column_net [branch_buffer partition_clock_column_[lsearch $column_xs $column_x] BUFx12 $column_x $spine_y $half_net]
+    foreach iterm [dict get $columns $column_x] {
+      $iterm connect $column_net
+    }
+  }
+}
+global_connect
+
+# CONSTRAINTS AFTER THE TREE
+set ::clock_tree_built 1
+read_sdc_checked $::env(TOP_SDC)
+reference_partition_budgets
+
+# BRANCH DELAY
+# The partition pins must lead the mean register arrival of the top by the partition's insertion
+# delay, late at SS. Whichever of the branch and the register tree arrives early gets buffers at its
+# root, one at a time, until the two meet within half a buffer's delay.
+set lane_latency [lane_insertion $::env(LANE_LIB_SLOW) $::env(TOP_PARTITION_INSERTION_SLOW)]
+
+proc mean_late {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+set core_registers {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match ICG* [get_property $cell ref_name]] || [get_property $cell ref_name] eq "ifm_lane"} continue
+  if {[lsearch -exact [get_full_name [get_property $pin clocks]] core_clk] >= 0} {
+    lappend core_registers $pin
+  }
+}
+set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == ifm_lane" *] -filter "name == core_clk"]
+
+# A delay buffer stands beside the loads that it delays: at the port it would drive the trunk.
+proc beside {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] \
+    [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+set delay_master [cell_name BUFx4 $clock_vt]
+set last_gap ""
+for {set pads 0} {$pads < 20} {incr pads} {
+  estimate_parasitics -placement
+  set registers [mean_late $core_registers]
+  set lanes [mean_late $lane_clock_pins]
+  set gap [expr {$registers - $lane_latency - $lanes}]
+  puts [format "partition branch: pins at %.1f ps, registers at %.1f ps, gap %.1f ps" $lanes $registers $gap]
+  if {abs($gap) < 5 || ($last_gap ne "" && $gap * $last_gap < 0)} break
+  set branch_head {}
+  set register_roots {}
+  foreach iterm [$core_root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[string match partition_clock* [[$iterm getInst] getName]]} {
+      lappend branch_head $pin
+    } else {
+      lappend register_roots $pin
+    }
+  }
+  if {$gap > 0} {
+    insert_buffer -buffer_cell $delay_master -net [get_nets [$core_root getName]] -load_pins $branch_head \
+      -location [beside $branch_head] -buffer_name partition_clock_delay -net_name partition_clock_delay
+  } else {
+    insert_buffer -buffer_cell $delay_master -net [get_nets [$core_root getName]] -load_pins $register_roots \
+      -location [beside $register_roots] -buffer_name register_clock_delay -net_name register_clock_delay
+  }
+  set last_gap $gap
+}
+
+# CLOCK SLEW
+# A register far from its leaf cluster, such as a reset synchronizer beside its pin at the north
+# edge, gets a buffer of its own halfway along the wire.
+estimate_parasitics -placement
+set far 0
+foreach pin [all_registers -clock_pins] {
+  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= 45} continue
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  lassign [beside [list $pin]] x0 y0
+  lassign [beside [list $driver]] x1 y1
+  insert_buffer -buffer_cell [cell_name BUFx4 $clock_vt] -net $net -load_pins $pin \
+    -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] -buffer_name clock_sink_buffer -net_name clock_sink
+  incr far
+}
+puts "registers given a clock buffer of their own: $far"
+
+# Every net of the trees is a clock net, the delay buffers' too.
+foreach name {core_clk ring_clk} {
+  set tree [list [[$block findBTerm $name] getNet]]
+  for {set i 0} {$i < [llength $tree]} {incr i} {
+    set net [lindex $tree $i]
+    $net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|ICG)} $master]} continue
+      set next [[[$iterm getInst] findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      if {$next ne "NULL"} { lappend tree $next }
+    }
+  }
+}
+
+write_db $out/6_1_tree.odb
+
+# REPAIR
+# Mission mode holds the scan enables at 0, which would leave the shift paths out of hold repair:
+# they are repaired with the case analysis lifted. Setup at SS, then hold at SS and FF together.
+# Setup repair takes out repeaters without looking at slew (205 long wires over 80 ps in run
+# top-cts-01), so the electrical repair runs again, and setup once more without taking any out.
+set test_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_ports
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 $test_ports
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $reports/6_cts_check_placement.rpt
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_cts -out_file $reports/6_cts_tree.rpt
+report_worst_slack -max > $reports/6_cts_slack.rpt
+report_tns -max >> $reports/6_cts_slack.rpt
+report_worst_slack -min >> $reports/6_cts_slack.rpt
+report_tns -min >> $reports/6_cts_slack.rpt
+
+set counts [dict create]
+set areas [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock]} {
+    set kind partitions
+  } elseif {[$master getType] ne "CORE"} {
+    set kind "taps and ties"
+  } elseif {[regexp {^(clkbuf|clkload|delaybuf|partition_clock|register_clock|clock_sink_buffer|.*_port_buffer|.*_trunk_buffer)} $name]} {
+    set kind "clock buffers"
+  } elseif {[regexp {^hold\d+$} $name]} {
+    set kind "hold buffers"
+  } elseif {[regexp {^(wire|place|rebuffer|split|input|output)\d+$} $name]} {
+    set kind "repair buffers"
+  } else {
+    set kind "logic and registers"
+  }
+  dict incr counts $kind
+  dict set areas $kind [expr {([dict exists $areas $kind] ? [dict get $areas $kind] : 0) \
+    + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+set report [open $reports/6_cts_cells.rpt w]
+dict for {kind count} $counts {
+  puts $report [format "%-20s %6d cells %10.1f um2" $kind $count [dict get $areas $kind]]
+}
+close $report
+report_design_area >> $reports/6_cts_cells.rpt
+
+write_db $out/6_cts.odb

@@ -1,0 +1,76 @@
+source $::env(COMMON_DIR)/platform.tcl
+source $::env(COMMON_DIR)/sdc.tcl
+set_thread_count $::env(THREADS)
+set out [file normalize $::env(OUT_DIR)]
+set reports $out/reports
+set step $::env(ROUTE_STEP)
+
+if {$step eq "global"} {
+  read_db $out/6_cts.odb
+  set corners {slow fast}
+  source $::env(COMMON_DIR)/libraries.tcl
+  if {$::env(LANE_LIB_SLOW) ne ""} {
+    read_liberty -corner slow $::env(LANE_LIB_SLOW)
+    read_liberty -corner fast $::env(LANE_LIB_FAST)
+  }
+  set ::clock_tree_built 1
+  read_sdc_checked $::env(TOP_SDC)
+  source $::env(COMMON_DIR)/rc.tcl
+  set_wire_rc -signal -layers {M4 M5}
+  source $::env(TOP_DIR)/partition_budgets.tcl
+  source $::env(TOP_DIR)/partition_clock.tcl
+  reference_partition_budgets
+  set_dont_use $dont_use
+
+  # GLOBAL ROUTE
+  # Clock nets above the last buffer level stay on M6 and M7; the router keeps the leaf nets on
+  # the signal layers. M2 keeps half its tracks for the spine cells' pins, as at the placement's
+  # global route.
+  set_routing_layers -signal M2-M7 -clock M6-M7
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.25
+  set_global_routing_layer_adjustment M4-M7 0.1
+  tee -file $reports/7_1_groute_layers.rpt [list global_route -congestion_iterations $::env(TOP_GROUTE_ITERATIONS) \
+    -allow_congestion -verbose -congestion_report_file $reports/7_1_groute_congestion.rpt]
+
+  # REPAIR
+  # On the route's parasitics, with the scan enables free as after the tree.
+  set test_ports [get_ports {scan_en scan_mode}]
+  unset_case_analysis $test_ports
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/7_1_groute_congestion_final.rpt
+  set_case_analysis 0 $test_ports
+  global_connect
+  check_placement -verbose -report_file_name $reports/7_1_groute_check_placement.rpt
+
+  # REPORTS
+  estimate_parasitics -global_routing
+  report_worst_slack -max > $reports/7_1_groute_slack.rpt
+  report_tns -max >> $reports/7_1_groute_slack.rpt
+  report_worst_slack -min >> $reports/7_1_groute_slack.rpt
+  report_tns -min >> $reports/7_1_groute_slack.rpt
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {capacitance slew fanout} -digits 1 > $reports/7_1_groute_paths.rpt
+  tee -file $reports/7_1_groute_wire_length.rpt {report_wire_length -global_route -summary}
+
+  write_db $out/7_1_groute.odb
+} else {
+  read_db $out/7_1_groute.odb
+
+  # FILL
+  # Every row is filled before routing, so that the router sees the fillers' rails.
+  filler_placement -prefix FILLER_ [lmap size {FILLER FILLERxp5} { cell_name $size [lindex $flow_vts 0] }]
+  global_connect
+  check_placement -verbose -report_file_name $reports/7_2_route_check_placement.rpt
+
+  # DETAILED ROUTE
+  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+    -output_drc $reports/7_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+  write_db $out/7_2_route.odb
+}
