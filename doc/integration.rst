@@ -80,6 +80,10 @@ timed in a session of its own.
 
 The views are made as follows:
 
+- The clock pin is three M6 shapes: the pin on free track 0 at the spine
+  edge, which the top reaches from M7, a second shape on free track 1 and a
+  bar joining them. No via to M5 fits on track 0 inside the die, so the
+  partition's own wiring lands on the second shape.
 - The LEF holds the outline, the pins as placed and the M6 supply wires,
   with M1 to M5 obstructed but at the pins and M6 obstructed but on the top's
   reserved tracks. None of this changes after placement, so the LEF is

@@ -164,7 +164,8 @@ Runs
 
 Each run ends with a summary line and ``BENCH PASS`` or ``BENCH FAIL``; a
 watchdog (``+watchdog_us``, default 120) ends a run that hangs. Times are the
-simulation walltimes of a signoff bench check.
+simulation walltimes of one ``signoff run signoff/ifm_top.toml --only bench``
+on a loaded machine, with the simulated time beside them.
 
 .. list-table::
    :header-rows: 1
@@ -176,58 +177,75 @@ simulation walltimes of a signoff bench check.
      - All eight lanes, 32 slices, shuffled PCS lanes and phases, skew up to 60
        words, P = 1504, slot offsets random with 18 on the latest lane; the
        figures; ``LOCK``, ``PHASE_LANES``, ``ALIGNED``, ``STATUS``, pins
-     - 0.9 s
+     - 0.7 s (11 us)
    * - ``+test=gaps +seed=2``
      - Valid gaps on an early lane (one longer than its lead), on the latest
-       lane, on two tied latest lanes; latency and data every cycle; no drop
-     - 0.3 s
+       lane, on two tied latest lanes; latency and data every cycle; no drop.
+       Then host lanes 0 to 3 and 4 to 7 quiet in turn: every slice leaves by
+       one gap drop and joins again, ``DROPS`` 1 on each slice, ``EVENTS[2]``
+       without ``EVENTS[1]``
+     - 0.8 s (16 us)
    * - ``+test=period +seed=3``
-     - P = 1500, 1501, 1503, 1504; 1503 by two writes in one round trip;
-       writes below 1500 refused; relock and steady window at each
-     - 1.1 s
+     - P = 1500, 1501, 1503, 1509, 1512, every residue mod 5; 1503 by two
+       writes in one round trip; writes below 1500 refused; relock and steady
+       window at each
+     - 1.9 s (24 us)
    * - ``+test=skew +seed=2``
-     - Lanes starting one AM period apart; a commit naming a host lane unused
-       until then; skew steps forward and back in mid-traffic
-     - 0.6 s
+     - Lanes starting one AM period apart, with the join stalls bounded; a
+       valid gap on the unused latest lane, whose slices leave by underflow
+       (``DROPS`` 1 each, ``EVENTS[1]`` without ``EVENTS[2]``) and join again;
+       a commit naming that lane; skew steps forward and back in mid-traffic
+     - 1.8 s (19 us)
    * - ``+test=ring +seed=3``
      - Reset values, read-only and unused addresses, nodes no one serves,
        undefined bits; period-first bring-up; two writes in one round trip;
        refused shadow writes and second commit counted in ``REFUSED``; withdraw
-     - 0.9 s
+     - 1.4 s (20 us)
    * - ``+test=offsets +seed=2``
      - Slot offsets 0, 16, 17, 19 (and 1, 4, 11, 15) with P = 1503; offsets
        above 19 refused
-     - 0.5 s
+     - 0.5 s (8 us)
    * - ``+test=reset_core +seed=3``
      - Core reset alone at 64 cycles in mid-traffic with a commit pending
        (applies at once) and without (map cleared); ``STATUS[3]``,
        ``EVENTS[7]``, counters cleared
-     - 1.0 s
+     - 1.1 s (18 us)
    * - ``+test=reset_ring +seed=2``
-     - Ring reset alone at 16 cycles in mid-traffic; the core keeps every word
-       and its map; frame in reset and in the first cycle after; reset values;
-       the pending request cleared
-     - 0.6 s
+     - Ring reset alone at 16 cycles in mid-traffic, seven times, each starting
+       at another cycle of a back-to-back frame stream, so that both ends of
+       the reset meet every byte of a frame; the core keeps every word and its
+       map; reset values; the pending request cleared; the lanes lock and align
+       again at the reset period, 16384
+     - 2.0 s (31 us)
    * - ``+test=reset_both +seed=1``
      - Random traffic and ring bytes before any reset; both resets at their
        minimum in either order, twice
-     - 1.2 s
+     - 1.5 s (26 us)
    * - ``+test=reset_sweep +seed=1``
      - Core reset started at every core cycle of the measured snapshot
        handshake of a commit (76 cycles, plus 8); outcome of each
-     - 2.1 s
+     - 2.4 s (46 us)
    * - ``+test=faults +seed=1``
-     - Quiet lane for 1,000 cycles; late relock 20 words behind with
-       P = 1501; commit issued with the coming AM at position 3; latest lane
-       leaves (missing slices) and recovery brings latency back
-     - 2.0 s
+     - AM errors on host lane 0 (one and two misses keep lock and alignment,
+       three lose lock one PCS lane after the other); lane 0 leaving and
+       joining again past two missed AMs, with its stall bounded; each slice of
+       lane 0 joining alone at an AM at position 1 to 4; quiet lane for 1,000
+       cycles; late relock 20 words behind with P = 1501; commit issued with
+       the coming AM at position 3; latest lane leaves (missing slices) and
+       recovery within one AM period brings latency back
+     - 3.8 s (40 us)
    * - ``+test=retrain +seed=1``
      - Retrain to phases 11, 8, 9, 10 on host lane 2; a commit naming a dead
        lane stays pending, is withdrawn, the shadow accepts writes again
-     - 1.0 s
+     - 1.1 s (15 us)
 
-All twelve take about 12 s of simulation. Plusargs for diagnosis: ``+dump``
-(registers), ``+trace_from=N +trace_to=M`` (outputs per cycle), ``+no_check``.
+The twelve runs simulate 274 us. On a quiet machine they take 12 to 14 s
+(about 20 us a second), and 19.1 s in the run above, with the machine's load
+average near ten. Plusargs for diagnosis: ``+dump`` (registers),
+``+trace_from=N +trace_to=M`` (outputs per cycle), ``+no_check``.
+
+Host lane 0 takes the AM errors and the lone joins because ``dut.u_lane0`` is
+the instance that the partition's own sign-off judges.
 
 Figures
 -------
@@ -245,106 +263,17 @@ Figures
      - 14
      - ``+test=workload +seed=1``
 
+Mutants and coverage
+--------------------
+
+These figures come from the configurations ``signoff/ifm_top.toml`` and
+``signoff/ifm_lane.toml`` on the RTL of the working tree that carries the fix
+of stale AM marks in ``deskew_ctrl`` and the split of underflow and gap-drop
+events, with the bench described here.
+
+@MUTANTS@
+
 Open findings
 -------------
 
-On the RTL of the commit that adds this paragraph, eleven of the twelve runs
-pass under ``signoff run --only bench``. One fails:
-
-- ``faults``: the quiet lane's slices, two AM periods after they left by gap
-  drop, join again on their old AM mark (its epoch matches every second AM,
-  and fewer than 120 words follow it) and replay old words as valid.
-
-Three earlier failures were fixed in the RTL: ``opt_data`` held a word in the
-first cycle of a core reset (``reset_core``, ``reset_both``), and a slice set
-its offset and joined at a predicted AM whose compare had missed
-(``retrain``). The second fix delays each AM mark by two words, which raised
-the latency of the latest slice from 12 to 14 cycles.
-
-Own checks
-----------
-
-These checks cover what the sign-off command does not measure. Each prints a
-PASS or FAIL line with its figure for every item and a summary, and fails when
-it cannot run (a missing file, an unread report, a crash). Each is also run on
-a planted fault and must fail on it (``make check_faults``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - What it measures
-     - Limit
-     - README target
-   * - ``check_vt_share``
-     - Share of standard cells whose master is SLVT, by count, in a level's
-       database. Fill, decap and tap cells are not counted; ties, buffers,
-       clock cells and flops are.
-     - 32% at each level
-     - SLVT share
-   * - ``check_aging_derate``
-     - The late derate that the timer applies after the SDC is read as the
-       flow reads it, in each mode and corner: buffers, inverters and clock
-       gates on the worst path of each clock, and the SRAM's read arc, timed
-       with and without the SDC's derates.
-     - 1.10 on cells (data and clock paths), 1.15 on the SRAM
-     - the aged setup and hold rows
-   * - ``check_reset_x``
-     - Four-state simulation of the synthesized netlists of both levels from
-       power-up, with both resets held for their minimum lengths and the host
-       idle: the control outputs (``opt_valid``, ``opt_am``,
-       ``opt_am_slot``, ``ring_out_valid``, ``ring_out_data``,
-       ``status_*``), ``opt_data`` while not valid, and every flop behind a
-       clock gate.
-     - no unknown value after the release; ``opt_data`` zero
-     - none (Resets and modes)
-   * - ``check_scan_shift``
-     - Traces each chain from ``scan_out`` to ``scan_in`` in the
-       scan-stitched netlist, counts its flops and inversions, then shifts a
-       random pattern through every chain in shift mode.
-     - every chain whole, every scan flop on one chain, no wrong or unknown
-       bit
-     - none (Resets and modes: full scan)
-   * - ``check_clock_trunks``
-     - Wire length of the clock trunks on their layers, in a routed
-       database. A trunk is a clock net that drives only clock-tree cells;
-       at the top, every net into a partition's clock pin is one too.
-     - 100% on M5 and M6 in a partition, M6 and M7 at the top, M6 alone into
-       a partition; vias, and wires within 1 um of a pin of the net, aside
-     - clock trunks
-   * - ``check_reserved_tracks``
-     - Signal and power wires, their vias, pins and cell shapes of the
-       partition on the reserved M6 tracks, with the spacing that the top's
-       wire needs.
-     - none
-     - reserved tracks
-   * - ``check_flat_timing``
-     - Setup and hold slack of the top with the eight partitions linked from
-       their final netlist and each level's parasitics, per mode and corner;
-       also the clock insertion at every register of both levels, as a
-       figure.
-     - WNS 0, every register clocked, every loaded net annotated
-     - the setup and hold rows, across both levels
-
-Some targets stay with the sign-off command and have no own check:
-
-- latency and throughput, which are goals of the top's configuration
-  (``signoff run signoff/ifm_top.toml --only lock,design,bench,goals`` judges
-  them without a layout);
-- the clock transition of 50 ps, held by its electrical check in every mode
-  and corner, and clock insertion and skew at each level, given by its clocks
-  check;
-- the 5% derates of on-chip variation, early and late, and the SRAM's 10%,
-  held by its SDC check; the aging check holds only the late share above
-  them.
-
-OpenSTA passes no rising edge through an ASAP7 clock gate whose test enable
-holds it open, so in ``shift`` the registers behind the gates would go
-untimed. The flat timing reads the sequential libraries from copies in which
-the gate's falling arc has no condition, and checks that every register sees a
-clock.
-
-The reset simulation judges flops that take the SRAMs' read data straight
-apart: they hold the memory's content, which no reset defines, and the run
-only counts them. A swap of two flops inside one chain does not change what
-the shift shows, so the scan check cannot find it.
+@FINDINGS@

@@ -129,3 +129,13 @@ and routing. The commit is the one whose files made the run.
      - not run
      - 108,768 die (crossbar density 0.4)
      - the commit that adds this row
+   * - `lane-03 <lane-03-route.rst>`_
+     - ifm_lane
+     - GDS and sign-off (FAIL)
+     - -32.8 routed (func SS, propagated clock, extracted)
+     - -818
+     - -26.2 SS, -21.4 FF (host_data into the host register)
+     - 0
+     - 0
+     - 6,504 die; 2,849 cells and 1,124 macros
+     - the commit that adds this row

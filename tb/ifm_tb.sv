@@ -1668,6 +1668,7 @@ module ifm_tb;
     longint   first;
     longint   blanks;
     int       stall;
+    logic [31:0] missing;
     lane_map_t next;
     logic [31:0] data;
     logic [31:0] saved;
@@ -1737,6 +1738,26 @@ module ifm_tb;
     core_cycles(2 * am_cycles());
     clear_faults();
     steady(600, 8'hff, "after host lane 0 joined again");
+
+    // Each slice of host lane 0 leaves alone and joins again alone, at an AM
+    // word at position 1 to 4, where only the positions before the AM are
+    // not valid
+    for (int p = 0; p < SLICES; p++) begin
+      allow_fault(0, 0, 1);
+      missing = saved;
+      missing[8 * p +: 5] = 5'(slice_lanes[1][0]);
+      ring_write(NODE_LANE + 0, REG_SLICE_LANES, missing);
+      wait_unaligned(32'h1 << p);
+      forever begin
+        wait_lane_after_am(0, 10);
+        if (positive_mod(model.next_am(stimulus.newest(0)) - scoreboard.last_read, 5) == p + 1) break;
+      end
+      ring_write(NODE_LANE + 0, REG_SLICE_LANES, saved);
+      wait_aligned(32'h0000_000f);
+      core_cycles(am_cycles() / 2);
+      clear_faults();
+    end
+    steady(600, 8'hff, "after the slices of host lane 0 joined alone");
     clear_events();
 
     // One quiet host lane; the other seven keep running

@@ -135,6 +135,25 @@ set clock_x [expr {$die_width / 2}]
 place_pin -pin_name core_clk -layer M6 -location [list [um $clock_x] [um [m6_y 0]]] \
   -pin_size [list [um $clock_length] [um $m6_width]]
 
+# Track 0 lies 16 nm from the edge, where no via to M5 fits inside the die (VIA56 takes 27 nm of
+# M5 on either side), and the router found no way in (DRT-0255). A second shape on free track 1,
+# joined to the first by a 32 nm bar, takes the partition's via; the first stays the pin on the
+# edge for the top. The second is 1 um long, so that the via lands inside it: the extractor
+# skips a net whose wire starts off its pin (RCX-0114).
+# A pin lists its shapes last made first, so the edge shape is made last.
+set clock_term [$block findBTerm core_clk]
+odb::dbBPin_destroy [lindex [$clock_term getBPins] 0]
+set clock_pin [odb::dbBPin_create $clock_term]
+set m6_layer [[ord::get_db_tech] findLayer M6]
+set clock_x0 [expr {$clock_x - $clock_length / 2}]
+odb::dbBox_create $clock_pin $m6_layer [expr {$clock_x - $m6_width / 2}] [m6_y 0] \
+  [expr {$clock_x + $m6_width / 2}] [m6_y 1]
+set inner_length 1000
+odb::dbBox_create $clock_pin $m6_layer [expr {$clock_x - $inner_length / 2}] [expr {[m6_y 1] - $m6_width / 2}] \
+  [expr {$clock_x + $inner_length / 2}] [expr {[m6_y 1] + $m6_width / 2}]
+odb::dbBox_create $clock_pin $m6_layer $clock_x0 0 [expr {$clock_x0 + $clock_length}] $m6_width
+$clock_pin setPlacementStatus FIRM
+
 # PIN CHECK
 set unplaced {}
 foreach bterm [$block getBTerms] {
@@ -148,11 +167,12 @@ if {[llength $unplaced]} {
 }
 
 # Every pin on a track of its layer, touching its edge; M6 pins on free tracks, in R0 and in MX.
+# The clock pin's inner shapes are left out.
 set misplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
+    foreach box [lrange [$bpin getBoxes] 0 0] {
       set layer [[$box getTechLayer] getName]
       set xc [expr {([$box xMin] + [$box xMax]) / 2}]
       set yc [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -86,7 +86,9 @@ puts "core_clk trunk [$core_root getName] drives [llength [$core_root getITerms]
 # A balanced tree from the trunk buffer to the eight clock pins, as short as the slew limit allows,
 # since whatever it takes beyond the lead is added to the register tree: from the centre of the
 # spine out along it to the middle of each half, then to each column, where one buffer drives the
-# pins of the north and the south partition.
+# pins of the north and the south partition. The buffers are fixed on their sites, and the cells
+# under them are legalised around them: left movable, the centre buffer was pushed 12.5 um west
+# out of the crowded crossbar block, and the east arm grew to 75 ps of slew (run top-cts-01).
 set branch_buffers {}
 proc branch_buffer {name size x y input} {
   global block db clock_vt branch_buffers
@@ -96,8 +98,34 @@ proc branch_buffer {name size x y input} {
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output
-  $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
-  $buffer setPlacementStatus PLACED
+  set placed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} continue
+    set site [[$row getSite] getWidth]
+    set left [expr {[$box xMin] + ($x - [$master getWidth] / 2 - [$box xMin]) / $site * $site}]
+    # Well taps in the row stay where they are; the buffer steps east past one.
+    set fixed {}
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && [$other yMin] == [$box yMin]
+          && [$other xMax] > $left - 10 * $site && [$other xMin] < $left + [$master getWidth] + 10 * $site} {
+        lappend fixed [list [$other xMin] [$other xMax]]
+      }
+    }
+    foreach span [lsort -integer -index 0 $fixed] {
+      if {[lindex $span 1] > $left && [lindex $span 0] < $left + [$master getWidth]} {
+        set left [expr {[lindex $span 1]}]
+      }
+    }
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $left [$box yMin]
+    set placed 1
+  }
+  if {!$placed} {
+    error "no row under $name at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
+  }
+  $buffer setPlacementStatus FIRM
   lappend branch_buffers $buffer
   return $output
 }

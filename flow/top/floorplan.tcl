@@ -195,6 +195,9 @@ foreach layer_name {M3 M5 M6} {
       foreach mpin [$mterm getMPins] {
         foreach shape [$mpin getGeometry] {
           if {[[$shape getTechLayer] getName] ne $layer_name} continue
+          # Only shapes on the partition's edge are reached from the top.
+          if {[$shape xMin] > 0 && [$shape yMin] > 0 && [$shape xMax] < [$lane_master getWidth] \
+              && [$shape yMax] < [$lane_master getHeight]} continue
           if {$horizontal} {
             set local [expr {([$shape yMin] + [$shape yMax]) / 2}]
             set centre [expr {$flip_y ? [$box yMax] - $local : [$box yMin] + $local}]
