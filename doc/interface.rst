@@ -470,4 +470,4 @@ Requests that meet
    * - Two slices join at one read-side AM
      - Both join in the same cycle.
    * - A frame to a node that is in ring reset
-     - The ring reset takes effect at the second ``ring_clk`` edge after ``ring_rst_n`` falls, when its synchronizer output falls. A byte presented before that edge may be taken and is then cleared by the reset, with no response. From that edge until the synchronized reset rises again the ring port accepts no bytes and ``ring_out_valid`` is low.
+     - The synchronizer output falls at the second ``ring_clk`` edge after ``ring_rst_n`` falls, and the ring registers take the reset at the third. A byte presented before the third edge may be taken and is then cleared by the reset, with no response. From the third edge until the second edge after the pin rises the ring port accepts no bytes and ``ring_out_valid`` is low.

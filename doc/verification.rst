@@ -65,16 +65,18 @@ Optical side, every cycle from the 32nd cycle of the first reset:
   (power-up) or in a declared disruption (core reset, period change, ring reset
   that restores the reset period).
 - A lane enters service only at a join or a commit, in the first word that
-  can be valid. In the AM word the positions before the AM ``q`` are not
-  valid, and so is the word before it, from which slots below the slot offset
-  ``r`` take indices ``20 - r`` and up. Whichever slices join, the lane enters
-  0 to 1 words after the AM word when ``q`` is 0 (0 only when ``r`` is below
-  4), 1 word after it when ``q`` is 1 or more and no index from ``20 - r`` up
-  lies before the AM, and else 1 to 2 words after it.
+  can be valid. In the AM word the positions before the AM's position ``q``
+  are not valid, and neither is the word before it, from which slots below
+  the slot offset ``r`` take indices ``20 - r`` and up. Whichever slices join,
+  the bounds follow. With ``q`` at 0 the lane enters in the AM word itself if
+  ``r`` is 0, in it or the next word if ``r`` is 1 to 3, and in the next word
+  otherwise. With ``q`` at 1 or more it enters in the next word, or in the one
+  after if an index from ``20 - r`` up lies at a position below ``q``.
 - A lane in service is valid in every read unless its host lane is under a
-  declared fault (skew step, quiet period, retrain, missing slices). Only after
-  a skew step may the faulted lane's PCS lanes carry wrong symbols, until it is
-  aligned again: the lock keeps a shifted lane for three missed AMs.
+  declared fault (skew step, quiet period, retrain, missing slices, three
+  missed AMs). Only after a skew step may the faulted lane's PCS lanes carry
+  wrong symbols, until it is aligned again: the lock keeps a shifted lane for
+  three missed AMs.
 - Commits. The map changes at an AM word at position 0, after the last read
   that showed a changed lane on the old map; at once only while nothing is
   read. Once ``STATUS`` shows the commit applied, no word follows the old map.
@@ -143,14 +145,12 @@ Readings of the documents
 - In the workload, "the AM of the latest slice at position 4" is covered by a
   period of 4 mod 5, so the read-side AM takes every position in the window.
   The latest host lane goes to optical lane 5 with slot offset 18.
-- Ring reset entry. The interface note (Requests that meet) has the reset take
-  effect at the second ``ring_clk`` edge after the pin falls, when the
-  synchronizer output falls. The registers see that output at the next edge,
-  so a byte already on its way out can still show ``ring_out_valid`` in the
-  cycle after the second edge. We check ``ring_out_valid`` low from the third
-  edge on and read "until the synchronized reset rises again" as up to and
-  including the second edge after the pin rises. A byte taken at the second
-  edge is cleared at the third, which is the same as not taken.
+- Ring reset entry. The interface note (Requests that meet) has the ring
+  registers take the reset at the third ``ring_clk`` edge after the pin falls,
+  one edge after the synchronizer output falls, and the port idle up to the
+  second edge after the pin rises. We check ``ring_out_valid`` low over exactly
+  those edges. A byte taken at the second edge is cleared at the third, which
+  is the same as not taken.
 - Core reset entry. The interface note states no edge for the core. We take
   the fourth edge from the reset structure in the specification (Resets and
   modes).
@@ -164,8 +164,8 @@ Runs
 
 Each run ends with a summary line and ``BENCH PASS`` or ``BENCH FAIL``; a
 watchdog (``+watchdog_us``, default 120) ends a run that hangs. Times are the
-simulation walltimes of one ``signoff run signoff/ifm_top.toml --only bench``
-on a loaded machine, with the simulated time beside them.
+simulation walltimes of one ``signoff run signoff/ifm_top.toml --only bench``,
+with the simulated time beside them.
 
 .. list-table::
    :header-rows: 1
@@ -177,54 +177,54 @@ on a loaded machine, with the simulated time beside them.
      - All eight lanes, 32 slices, shuffled PCS lanes and phases, skew up to 60
        words, P = 1504, slot offsets random with 18 on the latest lane; the
        figures; ``LOCK``, ``PHASE_LANES``, ``ALIGNED``, ``STATUS``, pins
-     - 0.7 s (11 us)
+     - 0.4 s (11 us)
    * - ``+test=gaps +seed=2``
      - Valid gaps on an early lane (one longer than its lead), on the latest
        lane, on two tied latest lanes; latency and data every cycle; no drop.
        Then host lanes 0 to 3 and 4 to 7 quiet in turn: every slice leaves by
        one gap drop and joins again, ``DROPS`` 1 on each slice, ``EVENTS[2]``
        without ``EVENTS[1]``
-     - 0.8 s (16 us)
+     - 0.7 s (16 us)
    * - ``+test=period +seed=3``
      - P = 1500, 1501, 1503, 1509, 1512, every residue mod 5; 1503 by two
        writes in one round trip; writes below 1500 refused; relock and steady
        window at each
-     - 1.9 s (24 us)
+     - 1.0 s (24 us)
    * - ``+test=skew +seed=2``
      - Lanes starting one AM period apart, with the join stalls bounded; a
        valid gap on the unused latest lane, whose slices leave by underflow
        (``DROPS`` 1 each, ``EVENTS[1]`` without ``EVENTS[2]``) and join again;
        a commit naming that lane; skew steps forward and back in mid-traffic
-     - 1.8 s (19 us)
+     - 0.7 s (19 us)
    * - ``+test=ring +seed=3``
      - Reset values, read-only and unused addresses, nodes no one serves,
        undefined bits; period-first bring-up; two writes in one round trip;
        refused shadow writes and second commit counted in ``REFUSED``; withdraw
-     - 1.4 s (20 us)
+     - 0.7 s (20 us)
    * - ``+test=offsets +seed=2``
      - Slot offsets 0, 16, 17, 19 (and 1, 4, 11, 15) with P = 1503; offsets
        above 19 refused
-     - 0.5 s (8 us)
+     - 0.3 s (8 us)
    * - ``+test=reset_core +seed=3``
      - Core reset alone at 64 cycles in mid-traffic with a commit pending
        (applies at once) and without (map cleared); ``STATUS[3]``,
        ``EVENTS[7]``, counters cleared
-     - 1.1 s (18 us)
+     - 0.6 s (18 us)
    * - ``+test=reset_ring +seed=2``
      - Ring reset alone at 16 cycles in mid-traffic, seven times, each starting
        at another cycle of a back-to-back frame stream, so that both ends of
        the reset meet every byte of a frame; the core keeps every word and its
        map; reset values; the pending request cleared; the lanes lock and align
        again at the reset period, 16384
-     - 2.0 s (31 us)
+     - 1.0 s (31 us)
    * - ``+test=reset_both +seed=1``
      - Random traffic and ring bytes before any reset; both resets at their
        minimum in either order, twice
-     - 1.5 s (26 us)
+     - 0.8 s (26 us)
    * - ``+test=reset_sweep +seed=1``
      - Core reset started at every core cycle of the measured snapshot
        handshake of a commit (76 cycles, plus 8); outcome of each
-     - 2.4 s (46 us)
+     - 1.5 s (46 us)
    * - ``+test=faults +seed=1``
      - AM errors on host lane 0 (one and two misses keep lock and alignment,
        three lose lock one PCS lane after the other); lane 0 leaving and
@@ -233,16 +233,17 @@ on a loaded machine, with the simulated time beside them.
        cycles; late relock 20 words behind with P = 1501; commit issued with
        the coming AM at position 3; latest lane leaves (missing slices) and
        recovery within one AM period brings latency back
-     - 3.8 s (40 us)
+     - 1.6 s (40 us)
    * - ``+test=retrain +seed=1``
      - Retrain to phases 11, 8, 9, 10 on host lane 2; a commit naming a dead
        lane stays pending, is withdrawn, the shadow accepts writes again
-     - 1.1 s (15 us)
+     - 0.6 s (15 us)
 
-The twelve runs simulate 274 us. On a quiet machine they take 12 to 14 s
-(about 20 us a second), and 19.1 s in the run above, with the machine's load
-average near ten. Plusargs for diagnosis: ``+dump`` (registers),
-``+trace_from=N +trace_to=M`` (outputs per cycle), ``+no_check``.
+The twelve runs simulate 274 us and took 9.9 s in all (``rtl_simulation_s``)
+in the run of the table. The time follows the machine's load: an earlier run of
+the same bench, with the load average near ten, took 19.1 s. Plusargs for
+diagnosis: ``+dump`` (registers), ``+trace_from=N +trace_to=M`` (outputs per
+cycle), ``+no_check``.
 
 Host lane 0 takes the AM errors and the lone joins because ``dut.u_lane0`` is
 the instance that the partition's own sign-off judges.
@@ -267,13 +268,125 @@ Mutants and coverage
 --------------------
 
 These figures come from the configurations ``signoff/ifm_top.toml`` and
-``signoff/ifm_lane.toml`` on the RTL of the working tree that carries the fix
-of stale AM marks in ``deskew_ctrl`` and the split of underflow and gap-drop
-events, with the bench described here.
+``signoff/ifm_lane.toml`` on the current RTL, which clears stale AM marks in
+``deskew_ctrl``, reports underflows and gap drops apart and takes the crossbar
+select from registers, with the bench described here.
 
-@MUTANTS@
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Result
+   * - Bench
+     - ``signoff run signoff/ifm_top.toml --only bench``
+     - 12 of 12 runs pass, 9.9 s
+   * - Mutants, top
+     - ``signoff run signoff/ifm_top.toml --only mutants``
+     - 30 of 30 caught over all modules (one more proved equivalent and
+       redrawn), 17 of 20 in control logic
+   * - Mutants, partition
+     - ``signoff run signoff/ifm_lane.toml --only mutants``
+     - 26 of 30 caught over all modules (three proved equivalent and two set
+       aside, all redrawn), 15 of 20 in control logic (two equivalent and one
+       set aside, redrawn)
+   * - Coverage, top
+     - ``signoff run signoff/ifm_top.toml --only coverage``
+     - lines 861 of 861, branches 289 of 289 (100%)
+   * - Coverage, partition
+     - ``signoff run signoff/ifm_lane.toml --only coverage``
+     - lines 394 of 394, branches 108 of 108 (100%)
+
+The partition's mutants sit in ``dut.u_lane0`` of the top's bench. A mutant
+that hangs a run counts as caught. No coverage exclusion is used.
+
+Mutants that survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Why no run sees it
+   * - top
+     - 92: ``s2_phase`` of lane 7 slice 1 never loads (``deskew_port``)
+     - The mark of that slice then follows the compare of phase 0. It is lost
+       only at AMs that land in the current slice word while the slice's phase
+       is not 0, and the slice still marks at the other AMs, which is enough
+       for its joins and for the recovery skips of the runs.
+   * - top
+     - 99: ``ahead`` inverted in the epoch of an aligned slice's AM, lane 2 slice 3
+     - It changes the epoch only when an aligned slice's AM lands off its
+       broadcast position, that is with a position error. An aligned slice
+       holds at most 120 words and the broadcast switches half a period (150
+       words or more) after each read-side AM, so no input makes one.
+   * - top
+     - 109: ``pending && !changed`` inverted for ``pending_pos``, lane 4 slice 3
+     - The position of a pending AM keeps the value of the previous one. That
+       position decides only which positions of the AM word are marked not
+       valid when the slice joins there, and no run has this slice join at a
+       pending AM where the old value moves its optical lane's first valid
+       word.
+   * - partition
+     - 0: ``pending_error_next`` stuck at 0, slice 2
+     - Position-error path, unreachable as for top mutant 99.
+   * - partition
+     - 10: ``found[0]`` stuck at 0 in the phase choice of slice 2
+     - It changes the phase chosen only while two locked phases carry the
+       slice's number. The slice is then a duplicate, not selected and not
+       valid, and it sets its phase again before it can join.
+   * - partition
+     - 15: the stage-1 term of ``unverified_next`` lost, slice 1
+     - The slice becomes a candidate one host word before the compare of the
+       AM that set its offset is known. It shows only if a read-side AM word
+       falls in that word and the compare then fails, and no run lines the two
+       up.
+   * - partition
+     - 31: ``stat_parity_err[0]`` stuck at 0
+     - A parity error needs a corrupted SRAM word, and no input corrupts one.
+   * - partition
+     - 90: the reset term of the ingress word clock gate inverted
+     - The gate then runs in every cycle out of reset. The registers behind it
+       only reload the held host word, and the FIFO writes nothing until the
+       next valid word reloads them.
+   * - partition
+     - 92: ``slot < broadcast_pos`` stuck at 1 in the epoch, slice 1
+     - It changes the epoch of a word without an AM. The pending AM in the
+       next word takes the epoch it kept, which is the same.
+   * - partition
+     - 96: the FIFO read clock gate always enabled
+     - The output register then loads in every cycle, but its symbol valid
+       bits follow the read, so the extra loads are never valid words.
+   * - partition
+     - 100: ``ahead`` inverted in the epoch of an aligned slice's AM, slice 1
+     - Position-error path, as top mutant 99.
+   * - partition
+     - 111: ``s2_set`` loads in valid gaps too, slice 1
+     - It matters only when a valid gap falls between the AM word that set a
+       slice's offset and its compare, with the compare failing. No run has a
+       valid gap on host lane 0 at such a word.
 
 Open findings
 -------------
 
-@FINDINGS@
+With the current RTL all twelve runs pass. The ``faults`` run failed before
+the fix of stale AM marks: the quiet lane's slices, two AM periods after they
+left by gap drop, joined again on their old AM mark (its epoch matches every
+second AM) and replayed old words as valid. The RTL now also reports
+underflows and gap drops apart, so ``EVENTS[1]`` and ``EVENTS[2]`` are set
+apart, which the runs ``gaps``, ``skew`` and ``faults`` check.
+
+Earlier failures fixed in the RTL: ``opt_data`` held a word in the first cycle
+of a core reset (``reset_core``, ``reset_both``), and a slice set its offset
+and joined at a predicted AM whose compare had missed (``retrain``). The
+second fix delays each AM mark by two words, which raised the latency of the
+latest slice from 12 to 14 cycles.
+
+Weak spots that stay:
+
+- Position errors cannot be made from the pins, so ``ERRORS[7:4]``, the
+  position-error event and their logic are seen only at their reset value.
+- Parity errors cannot be made from the pins either, so ``ERRORS[3:0]`` and
+  ``EVENTS[3]`` are seen only at zero.
+- The 8-bit counters are never driven to saturation.
+- The ``status_*`` pins are compared with the registers only at quiet moments.
