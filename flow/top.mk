@@ -78,7 +78,7 @@ $(TOP)/3_pdn.odb: $(TOP_STAMPS)/pdn
 	$(call run,env $(top_env) openroad -no_init -exit $(TOP_DIR)/pdn.tcl,$(TOP_LOGS)/3_pdn.log)
 
 $(TOP_STAMPS)/place: $(TOP)/3_pdn.odb FORCE
-	$(call stamp,$< $(TOP_DIR)/place.tcl $(TOP_DIR)/partition_budgets.tcl $(TOP_LANE_VIEWS) $(COMMON_FILES) \
+	$(call stamp,$< $(TOP_DIR)/place.tcl $(TOP_DIR)/scan_swap.tcl $(TOP_DIR)/scan_stitch.tcl $(TOP_DIR)/partition_budgets.tcl $(TOP_LANE_VIEWS) $(COMMON_FILES) \
 	  $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_SDC_FILES),TOP_PLACE_DENSITY TOP_CROSSBAR_DENSITY LANE_LIB_SLOW)
 
 $(TOP)/4_place.odb: $(TOP_STAMPS)/place
@@ -105,10 +105,10 @@ clean_top:
 
 # CLOCK TREE
 # The partition's insertion delay in ps, the mean late arrival at its flops at each corner after its
-# tree: the partition pins lead the top's registers by it while the partition is timed by its
-# budgets. A view after the partition's tree gives its own.
-TOP_PARTITION_INSERTION_SLOW ?= 215
-TOP_PARTITION_INSERTION_FAST ?= 138
+# tree, from its own timing reports: the partition pins lead the top's registers by it. A view's
+# clock tree path is no substitute: its minimum is the SRAMs' early branch and it carries no derate.
+TOP_PARTITION_INSERTION_SLOW ?= 221
+TOP_PARTITION_INSERTION_FAST ?= 143
 export TOP_PARTITION_INSERTION_SLOW TOP_PARTITION_INSERTION_FAST
 
 TOP_TIMING_FILES := $(TOP_DIR)/timing.tcl $(TOP_DIR)/partition_budgets.tcl $(TOP_DIR)/partition_clock.tcl \

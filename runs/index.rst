@@ -139,3 +139,13 @@ and routing. The commit is the one whose files made the run.
      - 0
      - 6,504 die; 2,849 cells and 1,124 macros
      - the commit that adds this row
+   * - `top-cts-01 <top-cts-01-scan-and-tree.rst>`_
+     - ifm_top
+     - clock tree, propagated clocks; global route
+     - -42.4 after the tree, -121.3 after global route
+     - -89.4 after the tree, -23,057 after global route
+     - +17.9 SS, +6.1 FF (func); +29.2 SS, +8.2 FF (shift)
+     - 45,679 (M2 17,627)
+     - not run
+     - 108,767 die; 64,785 design area
+     - top flow of the working tree, uncommitted

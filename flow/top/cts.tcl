@@ -115,7 +115,7 @@ proc branch_buffer {name size x y input} {
     }
     foreach span [lsort -integer -index 0 $fixed] {
       if {[lindex $span 1] > $left && [lindex $span 0] < $left + [$master getWidth]} {
-        set left [expr {[lindex $span 1]}]
+        set left [lindex $span 1]
       }
     }
     $buffer setOrient [$row getOrient]
@@ -164,7 +164,7 @@ reference_partition_budgets
 # The partition pins must lead the mean register arrival of the top by the partition's insertion
 # delay, late at SS. Whichever of the branch and the register tree arrives early gets buffers at its
 # root, one at a time, until the two meet within half a buffer's delay.
-set lane_latency [lane_insertion $::env(LANE_LIB_SLOW) $::env(TOP_PARTITION_INSERTION_SLOW)]
+set lane_latency $::env(TOP_PARTITION_INSERTION_SLOW)
 
 proc mean_late {pins} {
   set total 0.0
@@ -175,8 +175,7 @@ proc mean_late {pins} {
 }
 set core_registers {}
 foreach pin [all_registers -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match ICG* [get_property $cell ref_name]] || [get_property $cell ref_name] eq "ifm_lane"} continue
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "ifm_lane"} continue
   if {[lsearch -exact [get_full_name [get_property $pin clocks]] core_clk] >= 0} {
     lappend core_registers $pin
   }

@@ -1,20 +1,3 @@
-# The partition's insertion delay, late at one corner: the middle of the clock tree path of a view
-# written after the partition's tree, or the given figure without a view.
-proc lane_insertion {liberty figure} {
-  if {$liberty eq ""} {
-    return $figure
-  }
-  set stream [open $liberty]
-  set text [read $stream]
-  close $stream
-  if {![regexp {pin\("?core_clk"?\)\s*\{(.*?)\n    \}} $text -> pin]
-      || ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $pin -> early]
-      || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $pin -> late]} {
-    error "$liberty gives core_clk no clock tree path"
-  }
-  expr {($early + $late) / 2}
-}
-
 # The tree clocks each partition pin ahead of the top's registers by the partition's own insertion
 # delay, so that the partition's registers see the top's mean arrival. Once the tree is built, the
 # budgets of partition_budgets.tcl count from the top's mean arrival, as the top's port budgets do;

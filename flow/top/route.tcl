@@ -33,23 +33,10 @@ if {$step eq "global"} {
   tee -file $reports/7_1_groute_layers.rpt [list global_route -congestion_iterations $::env(TOP_GROUTE_ITERATIONS) \
     -allow_congestion -verbose -congestion_report_file $reports/7_1_groute_congestion.rpt]
 
-  # REPAIR
-  # On the route's parasitics, with the scan enables free as after the tree.
-  set test_ports [get_ports {scan_en scan_mode}]
-  unset_case_analysis $test_ports
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 5 -repair_tns 100
-  repair_timing -hold -hold_margin 5
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/7_1_groute_congestion_final.rpt
-  set_case_analysis 0 $test_ports
-  global_connect
-  check_placement -verbose -report_file_name $reports/7_1_groute_check_placement.rpt
-
   # REPORTS
-  estimate_parasitics -global_routing
+  # Repair on the route's parasitics waits for a route without overflow: at 45,679 its first electrical
+  # pass had not finished after 18 minutes (run top-cts-01).
+  estimate_parasitics -global_routing -spef_file $out/7_1_groute.spef
   report_worst_slack -max > $reports/7_1_groute_slack.rpt
   report_tns -max >> $reports/7_1_groute_slack.rpt
   report_worst_slack -min >> $reports/7_1_groute_slack.rpt

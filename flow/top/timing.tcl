@@ -48,6 +48,7 @@ set arrivals [dict create]
 set unclocked 0
 set slew 0.0
 foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "ifm_lane"} continue
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
     incr unclocked
@@ -95,7 +96,7 @@ set lane_pins_mean [expr {[tcl::mathop::+ {*}$lane_arrivals] / [llength $lane_ar
 puts $summary [format "partition_pin_arrival_ps %.1f" $lane_pins_mean]
 puts $summary [format "partition_pin_spread_ps %.1f" \
   [expr {[tcl::mathfunc::max {*}$lane_arrivals] - [tcl::mathfunc::min {*}$lane_arrivals]}]]
-set lane_latency [lane_insertion $lane_liberty $::env(TOP_PARTITION_INSERTION_[string toupper $corner])]
+set lane_latency $::env(TOP_PARTITION_INSERTION_[string toupper $corner])
 puts $summary [format "partition_insertion_ps %.1f" $lane_latency]
 puts $summary [format "partition_register_offset_ps %.1f" \
   [expr {$lane_pins_mean + $lane_latency - [tcl::mathop::+ {*}$core_times] / [llength $core_times]}]]
