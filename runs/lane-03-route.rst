@@ -164,7 +164,10 @@ view about 25 s, sign-off 1,076 s (4.6 GB).
 Sign-off
 --------
 
-``signoff run`` gave SIGNOFF FAIL with 23 checks passing, among them drc (no
+The first ``signoff run`` gave SIGNOFF FAIL with 23 checks passing. With the
+items below on the pending list and the partition's mutants caught by the
+later bench, the third run's database gave SIGNOFF OPEN with 24 passing (584 s,
+4.5 GB), among them drc (no
 marker beyond the 36,833 stock ones), lvs, routing, grid, ir (0.44%), power
 (42.6 mW), equiv, rtl, gatesim and clocks (latency 202 ps, skew 56.6 ps, port
 skew 40.4 ps against 47, clock slew 21.7 ps at TT). What failed:
@@ -194,10 +197,15 @@ skew 40.4 ps against 47, clock slew 21.7 ps at TT). What failed:
        side, and the extractor skips it (RCX-0114)
    * - record
      - no row for ``ifm_lane`` in ``runs/signoff.csv``
-     - not recorded: the run fails
-   * - mutants (open, on the pending list)
-     - 83.3%, 25 of 30
-     - the bench
+     - not recorded: the run was made from a build outside ``build/``
+
+A second run made the clock pin's inner shape 1 um long, so that the via
+would land on it, and raised the slew margin of the global route's repair to
+25%. The via again landed 40 nm beyond the shape (RCX-0114), the worst slew
+rose to 219.6 ps (22 pins at SS, 6 at FF) and shift hold at FF fell to
+-6.7 ps, so both changes were taken back. A third run from the floorplan
+gave this record's figures again, to the picosecond and to the router's
+violation count in each pass.
 
 Not run or not judged: the routed partition in the top, flat timing of the
 top with these views, a scan shift simulation on ``4_place.v``, and an

@@ -1,5 +1,6 @@
 set out [file normalize $::env(OUT_DIR)]
-read_db $out/4_place.odb
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "4_place"}]
+read_db $out/$stage.odb
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / 1000.0} }]
 
@@ -9,5 +10,5 @@ gui::set_display_controls "Tracks/*" visible false
 gui::set_display_controls "Layers/M5" visible false
 gui::set_display_controls "Layers/M6" visible false
 set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 800}]
-set image [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "$out/reports/4_place.png"}]
+set image [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "$out/reports/$stage.png"}]
 save_image -area $area -width $width $image

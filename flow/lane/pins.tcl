@@ -138,8 +138,7 @@ place_pin -pin_name core_clk -layer M6 -location [list [um $clock_x] [um [m6_y 0
 # Track 0 lies 16 nm from the edge, where no via to M5 fits inside the die (VIA56 takes 27 nm of
 # M5 on either side), and the router found no way in (DRT-0255). A second shape on free track 1,
 # joined to the first by a 32 nm bar, takes the partition's via; the first stays the pin on the
-# edge for the top. The second is 1 um long, so that the via lands inside it: the extractor
-# skips a net whose wire starts off its pin (RCX-0114).
+# edge for the top.
 # A pin lists its shapes last made first, so the edge shape is made last.
 set clock_term [$block findBTerm core_clk]
 odb::dbBPin_destroy [lindex [$clock_term getBPins] 0]
@@ -148,9 +147,8 @@ set m6_layer [[ord::get_db_tech] findLayer M6]
 set clock_x0 [expr {$clock_x - $clock_length / 2}]
 odb::dbBox_create $clock_pin $m6_layer [expr {$clock_x - $m6_width / 2}] [m6_y 0] \
   [expr {$clock_x + $m6_width / 2}] [m6_y 1]
-set inner_length 1000
-odb::dbBox_create $clock_pin $m6_layer [expr {$clock_x - $inner_length / 2}] [expr {[m6_y 1] - $m6_width / 2}] \
-  [expr {$clock_x + $inner_length / 2}] [expr {[m6_y 1] + $m6_width / 2}]
+odb::dbBox_create $clock_pin $m6_layer $clock_x0 [expr {[m6_y 1] - $m6_width / 2}] \
+  [expr {$clock_x0 + $clock_length}] [expr {[m6_y 1] + $m6_width / 2}]
 odb::dbBox_create $clock_pin $m6_layer $clock_x0 0 [expr {$clock_x0 + $clock_length}] $m6_width
 $clock_pin setPlacementStatus FIRM
 
