@@ -25,6 +25,7 @@ package ifm_checker_pkg;
     bit latency_check;
     bit may_drop   [LANES];
     bit fault_lane [PCS_LANES];
+    bit host_out   [LANES];      // every slice of the host lane is out of alignment
 
     // LANE MAP
     lane_map_t map_active;
@@ -39,7 +40,8 @@ package ifm_checker_pkg;
     int        switches;
 
     // SERVICE
-    bit in_service [LANES];
+    bit     in_service [LANES];
+    longint entry_read [LANES];    // read word in which the lane last entered service
 
     // HOST LANE GAPS UP TO THE LAST EDGE
     longint host_gaps [LANES];
@@ -73,6 +75,7 @@ package ifm_checker_pkg;
     int     lane_bad   [LANES];
     int     slot_lane  [LANES][SLOTS];
     longint slot_index [LANES][SLOTS];
+    int     slot_host  [SLOTS];
 
     function new(ifm_model m);
       model = m;
@@ -117,7 +120,9 @@ package ifm_checker_pkg;
       now_cycle = 0;
       for (int o = 0; o < LANES; o++) begin
         may_drop[o] = 0;
+        host_out[o] = 0;
         in_service[o] = 0;
+        entry_read[o] = -1;
         host_gaps[o] = 0;
         for (int s = 0; s < SLOTS; s++) begin
           slot_lane[o][s] = 0;
@@ -419,19 +424,27 @@ package ifm_checker_pkg;
       longint in_cycle;
       longint in_gaps;
       int     host;
-      for (int n = 0; n < PCS_LANES; n++) worst[n] = -1;
+      int     n;
+      bit     shown;
+      for (int k = 0; k < PCS_LANES; k++) worst[k] = -1;
       host_worst = -1;
       for (int o = 0; o < LANES; o++) begin
-        if (!valid[o]) continue;
+        shown = valid[o];
+        // A lane dark only because it carries a slice of a host lane that is
+        // out still reads its other slices with the shown lanes, and the
+        // latest aligned slice may be among them
+        if (!shown && !dark_slices(o)) continue;
         for (int s = 0; s < SLOTS; s++) begin
-          if (fault_lane[slot_lane[o][s]]) continue;
-          if (!model.capture_of(slot_lane[o][s], slot_index[o][s], in_cycle, in_gaps, host)) begin
+          if (!shown && host_out[slot_host[s]]) continue;
+          n = shown ? slot_lane[o][s] : model.word_lane[s];
+          if (fault_lane[n]) continue;
+          if (!model.capture_of(n, shown ? slot_index[o][s] : model.word_index[s], in_cycle, in_gaps, host)) begin
             uncaptured++;
             continue;
           end
           value = int'(cycle - in_cycle + 1 - (host_gaps[host] - in_gaps));
-          if (value > worst[slot_lane[o][s]]) worst[slot_lane[o][s]] = value;
-          if (host == latest_host && value > host_worst) host_worst = value;
+          if (value > worst[n]) worst[n] = value;
+          if (shown && host == latest_host && value > host_worst) host_worst = value;
         end
       end
       latest = -1;
@@ -444,6 +457,26 @@ package ifm_checker_pkg;
           fail($sformatf("latency of the latest slice is %0d cycles, limit %0d", latest, LATENCY_LIMIT));
       end
       if (measuring && host_worst > latency_figure) latency_figure = host_worst;
+    endfunction
+
+    // Predicts dark lane o for this read and the source host lane of each
+    // slot; true when the lane uses all its slices and some are out
+    function bit dark_slices(int o);
+      int        r;
+      int        index;
+      bit        any_out;
+      lane_map_t map;
+      model.predict(o, current, previous, map_current, map_previous);
+      if (!model.word_used) return 0;
+      r       = model.slot_offset[o];
+      any_out = 0;
+      for (int s = 0; s < SLOTS; s++) begin
+        index = (s >= r) ? s - r : SLOTS + s - r;
+        map   = (s >= r) ? map_current : map_previous;
+        slot_host[s] = int'(map[o][index % SLICES].source);
+        if (host_out[slot_host[s]]) any_out = 1;
+      end
+      return any_out;
     endfunction
 
     // CYCLE CHECK
@@ -528,6 +561,7 @@ package ifm_checker_pkg;
         if (valid[o]) begin
           if (!in_service[o]) begin
             entries++;
+            entry_read[o] = current;
             distance = words_after_am(current);
             position = am_position(current);
             if (distance < entry_earliest(position, o) || distance > entry_latest(position, o))

@@ -454,9 +454,14 @@ module ifm_tb;
     ring_drain();
   endtask
 
+  // The global node takes the write some ten ring cycles before its response
+  // is back, and the core may apply it at a position-0 AM in between, so the
+  // scoreboard holds the commit pending from the write's first byte
   task automatic commit();
-    ring_write(NODE_GLOBAL, REG_CONTROL, 32'h1);
+    int tag;
     scoreboard.commit_issued(shadow);
+    ring_post(OP_WRITE, NODE_GLOBAL, REG_CONTROL, 32'h1, RESP_DONE, tag);
+    ring_wait(tag);
   endtask
 
   task automatic withdraw();
@@ -1696,12 +1701,73 @@ module ifm_tb;
     steady(600, 8'hff, "after the reset sweep");
   endtask
 
+  // Newest stream index that any host lane has sent
+  function automatic longint newest_sent();
+    longint newest;
+    newest = 0;
+    for (int h = 0; h < LANES; h++) if (stimulus.newest(h) > newest) newest = stimulus.newest(h);
+    return newest;
+  endfunction
+
+  // Each round, the PCS lane of slice p on host lanes 1 to 7 misses the AMs
+  // at start and the next two, and loses lock at the third. Its phase hunts at
+  // the fourth AM, verifies at the fifth and sets the slice's offset at the
+  // sixth, which the slice joins at. Rounds start at least five AMs apart, at
+  // the first AM that gives the join AM the round's position on the read side.
+  task automatic relock_slices();
+    longint start    [8];
+    int     slice    [8];
+    int     position [8];
+    longint next;
+    longint join_am;
+    longint limit;
+    int     tries;
+    for (int h = 1; h < LANES; h++) allow_fault(h, 0, 1);
+    next = model.next_am(newest_sent() + 200);
+    for (int round = 0; round < 8; round++) begin
+      slice[round]    = round % SLICES;
+      position[round] = (round < SLICES) ? 4 : 1;
+      tries = 0;
+      while (positive_mod(next + 5 * period - scoreboard.last_read, 5) != position[round] && tries < 5) begin
+        next = next + period;
+        tries++;
+      end
+      if (tries == 5) bench_fail($sformatf("period %0d never puts an AM at position %0d", period, position[round]));
+      start[round] = next;
+      for (int h = 1; h < LANES; h++)
+        for (int k = 0; k < 3; k++)
+          stimulus.add_am_error(slice_lanes[h][slice[round]], next + k * period, (k == 2) ? 2 : 1 + (h + k) % 2);
+      next = next + 5 * period;
+    end
+
+    for (int round = 0; round < 8; round++) begin
+      join_am = start[round] + 5 * period;
+      limit   = core_cycle + (join_am - scoreboard.last_read) / 5 + 2 * am_cycles();
+      while (scoreboard.last_read < join_am + 100 && core_cycle < limit) @(posedge core_clk);
+      for (int o = 0; o < LANES; o++) begin
+        if (scoreboard.map_active[o][slice[round]].source == 3'd0) continue;
+        if (!scoreboard.in_service[o] || model.last_am(scoreboard.entry_read[o] + 4) != join_am)
+          bench_fail($sformatf("optical lane %0d: slice %0d of host lane %0d did not join at the AM at position %0d, stream index %0d (%s, last entered at read word %0d)",
+                               o, slice[round], scoreboard.map_active[o][slice[round]].source, position[round],
+                               join_am, scoreboard.in_service[o] ? "in service" : "not in service",
+                               scoreboard.entry_read[o]));
+      end
+      $display("RELOCK slice %0d of host lanes 1 to 7 joined at the AM at position %0d, cycle %0d", slice[round],
+               position[round], core_cycle);
+    end
+    wait_aligned(32'hffff_ffff);
+    core_cycles(2 * am_cycles());
+    clear_faults();
+    steady(600, 8'hff, "after the slices of host lanes 1 to 7 joined again");
+  endtask
+
   // Quiet lane, late relock with P mod 5 = 1, commit at position 3, recovery
   task automatic test_faults();
     longint   distance;
     longint   skips;
     longint   limit;
     longint   first;
+    longint   other;
     longint   blanks;
     int       stall;
     logic [31:0] missing;
@@ -1721,7 +1787,9 @@ module ifm_tb;
     clear_events();
 
     // AM errors on the PCS lanes of host lane 0: one or two misses in a row
-    // keep lock and alignment, and the remap hides the wrong symbol 0
+    // keep lock and alignment, and the remap hides the wrong symbol 0. Every
+    // PCS lane of the other host lanes misses two AMs in a row, one of them
+    // with another lane's number, which must not become the phase's number.
     first = model.next_am(stimulus.newest(0) + 200);
     stimulus.add_am_error(stimulus.lane[0][0], first, 1);
     stimulus.add_am_error(stimulus.lane[0][1], first, 2);
@@ -1729,9 +1797,18 @@ module ifm_tb;
     stimulus.add_am_error(stimulus.lane[0][2], first, 1);
     stimulus.add_am_error(stimulus.lane[0][2], first + 2 * period, 2);
     stimulus.add_am_error(stimulus.lane[0][3], first + period, 2);
-    steady(4 * am_cycles(), 8'hff, "AM errors on host lane 0");
-    expect_register(NODE_LANE + 0, REG_LOCK_LOSS, 32'h0, "LANE[0].LOCK_LOSS after one and two misses");
-    expect_register(NODE_LANE + 0, REG_LOCK, 32'h0000_f00f, "LANE[0].LOCK after one and two misses");
+    other = model.next_am(newest_sent() + 200);
+    for (int h = 1; h < LANES; h++) begin
+      for (int g = 0; g < SLICES; g++) begin
+        stimulus.add_am_error(stimulus.lane[h][g], other, 1 + (h + g) % 2);
+        stimulus.add_am_error(stimulus.lane[h][g], other + period, 2 - (h + g) % 2);
+      end
+    end
+    steady(4 * am_cycles(), 8'hff, "AM errors on every host lane");
+    for (int h = 0; h < LANES; h++)
+      expect_register(NODE_LANE + h, REG_LOCK_LOSS, 32'h0,
+                      $sformatf("LANE[%0d].LOCK_LOSS after one and two misses", h));
+    expect_locked(8'hff);
 
     // Three misses in a row lose lock, one PCS lane an AM after the other, so
     // that each slice leaves and joins again on its own at another position
@@ -1794,6 +1871,19 @@ module ifm_tb;
       clear_faults();
     end
     steady(600, 8'hff, "after the slices of host lane 0 joined alone");
+
+    // Slice p of host lanes 1 to 7 loses lock and joins again, with the AM of
+    // its join at position 4 and then at position 1. Host lane 0 keeps its
+    // slices, so one optical lane stays in service and each other optical
+    // lane has one slice out.
+    relock_slices();
+    expect_locked(8'hff);
+    for (int h = 1; h < LANES; h++) begin
+      expect_register(NODE_LANE + h, REG_LOCK_LOSS, 32'h0202_0202,
+                      $sformatf("LANE[%0d].LOCK_LOSS after two relocks of each slice", h));
+      expect_register(NODE_LANE + h, REG_DROPS, 32'h0, $sformatf("LANE[%0d].DROPS after the relocks", h));
+      expect_register(NODE_LANE + h, REG_OVERFLOW, 32'h0, $sformatf("LANE[%0d].OVERFLOW after the relocks", h));
+    end
     clear_events();
 
     // One quiet host lane; the other seven keep running
@@ -1870,6 +1960,7 @@ module ifm_tb;
     saved = slice_lanes_word(6);
     ring_write(NODE_LANE + 6, REG_SLICE_LANES, slice_lanes_word(7));
     wait_unaligned(32'h0f00_0000);
+    scoreboard.host_out[6] = 1;
     // The slices still aligned lead the read side by 20 words or more and mark
     // every AM in time, so the first AM after the lane has left gives the skip
     limit = core_cycle + am_cycles() + 40;
@@ -1882,6 +1973,7 @@ module ifm_tb;
     scoreboard.latency_check = 0;
     ring_read(NODE_GLOBAL, REG_EVENTS, data);
     if (!data[6]) bench_fail($sformatf("EVENTS %02h: no latency recovery recorded", data));
+    scoreboard.host_out[6] = 0;
     ring_write(NODE_LANE + 6, REG_SLICE_LANES, saved);
     wait_aligned(32'hffff_ffff);
     core_cycles(2 * am_cycles());
