@@ -156,9 +156,9 @@ printed but does not fail the run.
      - a 2 um VDD wire added on a reserved track
      - 0 shapes
    * - ``check_scan_shift``
-     - traces every chain from ``scan_in`` to ``scan_out`` in the netlist and shifts a pattern through each in simulation, with the cells' own models
+     - traces every chain from ``scan_in`` to ``scan_out`` in the netlist and shifts a pattern through each in a two-state Verilator simulation, with cell models that Yosys writes from the kit's Liberty files and a latch model of the clock gate
      - the scan input of chain 1's middle flop tied low; the test enable of the first clock gate tied off
-     - 4 chains of 699, 699, 698 and 699 flops, 0 wrong bits
+     - 4 chains of 699, 699, 698 and 699 flops, 0 wrong bits (40 s)
    * - ``check_reset_x``
      - four-state simulation (Icarus) of both levels' netlists: no control output unknown after the minimum resets
      - the partition's first clock gate enable tied low; ``core_rst_n`` held for two cycles
@@ -177,10 +177,15 @@ cells); the aging derates 1.10 on every data and clock arc in both modes and
 at every corner; clock trunks 95.42% of 15,806.3 um on M6 and M7 (723.6 um off,
 a miss in the pending list); clock slew 277 pins over 50 ps at SS, worst
 113.6 ps at the partition branch's west arm (a miss in the pending list). On
-the top's final netlist the scan check traced all 36 chains (32,017 flops,
-chains 32 and 33 of 3,447, 34 and 35 of 1,382 and 1,381), but its Icarus
-shift simulation had not finished after 25 minutes and was stopped, so the
-shift itself is unchecked at the top (in the pending list).
+the top's final netlist, with lane-10's netlist in each partition, the scan
+check traced all 36 chains (32,017 flops, chains 32 and 33 of 3,447, 34 and
+35 of 1,382 and 1,381) and shifted a pattern through each with 0 wrong bits,
+73 of 73 items in 5.3 minutes (5.1 of them compiling the model). The Icarus
+simulation of the same netlist had not finished in 25 minutes, which is why
+the check now runs on Verilator. Both planted faults fail at the top too: the
+cut chain in all eight partitions (chains 1, 5, ..., 29), and the gated clock
+on chains 32 and 33 (120 and 126 wrong bits). Verilator has no unknown state,
+so a flop that never loads shows as wrong bits, not as X.
 
 Readings of the documents
 -------------------------
@@ -352,8 +357,7 @@ a new set.
      - 12 of 12 runs pass
    * - Mutants, top
      - ``signoff run signoff/ifm_top.toml --only mutants``
-     - 29 of 30 caught over all modules, 15 of 20 in control logic (the
-       draw before the lock gate: 30 of 30 and 18 of 20)
+     - 30 of 30 caught over all modules (two of them by a hung run), 18 of 20 in control logic
    * - Mutants, partition
      - ``signoff run signoff/ifm_lane.toml --only mutants``
      - 26 of 30 caught over all modules, 16 of 20 in control logic
@@ -367,8 +371,14 @@ a new set.
 The partition's mutants sit in ``dut.u_lane0`` of the top's bench. A mutant
 that hangs a run counts as caught. No coverage exclusion is used.
 
-Mutants that survive. Those marked *open* are answered by neither a run nor
-a reason yet; they wait for a bench step.
+Mutants that survive. The ``faults`` run now catches the four that the
+previous draw left open (top mutants 23, 102, 106 and 107). Every PCS lane of
+host lanes 1 to 7 misses two AMs in a row, one of them with another lane's
+number, and must keep lock, its phase's lane number and alignment. Then each
+slice of host lanes 1 to 7 loses lock by three missed AMs and must join again
+at the first AM after its phase locks again, once with that AM at position 4
+and once at position 1, while the entry check watches each optical lane that
+comes back.
 
 .. list-table::
    :header-rows: 1
@@ -377,34 +387,15 @@ a reason yet; they wait for a bench step.
      - Mutant
      - Why no run sees it
    * - top
-     - 23: ``s1_pend`` of lane 1 slice 3 stuck at 1 (``deskew_port``)
-     - *open*. The mark then always takes the stage-1 compare, and a slice
-       revokes its offset on a failed stage-1 compare of an AM that was not
-       pending. No run fails an AM compare on lane 1.
-   * - top
      - 95: ``ahead`` inverted in the epoch of an aligned slice's AM, lane 2 slice 3
      - It changes the epoch only when an aligned slice's AM lands off its
        broadcast position, that is with a position error. An aligned slice
        holds at most 120 words and the broadcast switches half a period (150
        words or more) after each read-side AM, so no input makes one.
    * - top
-     - 102: ``pending && !changed`` inverted in the pending position, lane 4 slice 3
-     - *open*. A pending AM then keeps the slice's previous pending
-       position. It shows only on an AM that lands in the next slice word with
-       a new position on that slice.
-   * - top
      - 104: the saturation term of a position-error counter inverted (``event_counter``)
      - Position errors cannot be made from the pins (see below), so the
        counter never counts.
-   * - top
-     - 106: ``test_am[1]`` of lane 5 stuck at 1 in the lock decision
-     - *open*. A locked phase with two missed AMs would drop lock at the next
-       word rather than at its third predicted AM. No run misses AMs on lane 5.
-   * - top
-     - 107: ``tracking[0]`` of lane 7 stuck at 0 in the lane-number update
-     - *open*. A tracking phase would take the number of any other AM found in
-       its window. It needs a different PCS lane number on phase 0 of lane 7
-       while that phase tracks.
    * - partition
      - 0: ``pending_error_next`` stuck at 0, slice 2
      - Position-error path, unreachable as for top mutant 95.
@@ -435,6 +426,9 @@ a reason yet; they wait for a bench step.
      - 95: the FIFO read clock gate always enabled
      - The output register then loads in every cycle, but its symbol valid
        bits follow the read, so the extra loads are never valid words.
+   * - partition
+     - 98: ``ahead`` inverted in the epoch of an aligned slice's AM, slice 1
+     - Position-error path, unreachable as for top mutant 95.
 
 Open findings
 -------------
@@ -445,6 +439,18 @@ left by gap drop, joined again on their old AM mark (its epoch matches every
 second AM) and replayed old words as valid. The RTL now also reports
 underflows and gap drops apart, so ``EVENTS[1]`` and ``EVENTS[2]`` are set
 apart, which the runs ``gaps``, ``skew`` and ``faults`` check.
+
+Two bench faults on seeds other than the sign-off ones were in the checker
+and are fixed there. The scoreboard took a commit as pending only once the
+``CONTROL`` write's response was back, but the global node takes the write ten
+ring cycles earlier, and the core may apply it at a position-0 AM in between
+(``skew``, seeds 1, 9, 17, 21, 24, 28, 29 and 30). The commit is now pending
+from the write's first byte. The latency check measured only the lanes shown,
+so when the latest aligned slice sat on an optical lane that was dark only
+because it also carries a slice of the lane that had left, it read an earlier
+slice at 15 and 25 cycles (``faults``, seeds 7 and 27). It now also counts the
+aligned slices of such a lane, and reads 14 and 13 cycles. Both runs pass on
+seeds 1 to 30.
 
 Earlier failures fixed in the RTL: ``opt_data`` held a word in the first cycle
 of a core reset (``reset_core``, ``reset_both``), and a slice set its offset

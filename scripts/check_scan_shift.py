@@ -3,11 +3,15 @@ import os
 import random
 import re
 import sys
+import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
-from netlist_sim import Results, cell_models, drivers, need_file, read_netlists, run, stop
+from netlist_sim import Results, drivers, liberty_models, model_names, need_file, read_netlists, run, stop
 
+# The whole check stops at 12 minutes; the top's takes about 5.5, nearly all of it in the
+# Verilator build.
+deadline = time.monotonic() + 720
 level = os.environ["LEVEL"]
 netlist = os.environ["NETLIST"]
 work = Path(os.environ["WORK"])
@@ -20,6 +24,10 @@ for path in netlists + [sram_model]:
     need_file(path)
 work.mkdir(parents=True, exist_ok=True)
 results = Results(f"scan_shift_{level}")
+
+
+def remaining():
+    return max(1, deadline - time.monotonic())
 
 
 def load(paths):
@@ -105,27 +113,41 @@ def scan_flops(modules, module, path):
 
 # PLANTED FAULT
 # BREAK=cut_chain ties the scan input of the middle flop of chain 1 low, BREAK=gate_off the test
-# enable of the first clock gate, each in a copy of NETLIST.
+# enable of the first clock gate of NETLIST, each in a copy of the netlist that holds the cell. On
+# the top, chain 1's flops are inside a partition, so the cut lands in all eight copies.
 if fault:
     if fault not in ("cut_chain", "gate_off"):
         stop(f"unknown fault {fault}")
-    text = Path(netlist).read_text()
+    target = len(netlists) - 1
+    holder = level
     if fault == "cut_chain":
         modules = load(netlists)
-        middle = trace(modules, 1)[1]
-        middle = middle[len(middle) // 2][1]
+        flops = trace(modules, 1)[1]
+        if not flops:
+            stop("chain 1 has no flop to cut")
+        path, middle = flops[len(flops) // 2]
+        owner = modules[level]
+        for name in path:
+            owner = modules[next(cell for cell, instance, _ in owner.instances if instance == name)]
+        target = next(index for index, name in enumerate(netlists)
+                      if re.search(rf"\bmodule\s+{re.escape(owner.name)}\b", Path(name).read_text()))
+        holder = owner.name
+        text = Path(netlists[target]).read_text()
         escaped = f"\\{middle} " if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", middle) else middle
         start = text.index(f" {escaped}")
         end = text.index(");", start)
         text = text[:start] + re.sub(r"\.SI\([^()]*\)", ".SI(1'b0)", text[start:end]) + text[end:]
-        print(f"planting fault: scan input of {middle} (chain 1) tied low")
+        print(f"planting fault: scan input of {'.'.join(path + (middle,))} (chain 1) tied low in {holder}")
     else:
+        text = Path(netlist).read_text()
         gate = re.search(r"ICGx\w+\s+(\S+)\s*\((.*?)\);", text, re.S)
+        if not gate:
+            stop(f"{netlist} has no clock gate")
         text = text.replace(gate.group(0), re.sub(r"\.SE\([^()]*\)", ".SE(1'b0)", gate.group(0)), 1)
         print(f"planting fault: test enable of {gate.group(1)} tied low")
-    netlist = str(work / f"{level}_{fault}.v")
-    Path(netlist).write_text(text)
-    netlists[-1] = netlist
+    copy = work / f"{holder}_{fault}.v"
+    copy.write_text(text)
+    netlists[target] = str(copy)
 
 modules = load(netlists)
 top = modules[level]
@@ -190,19 +212,35 @@ bench = work / "scan_tb.v"
 bench.write_text("\n".join(lines) + "\n")
 
 # SIMULATION
-models = cell_models(work)
-image = work / "scan.vvp"
-run(["iverilog", "-g2012", "-o", str(image), "-s", "scan_tb", str(bench), sram_model] + netlists + models, work / "compile.log")
-run(["vvp", "-n", str(image)], work / "simulation.log")
+# Verilator with two-state models. The flops start at random values, so a stretch of chain that
+# never shifts shows wrong bits where a four-state simulator would show unknowns.
+models = liberty_models(work)
+missing = sorted({cell for module in modules.values() for cell, _, _ in module.instances
+                  if cell not in modules} - model_names(models + [sram_model]))
+if missing:
+    stop(f"no simulation model for {len(missing)} cells: {', '.join(missing[:10])}")
+build = work / "verilator"
+
+# The make that Verilator starts must keep to its own -j 3, not join a calling make's job server.
+environment = {name: value for name, value in os.environ.items() if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+started = time.monotonic()
+run(["verilator", "--binary", "--timing", "-j", "3", "--top-module", "scan_tb", "--timescale", "1ns/1ps",
+     "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
+     "-CFLAGS", "-O1", "--Mdir", str(build), "-o", "scan_sim", str(bench), sram_model] + netlists + models,
+    work / "compile.log", limit=remaining(), environment=environment)
+built = time.monotonic()
+run([str(build / "scan_sim"), "+verilator+seed+1", "+verilator+rand+reset+2"], work / "simulation.log",
+    limit=remaining())
+print(f"note: Verilator build {built - started:.0f} s, simulation {time.monotonic() - built:.0f} s", flush=True)
 log = [line for line in (work / "simulation.log").read_text().splitlines() if line.startswith(("OUT ", "DONE"))]
 if not log or log[-1] != "DONE" or len(log) != cycles + 1:
     stop(f"the simulation did not finish, see {work / 'simulation.log'}")
 samples = []
 for line in log[:-1]:
-    _, cycle, bits = line.split()
-    if len(bits) != count:
+    fields = line.split()
+    if len(fields) != 3 or not re.fullmatch(f"[01]{{{count}}}", fields[2]):
         stop(f"unparsed line in {work / 'simulation.log'}: {line}")
-    samples.append(bits[::-1])
+    samples.append(fields[2][::-1])
 
 # After rising edge k, a chain of L flops shows the bit shifted in before edge k - L + 1,
 # inverted if the chain inverts.
@@ -211,15 +249,9 @@ for chain in range(count):
         results.result(f"chain_{chain}_shift", False, "not simulated: the chain is broken", planted)
         continue
     length, inverting = chains[chain]
-    wrong = unknown = 0
-    for cycle in range(length - 1, cycles):
-        seen = samples[cycle][chain]
-        expected = str(pattern[cycle - length + 1][chain] ^ inverting)
-        if seen not in "01":
-            unknown += 1
-        elif seen != expected:
-            wrong += 1
+    wrong = sum(samples[cycle][chain] != str(pattern[cycle - length + 1][chain] ^ inverting)
+                for cycle in range(length - 1, cycles))
     compared = cycles - length + 1
-    results.result(f"chain_{chain}_shift", wrong == 0 and unknown == 0,
-                   f"{compared} bits compared after {length} flush cycles, {wrong} wrong, {unknown} unknown", planted)
+    results.result(f"chain_{chain}_shift", wrong == 0,
+                   f"{compared} bits compared after {length} flush cycles, {wrong} wrong", planted)
 results.finish()

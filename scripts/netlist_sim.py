@@ -1,4 +1,7 @@
+import gzip
+import os
 import re
+import signal
 import subprocess
 import sys
 from pathlib import Path
@@ -11,6 +14,15 @@ KIT_FILES = [
     "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
     "asap7sc7p5t_SEQ_RVT_TT_220101.v",
 ]
+LIBERTY = Path("/opt/orfs/flow/platforms/asap7/lib/NLDM")
+LIBERTY_FILES = [
+    "asap7sc7p5t_AO_{vt}_TT_nldm_211120.lib.gz",
+    "asap7sc7p5t_INVBUF_{vt}_TT_nldm_220122.lib.gz",
+    "asap7sc7p5t_OA_{vt}_TT_nldm_211120.lib.gz",
+    "asap7sc7p5t_SIMPLE_{vt}_TT_nldm_211120.lib.gz",
+    "asap7sc7p5t_SEQ_{vt}_TT_nldm_220123.lib",
+]
+LIBERTY_VTS = ["RVT", "LVT", "SLVT"]
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rdata_out"}
 
 
@@ -68,12 +80,76 @@ def cell_models(work):
     return files
 
 
-def run(command, log):
+def liberty_models(work):
+    """Two-state models for Verilator, written by Yosys from the kit's Liberty files."""
+    files = [str(LIBERTY / name.format(vt=vt)) for vt in LIBERTY_VTS for name in LIBERTY_FILES]
+    for path in files:
+        need_file(path)
+    path = Path(work) / "cells_liberty.v"
+    script = "".join(f"read_liberty -ignore_miss_func {name}; " for name in files) + f"write_verilog -noattr {path}"
+    run(["yosys", "-q", "-p", script], Path(work) / "cells_liberty.log", limit=300)
+
+    # Yosys leaves out the clock gates, whose Liberty function is a statetable. Each gets a
+    # latch that is open while CLK is low, so that GCLK = CLK & latched(ENA | SE).
+    gates = []
+    for name in files:
+        text = gzip.open(name, "rt").read() if name.endswith(".gz") else Path(name).read_text()
+        cells = list(re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)", text))
+        for cell, following in zip(cells, cells[1:] + [None]):
+            body = text[cell.end():following.start() if following else len(text)]
+            style = re.search(r"clock_gating_integrated_cell\s*:\s*\"?(\w+)", body)
+            if not style:
+                continue
+            if style.group(1) != "latch_posedge_precontrol":
+                stop(f"no model for clock gate {cell.group(1)} ({style.group(1)})")
+            gates.append(CLOCK_GATE.format(cell=cell.group(1)))
+    if not gates:
+        stop(f"no clock gate cells found in {LIBERTY}")
+    gate_path = Path(work) / "cells_clock_gate.v"
+    gate_path.write_text("".join(gates))
+    return [str(path), str(gate_path)]
+
+
+CLOCK_GATE = """module {cell} (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enabled;
+  always_latch if (!CLK) enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
+"""
+
+
+def model_names(paths):
+    names = set()
+    for path in paths:
+        names.update(plain(name) for name in re.findall(rf"^\s*module\s+({IDENTIFIER})", Path(path).read_text(), re.M))
+    return names
+
+
+def run(command, log, limit=None, environment=None):
+    """Runs a tool in a session of its own, so that a time-out also ends its children."""
+    # A session of its own no longer hears a terminal's or a make's signals: SIGTERM and SIGINT
+    # become an exception here, and the tool's group is ended on the way out.
+    signal.signal(signal.SIGTERM, signal.default_int_handler)
     with open(log, "w") as stream:
-        done = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT)
-    if done.returncode != 0:
+        try:
+            process = subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT, start_new_session=True,
+                                       env=environment)
+        except OSError as error:
+            stop(f"cannot run {command[0]}: {error}")
+        try:
+            process.wait(timeout=limit)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            stop(f"{command[0]} timed out after {limit:.0f} s, see {log}")
+        except BaseException:
+            os.killpg(process.pid, signal.SIGKILL)
+            raise
+    if process.returncode != 0:
         tail = Path(log).read_text().splitlines()[-20:]
-        stop(f"{command[0]} failed (exit {done.returncode}), see {log}:\n" + "\n".join(tail))
+        stop(f"{command[0]} failed (exit {process.returncode}), see {log}:\n" + "\n".join(tail))
 
 
 # NETLISTS
