@@ -50,10 +50,11 @@ export SYNTH_VTS SYNTH_ABC SYNTH_TARGET_PS SYNTH_KEEP_MODULES
 
 # floorplan and power grid
 LANE_UTILIZATION ?= 0.52
-# 88.56 by 73.44 um gives the synthesized partition 52.2% at the floorplan, as 79.632 by 82.08 did,
-# and its lower height raises the top's spine from 64.8 to 108 um (runs top-03 and top-05).
+# 99.36 by 64.8 um gives the synthesized partition 52.2% at the floorplan, as 88.56 by 73.44 did,
+# and its lower height raises the top's spine from 108 to 151.2 um: the top's global route after
+# placement overflowed by 6,861 on the 108 um spine and by 95 on this one (runs top-18 and top-19).
 # Empty: the width follows LANE_UTILIZATION at a height of 82.08 um.
-LANE_DIE ?= 88.56 73.44
+LANE_DIE ?= 99.36 64.8
 # The supply pitches hold the static drop under the specification's 0.7% with the M6 wires fed
 # every 10 um (flow/lane/ir.tcl): about 0.45% at placement, most of it at the SRAMs.
 LANE_M6_POWER_TRIPLES ?= 2

@@ -161,6 +161,11 @@ testbench (see the verification note) unless a flow stage is named.
      - serious
      - Every spine-edge pin is on M3, at least two M3 tracks apart. The floorplan check holds the layer.
      - the router's pin access alone on top-12's placement with the M3 abstract, and the floorplan check in CI
+   * - 29
+     - The 108 um spine did not hold its west-east wiring. After placement the top's global route overflowed by 6,861, 6,394 of it over column 1 and the spine beside it (run top-18). At the middle of column 1 (x = 152.7 um) 4,921 wires crossed on M2, M4 and M6 (a net counted once a layer), against the plan's 3,404 at the die's middle: the plan counted the port and crossbar wires but not the spine's own logic (the register ring, deskew control and the snapshots, about 1,500 nets a cut), nor the west block's outputs to lane 1's registers.
+     - serious
+     - The partition takes the same area on a lower outline, 99.36 by 64.8 um (52.2%), which the plan names as the lever. The die becomes 447.12 by 298.08 um (133,278 um2) with a 151.2 um spine, and the overflow fell to 95 after placement and 132 after the tree (run top-19). The partition's own figures moved: see the pending list.
+     - top global route (run top-19); partition sign-off (run lane-13)
 
 The budgets recomputed in the first reading held: the partition area and
 aspect, the 3:2 die with 10 um channels, the crossbar hop (about 730 of 941 ps at

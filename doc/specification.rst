@@ -523,9 +523,12 @@ Sizes and margins
   The plan was 88.128 um wide by 82.08 um high. Synthesis gave fewer cells
   than estimated, so at 52% the partition came out 79.632 um wide at that
   height, and the top's spine shrank to 64.8 um, which overflowed in global
-  route. We took the same area on a lower outline: 88.56 um wide by 73.44 um
-  high (0.27 x (32 x 8 + 16) um, 52.2% at the floorplan). The die is then
-  403.92 by 269.28 um with a 108 um spine.
+  route. We took the same area on a lower outline, 88.56 um wide by 73.44 um
+  high (0.27 x (32 x 8 + 16) um), which gave a 108 um spine, and that spine
+  overflowed too once the spine's own logic was placed. The partition is now
+  99.36 um wide by 64.8 um high (0.27 x (32 x 7 + 16) um, 52.2% at the
+  floorplan), and the die 447.12 by 298.08 um (133,278 um2) with a 151.2 um
+  spine.
 - Static IR drop. The limit of 2.5% is shared as 1.8% for the top and 0.7%
   inside a partition, with 1.4 mW for each SRAM.
 - Cell counts. The first synthesis of the whole RTL, counted by the flow's

@@ -117,8 +117,8 @@ clean_top:
 # The partition's insertion delay in ps, the mean late arrival at its flops at each corner after its
 # tree, from its own timing reports: the partition pins lead the top's registers by it. A view's
 # clock tree path is no substitute: its minimum is the SRAMs' early branch and it carries no derate.
-TOP_PARTITION_INSERTION_SLOW ?= 227
-TOP_PARTITION_INSERTION_FAST ?= 149
+TOP_PARTITION_INSERTION_SLOW ?= 232
+TOP_PARTITION_INSERTION_FAST ?= 153
 export TOP_PARTITION_INSERTION_SLOW TOP_PARTITION_INSERTION_FAST
 
 TOP_TIMING_FILES := $(TOP_DIR)/timing.tcl $(TOP_DIR)/partition_budgets.tcl $(TOP_DIR)/partition_clock.tcl \
@@ -155,10 +155,13 @@ $(TOP)/reports/6_cts_timing.rpt: $(TOP_STAMPS)/cts_timing
 
 # ROUTING
 # Global route is judged on its own, overflow and slack, before detailed routing starts. Repair on
-# the global route's parasitics is off by default: with the route still overflowing, its first
-# electrical pass had not finished after 12 to 18 minutes (runs top-cts-01 and top-12).
+# the global route's parasitics is off by default: each repeater sends the router through its whole
+# grid again, and the first electrical pass had not reported after 45 minutes on top-18's tree and
+# 10 minutes on top-19's, which overflows by 134 (run top-19). Timing is left to an ECO on the
+# routed database.
+# The detailed router stops after twenty rounds at most.
 TOP_ROUTE_REPAIR ?= 0
-TOP_ROUTE_ITERATIONS ?=
+TOP_ROUTE_ITERATIONS ?= 20
 export TOP_ROUTE_REPAIR TOP_ROUTE_ITERATIONS
 .PHONY: top_route_global top_route
 top_route_global: $(TOP)/7_1_groute.odb

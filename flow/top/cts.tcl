@@ -85,8 +85,9 @@ puts "core_clk trunk [$core_root getName] drives [llength [$core_root getITerms]
 # PARTITION BRANCH
 # A balanced tree from the trunk buffer to the eight clock pins, as short as the slew limit allows,
 # since whatever it takes beyond the lead is added to the register tree: from the centre of the
-# spine out along it to the middle of each half, then to each column, where one buffer drives the
-# pins of the north and the south partition. The buffers are fixed on their sites, and the cells
+# spine out along it to the middle of each half, then to each column, where one buffer for each row
+# drives its partition's pin. On the 151 um spine one buffer for both pins left the south pins
+# 31 ps ahead of the north ones with 56 ps of slew (run top-19). The buffers are fixed on their sites, and the cells
 # under them are legalised around them: left movable, the centre buffer was pushed 12.5 um west
 # out of the crowded crossbar block, and the east arm grew to 75 ps of slew (run top-cts-01).
 set branch_buffers {}
@@ -143,13 +144,19 @@ set half_xs [list [expr {([lindex $column_xs 0] + [lindex $column_xs 1]) / 2}] \
   [expr {([lindex $column_xs 2] + [lindex $column_xs 3]) / 2}]]
 set centre_x [expr {([lindex $half_xs 0] + [lindex $half_xs 1]) / 2}]
 
+# Each arm from the centre to a half runs about 100 um. Driven in one span from the centre, the
+# west arm read 113.6 ps of slew routed (run top-18): a repeater halfway splits it.
 set centre [branch_buffer partition_clock_centre BUFx24 $centre_x $spine_y $core_root]
 foreach half {west east} half_x $half_xs half_columns [list [lrange $column_xs 0 1] [lrange $column_xs 2 3]] {
-  set half_net [branch_buffer partition_clock_$half BUFx16f $half_x $spine_y $centre]
+  set arm [branch_buffer partition_clock_${half}_arm BUFx16f [expr {($centre_x + $half_x) / 2}] $spine_y $centre]
+  set half_net [branch_buffer partition_clock_$half BUFx16f $half_x $spine_y $arm]
   foreach column_x $half_columns {
-    set column_net [branch_buffer partition_clock_column_[lsearch $column_xs $column_x] BUFx12 $column_x $spine_y $half_net]
+    set column [lsearch $column_xs $column_x]
     foreach iterm [dict get $columns $column_x] {
-      $iterm connect $column_net
+      lassign [$iterm getAvgXY] - - pin_y
+      set side [expr {$pin_y > $spine_y ? "north" : "south"}]
+      set offset [expr {$side eq "north" ? -1500 : 1500}]
+      $iterm connect [branch_buffer partition_clock_column_${column}_$side BUFx12 [expr {$column_x + $offset}] $spine_y $half_net]
     }
   }
 }
@@ -290,6 +297,93 @@ for {set round 0} {$round < 2} {incr round} {
 }
 puts "clock drivers sized up for slew: $upsized"
 
+# A BUFx24 whose net still reads over 35 ps gets a twin on the same input net, which takes the
+# farther half of its loads. The gated clock of the configuration snapshot, one BUFx24 for 12
+# leaves over 50 by 28 um, read 91.4 ps after the tree (run top-18). A twin adds an input and its
+# wire to the net above, which is then sized again, and twinned in the next pass if it is a
+# BUFx24 already: after a single pass the nets above the twins read up to 102.3 ps (run top-19).
+set twin_master [cell_name BUFx24 $clock_vt]
+set twins 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set twins_before $twins
+  estimate_parasitics -placement
+  foreach net $tree_nets {
+    set driver ""
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      lappend loads $iterm
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    # Only buffers of the tree below another tree buffer or a clock gate are twinned. A twin on a
+    # trunk net hangs at the end of the trunk's long wire: there it read 115.7 and 128.5 ps
+    # (run top-19).
+    if {$driver eq "" || $worst <= 35 || [[$driver getMaster] getName] ne $twin_master
+        || ![regexp {^(clkbuf|clock_twin_)} [$driver getName]] || [llength $loads] < 2} continue
+    set parent ""
+    foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
+    }
+    if {$parent eq "" || !([regexp {^(clkbuf|clock_twin_)} [$parent getName]]
+        || [string match ICG* [[$parent getMaster] getName]])} continue
+    lassign [$driver getLocation] x y
+    set by_distance [lsort -real -index 0 [lmap iterm $loads {
+      lassign [$iterm getAvgXY] - load_x load_y
+      list [expr {abs($load_x - $x) + abs($load_y - $y)}] $iterm
+    }]]
+    set far [lmap entry [lrange $by_distance [expr {[llength $loads] / 2}] end] { lindex $entry 1 }]
+    set twin [odb::dbInst_create $block [$driver getMaster] clock_twin_$twins]
+    set twin_net [odb::dbNet_create $block clock_twin_net_$twins]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] - load_x load_y
+      incr sum_x $load_x
+      incr sum_y $load_y
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $twin setPlacementStatus PLACED
+    lappend tree_nets $twin_net
+    puts [format "clock net %s: %.1f ps, twin %s takes %d of %d loads" [$net getName] $worst [$twin getName] [llength $far] [llength $loads]]
+    incr twins
+  }
+  global_connect
+  if {$twins == $twins_before} break
+
+  estimate_parasitics -placement
+  foreach net $tree_nets {
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$driver eq "" || $worst <= 35 || [lsearch -exact $branch_buffers $driver] >= 0} continue
+    foreach sizes $driver_sizes {
+      set index [lsearch -exact $sizes [[$driver getMaster] getName]]
+      if {$index >= 0 && $index < [llength $sizes] - 1} {
+        $driver swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+        incr upsized
+      }
+    }
+  }
+}
+puts "clock twins: $twins; clock drivers sized up for slew, with the twins: $upsized"
+
 write_db $out/6_1_tree.odb
 
 # REPAIR
@@ -332,7 +426,7 @@ foreach inst [$block getInsts] {
     set kind partitions
   } elseif {[$master getType] ne "CORE"} {
     set kind "taps and ties"
-  } elseif {[regexp {^(clkbuf|clkload|delaybuf|partition_clock|register_clock|clock_sink_buffer|.*_port_buffer|.*_trunk_buffer)} $name]} {
+  } elseif {[regexp {^(clkbuf|clkload|delaybuf|partition_clock|register_clock|clock_sink_buffer|clock_twin|.*_port_buffer|.*_trunk_buffer)} $name]} {
     set kind "clock buffers"
   } elseif {[regexp {^hold\d+$} $name]} {
     set kind "hold buffers"

@@ -13,12 +13,14 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # TOP GRID
 # M8 and M9 carry the mesh over the whole die and are the top's supply pins.
-# M7 straps come down every 4.8 um, alternating VDD and VSS, so that each
-# partition M6 supply wire meets a stack of its own net every 9.6 um.
+# M7 straps come down every 2.4 um, alternating VDD and VSS, so that each
+# partition M6 supply wire meets a stack of its own net every 4.8 um. With a
+# stack every 9.6 um the drop along those thin wires took the top to 1.83% on
+# VDD and 1.96% on VSS against its 1.8% (run top-18).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 4.512 -pitch 9.6 -offset 2.4 -snap_to_grid
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 2.112 -pitch 4.8 -offset 2.4 -snap_to_grid
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 
