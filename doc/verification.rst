@@ -134,11 +134,11 @@ printed but does not fail the run.
    * - Target (make)
      - What it reads and measures
      - Planted fault
-     - Run lane-10, final database
+     - Run lane-13, final database
    * - ``check_vt_share``
      - SLVT cells over all cells of the level, at most 32%
      - 40% of the cells swapped to their SLVT twins
-     - 3.1% (666 of 21,806 cells)
+     - 4.2% (952 of 22,537 cells; 3.1% in run lane-10)
    * - ``check_aging_derate``
      - each mode and corner in its own session: the late derate that the timer applies to buffer, inverter and clock gate arcs (1.10) and the SRAM read arc (1.15), as the ratio of each arc's delay with and without the SDC's derates
      - the SDC read against a copy of the derates at 1.05 and 1.10
@@ -146,11 +146,11 @@ printed but does not fail the run.
    * - ``check_clock_slew``
      - the slew at every pin of every clock tree, each mode and corner, on the final database and its extraction, at most 50 ps
      - the clock buffer with the most loads replaced by a BUFx2
-     - 3 pins over 50 ps in every mode and corner, worst 62.7 ps at SS and 60.7 ps at FF (miss, in the pending list; 57.2 ps on 10 pins in run lane-06)
+     - 21 pins over 50 ps in every mode and corner, worst 106.8 ps at SS and 105.5 ps at FF (miss, in the pending list; 62.7 ps on 3 pins in run lane-10)
    * - ``check_clock_trunks``
      - every trunk's wire by layer: M5 and M6 in the partition, M6 and M7 at the top, other layers only within 1 um of a pin
      - a 5 um M3 segment added to a trunk
-     - 88.5% of 2,321.4 um (miss, in the pending list)
+     - 89.06% of 2,412.7 um (miss, in the pending list; 88.5% in run lane-10)
    * - ``check_reserved_tracks``
      - no partition wire, via, power shape, pin or cell shape on a reserved M6 track
      - a 2 um VDD wire added on a reserved track
@@ -158,7 +158,7 @@ printed but does not fail the run.
    * - ``check_scan_shift``
      - traces every chain from ``scan_in`` to ``scan_out`` in the netlist and shifts a pattern through each in a two-state Verilator simulation, with cell models that Yosys writes from the kit's Liberty files and a latch model of the clock gate
      - the scan input of chain 1's middle flop tied low; the test enable of the first clock gate tied off
-     - 4 chains of 699, 699, 698 and 699 flops, 0 wrong bits (40 s)
+     - 4 chains of 699, 699, 698 and 699 flops, 0 wrong bits (40 s on run lane-10's netlist)
    * - ``check_reset_x``
      - four-state simulation (Icarus) of both levels' netlists: no control output unknown after the minimum resets
      - the partition's first clock gate enable tied low; ``core_rst_n`` held for two cycles
@@ -166,26 +166,27 @@ printed but does not fail the run.
    * - ``check_flat_timing``
      - both levels' final netlists and each partition's parasitics by instance, every mode and corner
      - a partition's parasitics left out
-     - run top-18: every loaded driver extracted; setup -143.4 ps at SS, hold -26.2 ps at FF (misses, in the pending list); the planted fault fails the parasitics item with 23,564 drivers
+     - run top-19: every loaded driver extracted; setup -110.8 ps at SS, hold -27.0 ps at FF (misses, in the pending list); the planted fault fails the parasitics item (run top-18, 23,564 drivers)
    * - floorplan check (``make ci``)
      - outline, utilization, keep-outs, pin sides and tracks, macro orientation, reserved tracks, routing layers, chains
      - a macro turned, a pin moved, a partition turned
      - 30 of 30 at the partition's placement
 
-At the top, on run top-18's final database: SLVT 6.6% (5,693 of 86,434
+At the top, on run top-19's final database: SLVT 6.9% (6,163 of 89,032
 cells); the aging derates 1.10 on every data and clock arc in both modes and
-at every corner; clock trunks 95.42% of 15,806.3 um on M6 and M7 (723.6 um off,
-a miss in the pending list); clock slew 277 pins over 50 ps at SS, worst
-113.6 ps at the partition branch's west arm (a miss in the pending list). On
-the top's final netlist, with lane-10's netlist in each partition, the scan
-check traced all 36 chains (32,017 flops, chains 32 and 33 of 3,447, 34 and
-35 of 1,382 and 1,381) and shifted a pattern through each with 0 wrong bits,
-73 of 73 items in 5.3 minutes (5.1 of them compiling the model). The Icarus
-simulation of the same netlist had not finished in 25 minutes, which is why
-the check now runs on Verilator. Both planted faults fail at the top too: the
-cut chain in all eight partitions (chains 1, 5, ..., 29), and the gated clock
-on chains 32 and 33 (120 and 126 wrong bits). Verilator has no unknown state,
-so a flop that never loads shows as wrong bits, not as X.
+at every corner; clock trunks 94.58% of 17,769.8 um on M6 and M7 (963.9 um
+off, a miss in the pending list); clock slew 61 pins over 50 ps at SS, worst
+100.8 ps at a twin's input (a miss in the pending list). On the top's final
+netlist, with lane-13's netlist in each partition, the scan check traced all
+36 chains (32,017 flops, chains 32 and 33 of 3,447, 34 and 35 of 1,382 and
+1,381) and shifted a pattern through each with 0 wrong bits, 73 of 73 items;
+it took 5.3 minutes on run top-18's netlist, 5.1 of them compiling the model.
+The Icarus simulation of the same netlist had not finished in 25 minutes,
+which is why the check now runs on Verilator. Both planted faults fail at the
+top too (on run top-18's netlist): the cut chain in all eight partitions
+(chains 1, 5, ..., 29), and the gated clock on chains 32 and 33 (120 and 126
+wrong bits). Verilator has no unknown state, so a flop that never loads shows
+as wrong bits, not as X.
 
 Readings of the documents
 -------------------------

@@ -329,3 +329,33 @@ and routing. The commit is the one whose files made the run.
      - 3,386 router violations; 280 shorts in the sign-off trace
      - 108,768 die
      - the commit that adds this row
+   * - `lane-13 <lane-13-low-outline.rst>`_
+     - ifm_lane
+     - GDS and sign-off (SIGNOFF FAIL, not recorded), 99.36 x 64.8 um outline
+     - -0.3 routed (sign-off, func SS)
+     - -0.3
+     - +4.9 SS, +9.8 TT, +3.3 FF
+     - 0
+     - 0
+     - 6,439 die
+     - cc148cf with LANE_DIE="99.36 64.8" (default from ddf312a)
+   * - `lane-14 <lane-13-low-outline.rst>`_
+     - ifm_lane
+     - GDS (tree twins in passes, as lane-12)
+     - -8.1 routed (flow report, func SS)
+     - -19.8
+     - +8.8 SS, -3.8 FF (flow report)
+     - 0
+     - not run
+     - 6,439 die
+     - lane-13's placement with lane-12's tree stage (not committed)
+   * - `top-19 <top-19-low-partition.rst>`_
+     - ifm_top
+     - GDS and sign-off (not recorded), 20 rounds of detailed routing
+     - -72.1 at placement, -16.1 after the tree (views, SS), -93.3 routed (sign-off, func SS)
+     - -3,621 / -32 / -32,180
+     - +14.9 SS, +7.1 FF after the tree; routed met at SS and TT, -11.5 FF
+     - 95 after placement, 134 after the tree
+     - 8 router violations; 15 M6 markers in sign-off DRC; LVS pass
+     - 133,278 die
+     - ddf312a, lane-13's views and GDS

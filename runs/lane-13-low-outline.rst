@@ -82,3 +82,11 @@ not signed off and not adopted.
 Both runs leave the floorplan and pins of lane-13, so their abstracts are the
 same file. The partition's next step is its clock tree under the SRAM block
 and the ECO's leftovers; the misses stand in the pending list.
+
+Own checks on lane-13's final database: SLVT 4.2% (952 of 22,537 cells); the
+aging derates 1.10 on every cell arc and 1.15 on the SRAMs in both modes and
+at every corner; reserved M6 tracks clear (0 shapes); scan shift 4 chains of
+699, 699, 698 and 699 flops with 0 wrong bits; clock trunks 89.06% of
+2,412.7 um on M5 and M6 (a miss); clock slew 21 pins over 50 ps, worst
+106.8 ps at SS at ``clock_twin_9/A``, a twin on the register tree's root net
+(a miss). Both misses are in the pending list.
