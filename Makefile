@@ -244,7 +244,7 @@ $(LANE)/6_eco_slew.odb: $(LANE_STAMPS)/eco_slew
 
 # FINAL
 $(LANE_STAMPS)/final: $(LANE)/6_eco_slew.odb FORCE
-	$(call stamp,$< $(LANE_DIR)/final.tcl $(LANE_DIR)/gds.py $(COMMON_DIR)/platform.tcl,FLOW_VTS)
+	$(call stamp,$< $(LANE_DIR)/final.tcl $(LANE_DIR)/grid.tcl $(LANE_DIR)/gds.py $(COMMON_DIR)/platform.tcl,FLOW_VTS LANE_M6_POWER_TRIPLES LANE_M5_STRAP_PITCH LANE_M5_STRAP_WIDTH)
 
 $(LANE)/6_final.odb: $(LANE_STAMPS)/final
 	$(call run,env $(lane_env) openroad -no_init -exit $(LANE_DIR)/final.tcl,$(LANE_LOGS)/6_final.log)

@@ -67,10 +67,13 @@ sees them only inside the block's views:
   reserved tracks. Host and optical pins are on free M6 tracks on the west and
   east edges, the crossbar, deskew and configuration pins on M3 at the spine
   edge.
-- The clock pin is three M6 shapes: the pin on free track 0 at the middle of
-  the spine edge, which the top reaches from M7, a second shape on free track 1
-  and a bar joining them. No via to M5 fits on track 0 inside the die, so the
-  partition's own wiring lands on the second shape.
+- The clock pin is one M6 shape, 256 by 32 nm on free track 1 at the middle of
+  the spine edge, one track in from the edge, which the top reaches from M7.
+  The partition's floorplan draws it with a second shape on track 0 at the edge
+  and a 32 nm bar between them, for the partition's router; the final layout
+  and the LEF keep the track 1 shape alone, since the bar is an M6 bend under
+  the deck's 44 nm width (since run lane-30). No via to M5 fits on track 0
+  inside the die, so the partition's own wiring lands on the track 1 shape too.
 - The Liberty views time the routed partition with its extracted parasitics
   and propagated clock, one session a corner (slow, typical, fast), with no
   driving cell and no case analysis, so that one view serves both modes. The

@@ -529,4 +529,23 @@ and routing. The commit is the one whose files made the run.
      - 0
      - 6,438.5 die
      - the lane flow of this commit (lane-27's second round, a third ECO round)
-
+   * - `lane-29 <lane-21-last-misses.rst>`_
+     - ifm_lane
+     - final stage and sign-off (SIGNOFF FAIL: routing Rect_Only at the clock pin, rebuilt)
+     - +3.7 (lane-28's route)
+     - 0
+     - +11.2 SS, +3.3 FF
+     - 0
+     - 2 Rect_Only markers at the clock pin
+     - 6,438.5 die
+     - lane-28's route, clock pin drawn as its outline (not committed)
+   * - `lane-30 <lane-21-last-misses.rst>`_
+     - ifm_lane
+     - final stage and sign-off: SIGNOFF PASS, recorded
+     - +3.7 routed (sign-off, func SS)
+     - 0
+     - +11.2 SS, +3.3 FF (sign-off FF 3.3)
+     - 0
+     - 0
+     - 6,438.5 die
+     - the lane flow of this commit (lane-28's route, clock pin drawn as its track 1 shape)

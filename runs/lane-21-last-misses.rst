@@ -153,3 +153,44 @@ Setup at SS has 3.7 ps and FF hold 3.3 ps; the worst slew pin reads 79.0 ps of t
 80 ps limit. ``runs/signoff.csv`` now holds lane-28's figures in place of lane-10's.
 Not run on lane-28: a top run with it as the partition.
 
+
+Lane-29 and lane-30: the clock pin's drawn shape
+------------------------------------------------
+
+Top-21's sign-off DRC found M6 bends (M6.AUX.3) and M6 widths under 44 nm
+(M6.W.5) at the partition clock pins of columns 1 and 3. They lie on the
+pin's 32 nm bar between its two track shapes, which the partition's GDS draws
+on the pin layer (60/251) and sign-off's deck reads as metal. Lane-28's own
+DRC had drawn 36 of the die's 70 windows, none of them over the pin: the M6 in
+its bottom-row windows begins at y = 0.192 um.
+
+Both runs take lane-28's routed database (build s34) through the final stage
+again, with the partition's flow of the commit that records them; nothing
+before the final stage ran.
+
+- Lane-29 (build s35) drew the pin as the outline of its shapes, one 256 by
+  96 nm rectangle. Sign-off failed routing on it: ``rules/Rect_Only/M6``, 2
+  markers, ``core_clk at 49.792 0.064 um, core_clk at 49.808 0.080 um``, where
+  the router's 32 nm wire leaves the 96 nm pin. It also failed rebuilt, since
+  the committed LEF was still lane-28's. Not committed.
+- Lane-30 (build s36, run again under build t10 as the top's partition) draws
+  the pin as its first shape alone, the 256 by 32 nm track shape on free track
+  1 that both levels' wires land on, in the final layout and in the LEF.
+
+``signoff run signoff/ifm_lane.toml -D build=build/t10 -j 4 --record`` on
+lane-30, after ``make handoff``'s partition views were copied to ``views/``:
+
+::
+
+    PASS  rebuilt     4 of 4 items passed
+    PASS  routing     rules 0 violations, 0 of 23217 signal nets open, 0 shorts
+    PASS  slack       setup/func/SS 0.003655 ns, host_valid to u_lock_gate.u_icg/ENA
+                      hold/func/FF 0.003288 ns, u_am_lock.remaining[6] to u_ingress_rotator/slice_data[171]/SI
+    PASS  drc         deck ran 258 rules (36 of the die's 70 windows)
+    PASS  lvs         0 shorts, 0 of 23219 nets open, 0 of 1005 ports unlabelled
+    SIGNOFF PASS ifm_lane: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every figure equals lane-28's, and ``runs/signoff.csv`` did not change. The DRC
+drew the same 36 windows as lane-28's, again none over the clock pin, so the
+partition's own sign-off has not judged the new pin shape: the top's DRC, whose
+windows fell on the clock pins of columns 1 and 3 in top-21, is where it shows.

@@ -302,8 +302,8 @@ if {$level eq "ifm_lane"} {
   result partition_rows [expr {$bad == 0}] "$bad misplaced"
 
   # CLOCK PIN LANDING
-  # The top's clock wire comes down on M7 onto each partition's clock pin, the M6 shape on the
-  # partition's spine edge. An M7 strap over a pin left the router only tracks at or past its ends
+  # The top's clock wire comes down on M7 onto each partition's clock pin, the M6 shape by the
+  # partition's spine edge (one track in, in the abstract). An M7 strap over a pin left the router only tracks at or past its ends
   # (run top-19). Every strap stays two M7 pitches clear of every pin; a database without M7 straps
   # (before the power grid) has nothing to judge here and passes only if it has no grid at all.
   set straps {}
@@ -327,7 +327,6 @@ if {$level eq "ifm_lane"} {
     if {$mterm eq "NULL"} { set closest -1; puts "  lane $lane has no clock pin"; continue }
     foreach mpin [$mterm getMPins] {
       foreach shape [$mpin getGeometry] {
-        if {[$shape yMin] != 0} continue
         set x0 [expr {[[$inst getBBox] xMin] + [$shape xMin]}]
         set x1 [expr {[[$inst getBBox] xMin] + [$shape xMax]}]
         foreach strap $straps {

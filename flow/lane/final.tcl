@@ -7,6 +7,39 @@ set reports $out/reports
 read_db $out/6_eco_slew.odb
 set block [ord::get_db_block]
 
+# CLOCK PIN
+# The clock pin is two M6 track shapes joined by a 32 nm bar (pins.tcl), so that the partition's
+# router lands its via on the inner one, which the pin lists first. Sign-off's deck reads pin shapes
+# as metal, and the bar is an M6 bend (M6.AUX.3) and under M6's 44 nm horizontal width (M6.W.5):
+# top-21's sign-off DRC found both at the partition's clock pins, in the windows that it drew. The
+# pin's outline, one 96 nm rectangle, joined to the router's 32 nm wire is no rectangle either
+# (Rect_Only in sign-off's routing check, run lane-29's first attempt). The final layout and the
+# abstract (write_lef.tcl) therefore draw a signal pin with several shapes on one layer as its first
+# shape alone: the inner track shape, which the wires of both levels land on.
+set trimmed 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set kept [dict create]
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {![dict exists $kept $layer]} {
+        dict set kept $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[dict size $kept] == [llength [$bpin getBoxes]]} continue
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set trimmed_pin [odb::dbBPin_create $bterm]
+    dict for {layer box} $kept {
+      odb::dbBox_create $trimmed_pin $layer {*}$box
+    }
+    $trimmed_pin setPlacementStatus $status
+    incr trimmed
+  }
+}
+puts "pins drawn as their first shape on each layer: $trimmed"
+
 # VIEWS
 # The database and DEF are written before extraction, which drops the router's patches.
 set physical [concat [lmap vt $flow_vts { cell_name TAPCELL $vt }] \

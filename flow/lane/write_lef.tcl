@@ -28,6 +28,16 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
   if {![llength $shapes]} {
     error "pin [$bterm getName] has no shape"
   }
+  # A signal pin with several shapes on one layer is written as the first of them, as the final
+  # layout draws it (final.tcl): the clock pin's two track shapes and their bar would be an M6 bend.
+  # The supply pins are the grid's wires, each its own shape.
+  if {$use ni {POWER GROUND}} {
+    set kept [dict create]
+    foreach shape $shapes {
+      if {![dict exists $kept [lindex $shape 0]]} { dict set kept [lindex $shape 0] $shape }
+    }
+    set shapes [dict values $kept]
+  }
   lappend pins [list [$bterm getName] [$bterm getIoType] $use $shapes]
 }
 

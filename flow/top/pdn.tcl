@@ -45,14 +45,13 @@ foreach inst [$block getInsts] {
   lappend partition_edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
   foreach mpin [[$master findMTerm core_clk] getMPins] {
     foreach shape [$mpin getGeometry] {
-      if {[$shape yMin] != 0} continue
       lappend clock_pins [list [$inst getName] [expr {[[$inst getBBox] xMin] + [$shape xMin]}] \
         [expr {[[$inst getBBox] xMin] + [$shape xMax]}]]
     }
   }
 }
 if {[llength $clock_pins] != 8} {
-  error "found [llength $clock_pins] partition clock pin edge shapes, expected 8"
+  error "found [llength $clock_pins] partition clock pin shapes, expected 8"
 }
 
 # Distance from the nearest strap edge to the nearest pin end or partition edge.
