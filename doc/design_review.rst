@@ -7,7 +7,7 @@ corners, the clock and power plans, and the design's own hazards. A second
 reading of the plan added rows 14 to 19, and row 20 came later from bench runs
 on seeds other than the sign-off ones. Rows 21 to 25 come from the same kind of
 review of the change to a lower partition and to port pins within the spine's
-height, and rows 26 to 34 and 36 from flow runs of both levels. Every row below was a fault of the
+height, and rows 26 to 36 from flow runs of both levels. Every row below was a fault of the
 plan as written. The fix is in the specification, and the last column names the
 testbench run or flow run that must show it. Runs are those of the top-level
 testbench (see the verification note) unless a flow stage is named.
@@ -191,6 +191,11 @@ testbench (see the verification note) unless a flow stage is named.
      - serious
      - In the partition's tree stage a buffer's net that reads over 30 ps after the twins, or whose loads spread over 80 um, is split at the middle of its loads, each half behind a buffer of the driver's size at the half's centre. The top's ECO splits a BUFx24 net that reads over 40 ps on its extracted wires in the same way, in place of a twin. The top's tree stage still makes twins.
      - the own clock slew check at both levels (runs lane-24 and top-21)
+   * - 35
+     - Placement, the tree, the global route and the ECO priced the top's wires with the kit's RC, which puts M6 and M7 at 11.9 and 12.5 ohm/um where the extraction reads 16.9 ohm/um, vias included (run top-19). Once the long wires took M6 and M7 (row 33), the estimates were lightest on the very layers that carried the critical wires: the ECO met -66.4 ps on its estimate and the routed top read -238.1 ps, on a host wire whose 13 repeaters placement's and the ECO's repair had chosen, ``BUFx3`` among them, 558 ps from port to pin against the plan's 237 ps (run top-21).
+     - serious
+     - Every estimate of the top takes the extracted R and C per um of M4 and M5 and of M6 and M7. Placement puts the planned ``BUFx12f`` SL repeaters on each host and optical wire itself, evenly spaced at most 100 um apart on the wire's Manhattan route, and holds them and their nets ``dont_touch`` (specification, Port wires and repeaters).
+     - the top's placement and routed timing (run top-22)
    * - 36
      - The partition's clock pin was two M6 track shapes joined by a 32 nm bar, so that the partition's router could land its via on the inner one. Sign-off's deck reads pin shapes as metal, and the bar is an M6 bend (M6.AUX.3) and under M6's 44 nm horizontal width (M6.W.5): top-21's sign-off DRC found both at the clock pins of columns 1 and 3, the partitions whose pins fell in the windows that it drew. The partition's own DRC had not drawn the window with its pin (run lane-28). The pin's outline, one 96 nm rectangle, joined to the router's 32 nm wire failed sign-off's Rect_Only routing rule instead (run lane-29).
      - moderate

@@ -300,7 +300,8 @@ The mean clock arrival at the block's registers, counted from the pin:
 The tree stage's figures are on the placed tree with estimated wires, the
 sign-off figures on the routed and extracted layout (both run top-19). The top's
 tree drives each partition's clock pin ahead of the top's registers by the
-partition's own insertion delay, 232 ps slow and 153 ps fast (run lane-13), so
+partition's own insertion delay, in run top-19 232 ps slow and 153 ps fast (run lane-13) and
+since run top-22 225 ps and 146 ps (run lane-28's final reports), so
 that the partitions' registers see the top's mean arrival.
 
 The port budgets count from that mean arrival, so the chip balances its

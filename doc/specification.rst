@@ -815,8 +815,28 @@ setup on the global route from -81.5 ps to -17.5 ps, against -6.5 ps on the
 tree's estimate (run top-21-groute). M2 and M3 are the layers it takes these
 wires off. M6 and M7 alone do not hold them: over a partition row the top has
 only M7 and the reserved M6 tracks, and with all 19,912 nets over 40 um on M6
-and M7 the route overflowed by 555,789. The flow does not yet place the planned
-``BUFx12f`` SL repeaters at the planned pitch: placement's repair chooses them.
+and M7 the route overflowed by 555,789.
+
+Since run top-22 the flow places the planned repeaters itself. Each host wire
+from its port buffer to its turn buffer, and each optical wire from its turn
+buffer to its port buffer, is held ``dont_touch`` through global placement,
+with its ends in place, and then gets ``BUFx12f`` SL repeaters evenly spaced at
+most 100 um apart on its Manhattan route (along the spine at the port's
+height, then in the column channel); its port and turn buffers become
+``BUFx12f`` SL too. The chain's cells and nets are
+``dont_touch``, so that no later repair resizes, removes or adds to them; the
+port and turn buffers are freed after placement, since a ``dont_touch`` load
+stops repair outright when it would buffer the net into it. The chain's wires
+take M4 to M7 in every global route whatever their slack, since no repair can
+mend them, except those that run up and down the die's west and east edge
+channels, from the ports of columns 0 and 3 to their pins, which keep the
+100 ps rule of the other long wires. With those high as well, the global route
+overflowed by 3,215, 2,530 of it on M5, crowded into the edge channels; under
+the slack rule alone, two 100 um stages of a host wire into lane 3 took 108 and
+127 ps on the router's layers (run top-22's first and third global routes). Every
+estimate of the top (placement, tree, global route, ECO) prices M4 and M5 at
+22.8 ohm/um and 0.195 fF/um and M6 and M7 at 16.9 ohm/um and 0.202 fF/um, the
+extracted figures of top-19 above, in place of the kit's lighter RC.
 
 Sizes and margins
 -----------------

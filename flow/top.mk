@@ -45,7 +45,10 @@ TOP_PLACE_DENSITY ?= 0.55
 # overflow after placement rose from 29,841 to 88,052 and the WNS from -37.8 to -84.5 ps against
 # 0.4 (runs top-14 and top-13).
 TOP_CROSSBAR_DENSITY ?= 0.4
-export TOP_PLACE_DENSITY TOP_CROSSBAR_DENSITY TOP_SDC
+# The planned repeaters on the host and optical wires stand at most this far apart (specification,
+# Port wires and repeaters: at most the column pitch, 109.3 um).
+TOP_REPEATER_PITCH_UM ?= 100
+export TOP_PLACE_DENSITY TOP_CROSSBAR_DENSITY TOP_SDC TOP_REPEATER_PITCH_UM
 
 # global route
 # Extra rounds against overflow take about 30 s each at this size with the long wires high. On
@@ -97,7 +100,7 @@ $(TOP)/3_pdn.odb: $(TOP_STAMPS)/pdn
 
 $(TOP_STAMPS)/place: $(TOP)/3_pdn.odb FORCE
 	$(call stamp,$< $(TOP_DIR)/place.tcl $(TOP_DIR)/scan_swap.tcl $(TOP_DIR)/scan_stitch.tcl $(TOP_DIR)/partition_budgets.tcl $(TOP_LANE_VIEWS) $(COMMON_FILES) \
-	  $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_SDC_FILES),TOP_PLACE_DENSITY TOP_CROSSBAR_DENSITY LANE_LIB_SLOW)
+	  $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_PLACE_DENSITY TOP_CROSSBAR_DENSITY TOP_REPEATER_PITCH_UM LANE_LIB_SLOW)
 
 $(TOP)/4_place.odb: $(TOP_STAMPS)/place
 	$(call run,env $(top_env) openroad -no_init -exit $(TOP_DIR)/place.tcl,$(TOP_LOGS)/4_place.log)
@@ -106,7 +109,7 @@ $(TOP)/4_place.odb: $(TOP_STAMPS)/place
 # under the GUI, without a display.
 $(TOP_STAMPS)/groute: $(TOP)/4_place.odb FORCE
 	$(call stamp,$< $(TOP_DIR)/groute.tcl $(TOP_DIR)/partition_budgets.tcl $(TOP_DIR)/partition_tracks.tcl $(TOP_LANE_VIEWS) $(COMMON_FILES) \
-	  $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_SDC_FILES),LANE_LIB_SLOW TOP_GROUTE_ITERATIONS)
+	  $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),LANE_LIB_SLOW TOP_GROUTE_ITERATIONS)
 
 $(TOP)/5_groute.odb: $(TOP_STAMPS)/groute
 	$(call run,env $(top_env) QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(TOP_DIR)/groute.tcl,$(TOP_LOGS)/5_groute.log)
@@ -125,12 +128,13 @@ clean_top:
 # The partition's insertion delay in ps, the mean late arrival at its flops at each corner after its
 # tree, from its own timing reports: the partition pins lead the top's registers by it. A view's
 # clock tree path is no substitute: its minimum is the SRAMs' early branch and it carries no derate.
-TOP_PARTITION_INSERTION_SLOW ?= 232
-TOP_PARTITION_INSERTION_FAST ?= 153
+# Run lane-28's final reports: 225.3 ps at SS, 145.7 ps at FF.
+TOP_PARTITION_INSERTION_SLOW ?= 225
+TOP_PARTITION_INSERTION_FAST ?= 146
 export TOP_PARTITION_INSERTION_SLOW TOP_PARTITION_INSERTION_FAST
 
 TOP_TIMING_FILES := $(TOP_DIR)/timing.tcl $(TOP_DIR)/partition_budgets.tcl $(TOP_DIR)/partition_clock.tcl \
-  $(TOP_TREE_VIEWS) $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl \
+  $(TOP_TREE_VIEWS) $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl \
   constraints/ifm_top.func.sdc constraints/ifm_top.shift.sdc constraints/longlife.tcl /opt/signoff/sdc.tcl
 
 # Each mode and corner in a session of its own: $(1) is the stage's database, $(2) its parasitics
@@ -150,7 +154,7 @@ top_cts: $(TOP)/6_cts.odb $(TOP)/reports/6_cts_timing.rpt
 
 $(TOP_STAMPS)/cts: $(TOP)/4_place.odb FORCE
 	$(call stamp,$< $(TOP_DIR)/cts.tcl $(TOP_DIR)/partition_budgets.tcl $(TOP_DIR)/partition_clock.tcl $(TOP_TREE_VIEWS) \
-	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_SDC_FILES),TOP_PARTITION_INSERTION_SLOW TOP_PARTITION_INSERTION_FAST)
+	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_PARTITION_INSERTION_SLOW TOP_PARTITION_INSERTION_FAST)
 
 $(TOP)/6_cts.odb: $(TOP_STAMPS)/cts
 	$(call run,env $(top_tree_env) openroad -no_init -exit $(TOP_DIR)/cts.tcl,$(TOP_LOGS)/6_cts.log)
@@ -177,7 +181,7 @@ top_route: $(TOP)/7_2_route.odb
 
 $(TOP_STAMPS)/route_global: $(TOP)/6_cts.odb FORCE
 	$(call stamp,$< $(TOP_DIR)/route.tcl $(TOP_DIR)/long_wires.tcl $(COMMON_DIR)/trunk_guides.tcl $(TOP_DIR)/partition_budgets.tcl $(TOP_DIR)/partition_clock.tcl $(TOP_DIR)/partition_tracks.tcl $(TOP_TREE_VIEWS) \
-	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_SDC_FILES),TOP_GROUTE_ITERATIONS TOP_ROUTE_REPAIR TOP_LONG_WIRE_UM TOP_LONG_WIRE_SLACK_PS)
+	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_GROUTE_ITERATIONS TOP_ROUTE_REPAIR TOP_LONG_WIRE_UM TOP_LONG_WIRE_SLACK_PS)
 
 $(TOP)/7_1_groute.odb: $(TOP_STAMPS)/route_global
 	$(call run,env $(top_tree_env) ROUTE_STEP=global openroad -no_init -exit $(TOP_DIR)/route.tcl,$(TOP_LOGS)/7_1_groute.log)
@@ -197,7 +201,7 @@ top_eco: $(TOP)/7_3_eco.odb
 
 $(TOP_STAMPS)/eco: $(TOP)/7_2_route.odb FORCE
 	$(call stamp,$< $(TOP_DIR)/eco.tcl $(TOP_DIR)/long_wires.tcl $(TOP_DIR)/partition_tracks.tcl $(COMMON_DIR)/trunk_guides.tcl $(TOP_TREE_VIEWS) \
-	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_SDC_FILES),TOP_ROUTE_ITERATIONS TOP_GROUTE_ITERATIONS TOP_LONG_WIRE_UM TOP_LONG_WIRE_SLACK_PS)
+	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_ROUTE_ITERATIONS TOP_GROUTE_ITERATIONS TOP_LONG_WIRE_UM TOP_LONG_WIRE_SLACK_PS)
 
 $(TOP)/7_3_eco.odb: $(TOP_STAMPS)/eco
 	$(call run,env $(top_tree_env) ECO_INPUT=7_2_route ECO_OUTPUT=7_3_eco openroad -no_init -exit $(TOP_DIR)/eco.tcl,$(TOP_LOGS)/7_3_eco.log)

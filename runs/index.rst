@@ -549,3 +549,13 @@ and routing. The commit is the one whose files made the run.
      - 0
      - 6,438.5 die
      - the lane flow of this commit (lane-28's route, clock pin drawn as its track 1 shape)
+   * - `top-22 <top-22-planned-repeaters.rst>`_
+     - ifm_top
+     - global route (detailed route started at the commit)
+     - -76.7 at placement, -32.8 after the tree, -40.5 on the global route (func SS)
+     - -545 / -39 / -411
+     - +20.9 SS, +1.2 FF after the tree; -22.1 FF on the global route
+     - 2,376 after the tree (20 rounds)
+     - not run
+     - 133,278 die
+     - the top flow of this commit, lane-30's abstract, views and layout

@@ -13,6 +13,7 @@ if {$::env(LANE_LIB_SLOW) ne ""} {
 }
 read_sdc_checked $::env(TOP_SDC)
 source $::env(COMMON_DIR)/rc.tcl
+source $::env(TOP_DIR)/layer_rc.tcl
 set_wire_rc -signal -layers {M4 M5}
 source $::env(TOP_DIR)/partition_budgets.tcl
 source $::env(TOP_DIR)/partition_clock.tcl
@@ -408,6 +409,18 @@ write_db $out/6_1_tree.odb
 # they are repaired with the case analysis lifted. Setup at SS, then hold at SS and FF together.
 # Setup repair takes out repeaters without looking at slew (205 long wires over 80 ps in run
 # top-cts-01), so the electrical repair runs again, and setup once more without taking any out.
+# Placement holds the planned wires' cells dont_touch, their port and turn buffers too. A
+# dont_touch load stops repair_design outright when it would buffer the net into it (RSZ-3006 on a
+# turn buffer's input from its partition pin, run top-22's first tree stage), so the port and turn
+# buffers are free from here on; the nets between the chain's cells stay dont_touch.
+set freed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(pin_buffer|turn_buffer)\d+$} [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr freed
+  }
+}
+puts "planned wires' port and turn buffers freed from dont_touch: $freed"
 set test_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_ports
 estimate_parasitics -placement

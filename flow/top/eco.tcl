@@ -12,6 +12,7 @@ source $::env(COMMON_DIR)/libraries.tcl
 read_liberty -corner slow $::env(LANE_LIB_SLOW)
 read_liberty -corner fast $::env(LANE_LIB_FAST)
 source $::env(COMMON_DIR)/rc.tcl
+source $::env(TOP_DIR)/layer_rc.tcl
 set_wire_rc -signal -layers {M4 M5}
 set_dont_use $dont_use
 source $::env(TOP_DIR)/partition_tracks.tcl

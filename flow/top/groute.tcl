@@ -12,6 +12,7 @@ if {$::env(LANE_LIB_SLOW) ne ""} {
 }
 read_sdc_checked $::env(TOP_SDC)
 source $::env(COMMON_DIR)/rc.tcl
+source $::env(TOP_DIR)/layer_rc.tcl
 source $::env(TOP_DIR)/partition_budgets.tcl
 source $::env(TOP_DIR)/partition_tracks.tcl
 set_dont_use $dont_use

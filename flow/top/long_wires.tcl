@@ -15,6 +15,16 @@
 
 proc long_wire_nets {block min_span_dbu max_slack} {
   set nets {}
+  # The edge channels: west of the first partition column and east of the last. The partitions'
+  # masters may be typed as core cells for the router's session (open_partition_tracks).
+  set west_edge [[$block getDieArea] xMax]
+  set east_edge 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && !([info exists ::partition_masters] && $master in $::partition_masters)} continue
+    set west_edge [expr {min($west_edge, [[$inst getBBox] xMin])}]
+    set east_edge [expr {max($east_edge, [[$inst getBBox] xMax])}]
+  }
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
     set xs {}
@@ -45,7 +55,15 @@ proc long_wire_nets {block min_span_dbu max_slack} {
       set port [get_ports -quiet [$bterm getName]]
       if {$port ne "" && [get_property $port direction] eq "input"} { set slack [get_property $port slack_max] }
     }
-    if {[string is double -strict $slack] && $slack < $max_slack} { lappend nets $net }
+    # A planned repeater's wire (dont_touch, place.tcl), which no repair may mend, goes high
+    # whatever its slack, but in the die's edge channels. Left to the router, two 100 um stages of a
+    # host wire into lane 3 took 108 and 127 ps on the global route (run top-22's third global
+    # route). The wires of columns 0 and 3 that run up and down the edge channels, beside their
+    # ports, keep the slack rule: with them high too, the route overflowed by 3,215 on M5 and M7
+    # there (its first).
+    set in_edge_channel [expr {[tcl::mathfunc::max {*}$xs] < $west_edge || [tcl::mathfunc::min {*}$xs] > $east_edge}]
+    if {([$net isDoNotTouch] && !$in_edge_channel)
+        || ([string is double -strict $slack] && $slack < $max_slack)} { lappend nets $net }
   }
   return $nets
 }

@@ -12,6 +12,7 @@ if {$::env(LANE_LIB_SLOW) ne ""} {
 }
 read_sdc_checked $::env(TOP_SDC)
 source $::env(COMMON_DIR)/rc.tcl
+source $::env(TOP_DIR)/layer_rc.tcl
 # The top's long wires run on M4 to M7, not on the M2 and M3 that the kit's
 # average wire includes: estimated on M4 and M5, they get fewer repeaters.
 set_wire_rc -signal -layers {M4 M5}
@@ -160,7 +161,7 @@ foreach bterm [$block getBTerms] {
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
-  insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
     -buffer_name pin_buffer$added -net_name pin_net$added
   incr added
 }
@@ -205,9 +206,61 @@ foreach lane [$block getInsts] {
 }
 puts "turn buffers at the spine's edge beside the partitions: $turns"
 
+# PLANNED REPEATERS
+# Each host wire from its port buffer to its turn buffer, and each optical wire from its turn buffer
+# to its port buffer, gets evenly spaced BUFx12f SLVT repeaters at most TOP_REPEATER_PITCH_UM
+# apart, on its Manhattan route: along the spine at the port's height, then in the column channel
+# to the turn (specification, Port wires and repeaters). Left to repair, the worst host wire of run
+# top-21 had 13 buffers, BUFx3 among them, 558 ps from port to pin, against the plan's 237 ps. The
+# port and turn buffers of a planned wire become BUFx12f SLVT too. The chain's cells and nets are
+# dont_touch, so that no later repair resizes, removes or adds to them; the wire from the turn
+# buffer to the partition pin stays free.
+# The wires are found here and held dont_touch through global placement, whose timing-driven
+# repair would otherwise buffer them; the repeaters go in after it. Held in place through global
+# placement, the 8,295 BUFx12f of the chains stood several to a site along the ports' pitch and at
+# each turn, and the placer's overflow stopped at 0.22 and diverged (run top-22, first attempt).
+set repeater_master [cell_name BUFx12f SLVT]
+set repeater_pitch [expr {round($::env(TOP_REPEATER_PITCH_UM) * [$block getDbUnitsPerMicron])}]
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+# Returns the single load iterm of a net, or "" if it has another load or a port.
+proc only_load {net} {
+  if {[llength [$net getBTerms]]} { return "" }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}
+}
+# Each planned wire: its driving cell, its load cell, and which of the two is the turn buffer.
+set planned {}
+foreach turn [$block getInsts] {
+  if {![regexp {^turn_buffer\d+$} [$turn getName]]} continue
+  set turn_in [[$turn findITerm A] getNet]
+  set turn_out [[$turn findITerm Y] getNet]
+  set driver ""
+  foreach iterm [$turn_in getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  # A host wire: the turn buffer's input comes from a port buffer. An optical wire: the turn
+  # buffer's output goes to a port buffer alone.
+  if {$driver ne "" && [regexp {^(pin_buffer|input)\d+$} [$driver getName]] && [only_load $turn_in] ne ""} {
+    lappend planned [list $driver $turn to]
+    $turn_in setDoNotTouch 1
+  } else {
+    set load [only_load $turn_out]
+    if {$load eq "" || ![regexp {^output\d+$} [[$load getInst] getName]]} continue
+    lappend planned [list $turn [$load getInst] from]
+    $turn_out setDoNotTouch 1
+  }
+}
+puts "planned wires: [llength $planned]"
+
 set held {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(pin_buffer|turn_buffer|input|output)\d+$} [$inst getName]]} {
+  if {[regexp {^(pin_buffer|turn_buffer|repeater|input|output)\d+$} [$inst getName]]} {
     $inst setPlacementStatus FIRM
     lappend held $inst
   }
@@ -221,6 +274,65 @@ foreach inst $held {
 }
 write_db $out/4_1_global.odb
 source $::env(TOP_DIR)/scan_stitch.tcl
+
+# The repeaters of the planned wires, on the route between their ends, which were held in place.
+proc plan_points {from to turn_end pitch} {
+  lassign [inst_centre $from] x0 y0
+  lassign [inst_centre $to] x1 y1
+  set dx [expr {abs($x1 - $x0)}]
+  set dy [expr {abs($y1 - $y0)}]
+  set length [expr {$dx + $dy}]
+  set stages [expr {int(ceil(double($length) / $pitch))}]
+  set points {}
+  for {set i 1} {$i < $stages} {incr i} {
+    set t [expr {double($length) * $i / $stages}]
+    if {$turn_end eq "from"} {
+      # From the turn: vertical first, then horizontal.
+      if {$t <= $dy} {
+        lappend points [list $x0 [expr {$y0 + ($y1 > $y0 ? $t : -$t)}]]
+      } else {
+        lappend points [list [expr {$x0 + ($x1 > $x0 ? $t - $dy : $dy - $t)}] $y1]
+      }
+    } else {
+      # From the port: horizontal first, then vertical.
+      if {$t <= $dx} {
+        lappend points [list [expr {$x0 + ($x1 > $x0 ? $t : -$t)}] $y0]
+      } else {
+        lappend points [list $x1 [expr {$y0 + ($y1 > $y0 ? $t - $dx : $dx - $t)}]]
+      }
+    }
+  }
+  return $points
+}
+set repeaters 0
+set repeater_cell [[ord::get_db] findMaster $repeater_master]
+foreach wire $planned {
+  lassign $wire from to turn_end
+  set points [plan_points $from $to $turn_end $repeater_pitch]
+  [[$from findITerm Y] getNet] setDoNotTouch 0
+  foreach inst [list $from $to] {
+    if {[regexp {^(pin_buffer|turn_buffer)\d+$} [$inst getName]]} { $inst swapMaster $repeater_cell }
+  }
+  # Inserted from the load end, each new repeater driving the one after it.
+  set load_pin [get_pins [$to getName]/A]
+  set chain [list $from $to]
+  for {set i [expr {[llength $points] - 1}]} {$i >= 0} {incr i -1} {
+    lassign [lindex $points $i] x y
+    set buffer [insert_buffer -buffer_cell $repeater_master -load_pins $load_pin \
+      -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+      -buffer_name repeater$repeaters -net_name repeater_net$repeaters]
+    set buffer_name [get_full_name $buffer]
+    set load_pin [get_pins $buffer_name/A]
+    lappend chain [$block findInst $buffer_name]
+    incr repeaters
+  }
+  # The port buffers that buffer_ports made (input, output) stay free for repair to size.
+  foreach inst $chain {
+    if {![regexp {^(input|output)\d+$} [$inst getName]]} { $inst setDoNotTouch 1 }
+    if {$inst ne $to} { [[$inst findITerm Y] getNet] setDoNotTouch 1 }
+  }
+}
+puts "planned repeaters: $repeaters on [llength $planned] wires, at most $::env(TOP_REPEATER_PITCH_UM) um apart"
 
 # ELECTRICAL REPAIR
 # The mission mode holds the scan enables at 0, and repair passes over a
@@ -284,6 +396,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     set kind partitions
   } elseif {[$master getType] ne "CORE"} {
     set kind "taps and ties"
+  } elseif {[regexp {^(repeater|pin_buffer|turn_buffer)\d+$} [$inst getName]]} {
+    set kind "planned repeaters"
   } elseif {[regexp {^(wire|place|rebuffer|split|input|output)\d+$} [$inst getName]]} {
     set kind "repair buffers"
   } else {

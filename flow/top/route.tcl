@@ -16,6 +16,7 @@ if {$step eq "global"} {
   set ::clock_tree_built 1
   read_sdc_checked $::env(TOP_SDC)
   source $::env(COMMON_DIR)/rc.tcl
+  source $::env(TOP_DIR)/layer_rc.tcl
   set_wire_rc -signal -layers {M4 M5}
   source $::env(TOP_DIR)/partition_budgets.tcl
   source $::env(TOP_DIR)/partition_clock.tcl

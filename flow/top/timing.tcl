@@ -18,6 +18,7 @@ if {$lane_liberty ne ""} {
 }
 read_db $out/$stage.odb
 source $::env(COMMON_DIR)/rc.tcl
+source $::env(TOP_DIR)/layer_rc.tcl
 set_wire_rc -signal -layers {M4 M5}
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)

@@ -1,0 +1,103 @@
+top-22: planned repeaters, calibrated estimates and lane-30
+=============================================================
+
+Top-22 (build t10) rebuilds the top from top-21's synthesis with the top flow of
+this record's commit, at eight threads, on lane-30's abstract, views and layout
+(the partition of SIGNOFF PASS, whose clock pin is drawn as its track 1 shape).
+What changed from top-21:
+
+- Planned repeaters (specification, Port wires and repeaters): 3,264 host and
+  optical wires, 5,031 ``BUFx12f`` SL repeaters at most 100 um apart, port and
+  turn buffers ``BUFx12f`` SL, chain cells and nets ``dont_touch``.
+- Every estimate of the top prices M4 and M5 at 22.8 ohm/um and 0.195 fF/um, M6
+  and M7 at 16.9 ohm/um and 0.202 fF/um (``flow/top/layer_rc.tcl``).
+- The partition's insertion delay for the tree's branch balance: 225 ps slow,
+  146 ps fast (lane-28's final reports; 232 and 153 before).
+
+Attempts
+--------
+
+Each stage was rerun where it failed; the stages' figures below are from the
+attempt that the committed flow reproduces.
+
+- Placement, first attempt: the chains' 8,295 ``BUFx12f`` were inserted before
+  global placement and held in place there, several to a site along the ports'
+  pitch and at each turn. The placer's overflow stopped at 0.22 and it
+  diverged (GPL-0305). The repeaters now go in after global placement, and
+  their wires are held ``dont_touch`` through it so that its timing-driven
+  repair leaves them alone.
+- Placement with the partition's outline pin (lane-29): stopped in the top's
+  floorplan, whose track check found the 96 nm pin off the top's tracks;
+  restarted with lane-30.
+- Tree stage, first attempt: repair_design stopped on RSZ-3006, a buffer it
+  could not put before a ``dont_touch`` turn buffer's input. The port and turn
+  buffers are freed at the start of the tree stage's repair.
+- Global route, first attempt: every chain net on M4 to M7. Setup -37.9 ps
+  (TNS -287), hold -16.1 ps, overflow 3,215, 2,530 of it on M5; the M5 and M7
+  guides crowd the die's west and east edge channels (x = 0 to 7 um and 439 to
+  446 um), where the wires of columns 0 and 3 run from their ports to their pins.
+- Global route, second attempt: the turn legs kept off the long wires; no net
+  changed (12,570 long wires both times), the same result.
+- Global route, third attempt: the chain nets under the slack rule alone, as
+  other nets. Setup -45.1 ps (TNS -453), hold -8.4 ps, overflow 124 (6,055 long
+  wires). The worst path, ``host_data[632]`` into lane 3, had two 100 um stages
+  at 108.2 and 127.3 ps, left to the router's layers, and the chain's nets are
+  out of every repair's reach: the detailed route that had started was stopped.
+- Global route, fourth attempt: the chain nets high whatever their slack but in
+  the edge channels. The edge test looked for the partitions among the block
+  masters while the router's session had typed them as core cells
+  (``open_partition_tracks``), so every net counted as in an edge channel and
+  the result equalled the third attempt's (6,055 long wires).
+- Global route, fifth attempt (committed): the same rule, with the partitions
+  found among the retyped masters too. 12,162 long wires (7,479 of the 8,295
+  chain nets by the chain rule).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-21
+     - top-22
+   * - placement, SS (ps)
+     - -58.9 / -3,575
+     - -76.7 / -545 (``u_deskew.aligned`` into ``u_lane_map.select_pick``, through
+       14 ``BUFx2`` and ``BUFx3`` wire buffers); the planned host wire into lane 3
+       at +89.5 ps, ``host_valid`` into lane 3 at -2.7 ps (the partition's budgets,
+       placement estimate)
+   * - after the tree, views, SS
+     - setup -22.6, hold +7.2; clock slew 162.6 ps
+     - setup -32.8 (TNS -39.4, ``host_valid[3]`` into lane 3, 251 ps port to pin),
+       hold +20.9; FF setup +118.9, hold +1.2; 72 clock twins, clock slew 169.6 ps
+       at ``clock_twin_52/A``; core clock insertion 507.2 ps
+   * - global route, 20 rounds
+     - -45.1 ps (TNS -575), hold -30.7, overflow 540
+     - -40.5 ps (TNS -411; ``u_deskew.aligned`` into ``u_lane_map.select_pick``,
+       then ``host_valid[7]`` into lane 7 at -30.4), hold -22.1 ps at FF (TNS
+       -1,990, the configuration snapshot into ``u_lane_map.active_map``),
+       overflow 2,376 (M5 1,834, M7 217, M4 172, M6 153; the congestion report
+       lists 7 gcells at x = 327 um); no host or optical chain among the five
+       worst paths
+
+Not yet run
+-----------
+
+At this record's commit the detailed route of the fifth global route had just
+started; the ECO, the final stage and any sign-off of top-22 had not run.
+
+A second ECO, tried on top-21's ECO result
+------------------------------------------
+
+A second ECO round on top-21's routed and extracted ECO result (not
+committed): repair_design fixed the 2,407 slew violations of the extraction with
+1,076 buffers and 294 resizes, and hold repair put in 851 buffers for 600
+endpoints, reaching +10.0 ps on the extracted wires (the new nets bare).
+Setup stayed at -230.2 ps, and 1,437 pins still read over the slew limit on
+that mixed estimate. It then took the wires off only the 4,268 nets of new,
+resized or moved cells and routed them among the others: the incremental global
+route took 15 minutes on one thread, and the detailed router tore up the whole
+top again (3.38 million violations at 30% after 6 minutes, 29.4 GB), as a fresh
+route does. It was stopped there: a second round costs a whole route, about
+85 minutes, and the first ECO's estimate is what this run improves instead.
