@@ -80,12 +80,27 @@ Stages
        overflow 2,376 (M5 1,834, M7 217, M4 172, M6 153; the congestion report
        lists 7 gcells at x = 327 um); no host or optical chain among the five
        worst paths
+   * - detailed route
+     - 72.8 min at 8 threads (peak 40.6 GB), 0 violations
+     - 66.1 min at 8 threads (peak 24.6 GB), 0 violations after 12,881 in the first
+       round; M6 654,297 um and M7 229,105 um on the global route (top-21: 440,940
+       and 220,408 routed)
+   * - routed, before the ECO (flow's extraction)
+     - setup -163.3 ps (TNS -42.1 ns), hold -49.4 ps, 6,062 slew pins
+     - setup -77.7 ps (TNS -3.77 ns), hold -15.6 ps (TNS -0.57 ns), 4,110 slew pins
+   * - ECO repair (14 threads)
+     - 37 clock drivers sized, 16 clock nets split; on the estimate setup -66.4 ps,
+       8,945 hold buffers to +20 ps
+     - 30 clock drivers sized, 15 clock nets split; on the extracted wires setup to
+       -75.5 ps (``u_lane3/host_valid``); on the estimate 4,690 buffers and 2,049
+       resizes for 2,783 slew pins, setup -32.8 ps (TNS -140), 9,639 hold buffers
+       for 8,857 endpoints to +20.0 ps, 63 slew pins
 
 Not yet run
 -----------
 
-At this record's commit the detailed route of the fifth global route had just
-started; the ECO, the final stage and any sign-off of top-22 had not run.
+At this record's commit the ECO's fresh global and detailed route was running
+(ECO at 14 threads); the final stage and any sign-off of top-22 had not run.
 
 A second ECO, tried on top-21's ECO result
 ------------------------------------------
