@@ -551,11 +551,11 @@ and routing. The commit is the one whose files made the run.
      - the lane flow of this commit (lane-28's route, clock pin drawn as its track 1 shape)
    * - `top-22 <top-22-planned-repeaters.rst>`_
      - ifm_top
-     - global route (detailed route started at the commit)
-     - -76.7 at placement, -32.8 after the tree, -40.5 on the global route (func SS)
-     - -545 / -39 / -411
-     - +20.9 SS, +1.2 FF after the tree; -22.1 FF on the global route
+     - GDS after the ECO (no sign-off run)
+     - -76.7 at placement, -32.8 after the tree, -40.5 on the global route, -77.7 routed, -90.4 after the ECO (flow report, func SS)
+     - -545 / -39 / -411 / -3,765 / -7,719
+     - ECO estimate +20.0; routed +11.6 SS, -11.4 FF (flow report)
      - 2,376 after the tree (20 rounds)
-     - not run
+     - 0 router violations before the ECO and after it
      - 133,278 die
-     - the top flow of this commit, lane-30's abstract, views and layout
+     - the top flow of ab4dd67, lane-30's abstract, views and layout

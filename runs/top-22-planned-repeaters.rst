@@ -96,11 +96,60 @@ Stages
        resizes for 2,783 slew pins, setup -32.8 ps (TNS -140), 9,639 hold buffers
        for 8,857 endpoints to +20.0 ps, 63 slew pins
 
+   * - ECO route
+     - 65.6 min at 10 threads (peak 39.9 GB), 1 violation
+     - the whole ECO 72.4 min at 14 threads, the route 42.6 min (peak 46.9 GB of the
+       machine's 47), 0 violations after 76,415 in the first round
+   * - final, flow's extraction and views
+     - func SS setup -238.1 ps (TNS -165.2 ns), FF +25.0; hold -10.2 SS, -27.7 FF;
+       2,620 electrical pins at SS; clock slew 158.4 ps
+     - func SS setup -90.4 ps (TNS -7.72 ns, ``host_valid[7]`` into lane 7, 304 ps
+       port to pin), FF +66.5; hold +11.6 SS, -11.4 FF (TNS -86.8 ps,
+       ``scan_in[32]`` into ``u_core_reset.stage[0]``); shift hold +16.2 SS, -7.5
+       FF; 2,992 electrical pins at SS (2,306 at FF); clock slew 98.7 ps SS, 92.3
+       FF; core clock skew 104.0 ps SS
+
+Final reports (func, SS and FF, ``flow/top/timing.tcl`` on ``6_final.spef``)
+----------------------------------------------------------------------------
+
+::
+
+    func slow  setup_wns_ps -90.4 setup_tns_ps -7719.4 hold_wns_ps 11.6 electrical_violations 2992 clock_slew_max_ps 98.7
+    func fast  setup_wns_ps 66.5 hold_wns_ps -11.4 hold_tns_ps -86.8 electrical_violations 2306 clock_slew_max_ps 92.3
+    shift slow setup_wns_ps 779.1 hold_wns_ps 16.2
+    shift fast setup_wns_ps 857.0 hold_wns_ps -7.5 hold_tns_ps -8.4
+
+    host_valid[7] (in)                      933.9
+    pin_buffer16073320/Y  BUFx12f_SL  22.7  956.6
+    repeater503054540/Y   BUFx12f_SL  58.6 1015.2
+    repeater502954539/Y   BUFx12f_SL  70.3 1085.5
+    repeater502854538/Y   BUFx12f_SL  63.0 1148.5
+    turn_buffer30566410/Y BUFx12f_SL  55.5 1203.9
+    u_lane7/host_valid    slew 104.2  33.8 1237.7   slack -90.4
+
+Reading:
+
+- The port wires came from -238.1 ps to -90.4 ps, and TNS from -165.2 ns to
+  -7.7 ns. The worst paths are now ``host_valid`` (304 ps port to pin against
+  the top's 255 ps share) and the configuration snapshot into
+  ``u_lane_map.select_pick`` (-88.4 ps).
+- Of the 2,992 electrical pins at SS, 2,165 are repeater inputs and 429 turn
+  buffer inputs, on the chains' ``dont_touch`` nets, which no repair may mend.
+  Read on 300 of them (``6_final.odb``): 80% of their wire lies on M6 and M7, but
+  the routed wire averages 155 um for a median pin span of 96 um (longest span
+  168 um), so the router's detours and the legaliser's moves stretched the
+  stages past the plan; most stand in the spine's middle (x = 200 to 250 um).
+  Next: plan the stages shorter than the slew limit allows on the routed RC, or
+  free the chain nets for the ECO's electrical repair.
+- The turn leg into ``u_lane7/host_valid`` (free, not a chain net) reads 104.2 ps
+  of slew at the pin, and 43 partition pins read over the limit at SS.
+- Hold at FF: the ECO repaired 8,857 endpoints on the placement estimate to
+  +20 ps with 9,639 buffers; routed, -11.4 ps remains (top-21: -27.7 ps).
+
 Not yet run
 -----------
 
-At this record's commit the ECO's fresh global and detailed route was running
-(ECO at 14 threads); the final stage and any sign-off of top-22 had not run.
+The top's sign-off and flat timing on top-22.
 
 A second ECO, tried on top-21's ECO result
 ------------------------------------------
