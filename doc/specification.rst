@@ -555,9 +555,11 @@ We plan these wires as follows.
 - Layers. The west-east runs take M6 and the north-south legs M7.
   ``host_data`` and the optical wires may take M4 and M5 where M6 is full,
   ``host_valid`` may not.
-- Repeaters. ``BUFx12f_ASAP7_75t_SL``, at most 109.3 um apart, which is the
-  column pitch. On top-19's extracted wire the delay stays within 3% of its
-  best between 80 and 110 um.
+- Repeaters. ``BUFx12f_ASAP7_75t_SL``, planned at most 109.3 um apart, which
+  is the column pitch. On top-19's extracted wire the model's delay stays within
+  3% of its best between 80 and 110 um. The routed stages of top-22 bound the
+  pitch by their transition instead, and the flow now spaces them at most 75 um
+  apart (see below).
 - Sites. The first host repeater stands in the west edge channel beside its
   port, and the last in the channel west of its partition, beside the pin. The
   first optical repeater stands in the channel east of its partition, and the
@@ -837,6 +839,59 @@ the slack rule alone, two 100 um stages of a host wire into lane 3 took 108 and
 estimate of the top (placement, tree, global route, ECO) prices M4 and M5 at
 22.8 ohm/um and 0.195 fF/um and M6 and M7 at 16.9 ohm/um and 0.202 fF/um, the
 extracted figures of top-19 above, in place of the kit's lighter RC.
+
+Run top-22's routed chains show where the model falls short. Measured stage by
+stage on the extracted wires at SS, from a repeater's input to the next one's,
+a ``BUFx12f`` SL stage took the delays and gave the transitions below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed stage (top-22)
+     - Stages
+     - Delay
+     - Transition at the next input
+   * - 80 to 90 um
+     - 272
+     - 53.9 ps
+     - 68.9 ps
+   * - 90 to 100 um
+     - 491
+     - 57.8 ps
+     - 81.5 ps
+   * - 100 to 110 um
+     - 258
+     - 65.4 ps
+     - 94.7 ps
+   * - 110 to 120 um
+     - 112
+     - 67.8 ps
+     - 110.1 ps
+
+That is about 64 ps per 100 um against the model's 50, and the transition
+reaches 80 ps at about 92 um of routed wire, where the model allowed 109 um.
+One such stage of 88 um, mostly on M6, has 2.17 kohm and 20.4 fF in the
+extraction, four fifths of it coupling: 25 ohm/um with its vias and M4 pieces,
+against the 16.9 ohm/um of the model. The same stages with every repeater
+swapped for ``BUFx16f`` or ``BUFx24`` SL gave 2 to 3 ps less transition and 4
+to 10 ps more delay, and with ``INVx8`` to ``INVx13`` SL about the same delay
+and 30 ps more transition, so ``BUFx12f`` SL stays. The router took the stages
+6% over their span at the median and 17% at the 90th percentile.
+
+Since run top-23 the repeaters stand at most 75 um apart, which keeps a stage
+at the 90th percentile near 88 um. At these delays the longest ``host_valid``
+wire took 304 ps from port to pin in top-22 against its 255 ps share, and none
+of the kit's buffers or inverters is faster on these wires, so ``host_valid``
+stays an open item (``signoff/pending``) with its measured figure. The turn
+buffers no longer share one point at the channel's mouth. On one point the
+400 turn buffers of a channel were spread up to 11 um into the channel by
+legalisation, and the last planned stage then ran up the channel among 400
+wires: such stages routed up to 2.4 times their span, with up to 290 ps of
+transition. Each turn buffer now has a site of its own in the spine's first
+rows beside the mouth, host buffers east of it and optical ones west of it, so
+that only the free wire from the turn buffer to the pin runs in the channel.
+The ECO frees the chains for its passes on the extracted wires, so that the
+stages that the router still stretches get their repair.
 
 Sizes and margins
 -----------------

@@ -46,8 +46,10 @@ TOP_PLACE_DENSITY ?= 0.55
 # 0.4 (runs top-14 and top-13).
 TOP_CROSSBAR_DENSITY ?= 0.4
 # The planned repeaters on the host and optical wires stand at most this far apart (specification,
-# Port wires and repeaters: at most the column pitch, 109.3 um).
-TOP_REPEATER_PITCH_UM ?= 100
+# Port wires and repeaters). At 100 um, run top-22's stages routed 6% over their span at the median
+# and 17% at the 90th percentile, and a stage read 80 ps of slew from about 92 um of routed wire:
+# 75 um keeps the 90th percentile near 88 um.
+TOP_REPEATER_PITCH_UM ?= 75
 export TOP_PLACE_DENSITY TOP_CROSSBAR_DENSITY TOP_SDC TOP_REPEATER_PITCH_UM
 
 # global route

@@ -437,7 +437,19 @@ set_case_analysis 0 $test_ports
 detailed_placement -max_displacement {1000 160}
 optimize_mirroring
 check_placement -verbose -report_file_name $reports/6_cts_check_placement.rpt
+# global_connect passes over dont_touch cells: the chains' repeaters are freed for it alone, or
+# their supply pins stay on no net (10,062 pins in the sign-off grid check of run top-22).
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 
 # REPORTS
 estimate_parasitics -placement

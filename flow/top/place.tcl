@@ -168,49 +168,120 @@ foreach bterm [$block getBTerms] {
 puts "input buffers beside pins that feed only partitions: $added"
 
 # TURN BUFFERS
-# A host or optical wire runs along the spine and turns into the channel beside
-# its partition. A buffer at that corner, in the channel at the spine's edge,
-# splits the wire into a straight run in the spine and a short one in the
-# channel, so that repair puts its repeaters where rows are.
-set turn_buffer [cell_name BUFx4 [lindex $flow_vts 0]]
+# A host or optical wire runs along the spine and turns into the channel beside its partition. Its
+# turn buffer stands in the spine at the channel's mouth, so that every planned repeater stands in
+# the spine and the free wire from the turn buffer to the pin is the only part in the channel. Put
+# on one point at the mouth, the 400 turn buffers of a channel were spread up to 11 um into the
+# channel by legalisation, and the chain's last stage ran up the channel among 400 wires: in run
+# top-22 such stages routed up to 2.4 times their span, with up to 290 ps of slew. Each turn
+# buffer now has a site of its own in the rows beside the mouth, at two thirds density, host
+# buffers under the partition east of the mouth and optical ones under the partition west of it,
+# so that their wires into the channel do not cross. The pins furthest from the spine get the
+# sites nearest the mouth, host_valid first.
+set turn_buffer [cell_name BUFx12f SLVT]
+set turn_master [[ord::get_db] findMaster $turn_buffer]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set slot_width [expr {([$turn_master getWidth] * 3 / 2 + $site_width - 1) / $site_width * $site_width}]
+set slots_per_row [expr {int(15.0 * [$block getDbUnitsPerMicron] / $slot_width)}]
 set channel_half [[$block getDieArea] xMax]
 foreach lane [$block getInsts] {
   if {[[$lane getMaster] isBlock]} {
     set channel_half [expr {min($channel_half, [[$lane getBBox] xMin] / 2)}]
   }
 }
+set row_orient [dict create]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  dict lappend row_orient $row_y [list $row_x [expr {$row_x + [[$row getBBox] dx]}] [$row getOrient]]
+}
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc free_slot {x y width} {
+  global row_orient occupied
+  if {![dict exists $row_orient $y]} { return "" }
+  set orient ""
+  foreach row [dict get $row_orient $y] {
+    lassign $row x0 x1 row_o
+    if {$x >= $x0 && $x + $width <= $x1} { set orient $row_o }
+  }
+  if {$orient eq "" || ![dict exists $occupied $y]} { return $orient }
+  foreach span [dict get $occupied $y] {
+    lassign $span x0 x1
+    if {$x < $x1 && $x + $width > $x0} { return "" }
+  }
+  return $orient
+}
+
+set core_box [$block getCoreArea]
 set turns 0
 foreach lane [$block getInsts] {
   if {![[$lane getMaster] isBlock]} continue
   set box [$lane getBBox]
-  if {[$lane getOrient] eq "MX"} {
-    set turn_y [expr {[$box yMax] + $band_gap}]
-  } else {
-    set turn_y [expr {[$box yMin] - $band_gap}]
-  }
-  foreach iterm [$lane getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {[$iterm getNet] eq "NULL"} continue
-    if {[string match host_* $pin]} {
-      set turn_x [expr {[$box xMin] - $channel_half}]
-    } elseif {[string match opt_* $pin]} {
-      set turn_x [expr {[$box xMax] + $channel_half}]
-    } else {
-      continue
+  set north_row [expr {[$lane getOrient] ne "MX"}]
+  set edge_y [expr {$north_row ? [$box yMin] : [$box yMax]}]
+  foreach side {host opt} {
+    # Pins by their distance from the spine edge, furthest first.
+    set pins {}
+    foreach iterm [$lane getITerms] {
+      if {[$iterm getNet] eq "NULL" || ![string match ${side}_* [[$iterm getMTerm] getName]]} continue
+      set pin_box [$iterm getBBox]
+      set height [expr {abs(([$pin_box yMin] + [$pin_box yMax]) / 2 - $edge_y)}]
+      if {[[$iterm getMTerm] getName] eq "host_valid"} { set height 1e12 }
+      lappend pins [list $iterm $height]
     }
-    insert_buffer -buffer_cell $turn_buffer -net [[$iterm getNet] getName] \
-      -location [list [ord::dbu_to_microns $turn_x] [ord::dbu_to_microns $turn_y]] \
-      -buffer_name turn_buffer$turns -net_name turn_net$turns
-    incr turns
+    set pins [lsort -real -decreasing -index 1 $pins]
+    if {$side eq "host"} {
+      set mouth_x [expr {[$box xMin] - $channel_half}]
+      set first_x [expr {([$box xMin] - $channel_half) / $site_width * $site_width}]
+      set step $slot_width
+    } else {
+      set mouth_x [expr {[$box xMax] + $channel_half}]
+      set first_x [expr {(([$box xMax] + $channel_half) / $site_width * $site_width) - $slot_width}]
+      set step [expr {-$slot_width}]
+    }
+    # Sites row by row from the spine edge, nearest the mouth first.
+    set slots {}
+    for {set row 0} {[llength $slots] < [llength $pins]} {incr row} {
+      if {$row > 200} { error "[$lane getName] $side: no room for [llength $pins] turn buffers at the mouth" }
+      set y [expr {$north_row ? $edge_y - $band_gap - ($row + 1) * $row_height : $edge_y + $band_gap + $row * $row_height}]
+      for {set column 0} {$column < $slots_per_row} {incr column} {
+        set x [expr {$first_x + $column * $step}]
+        if {$x < [$core_box xMin] || $x + [$turn_master getWidth] > [$core_box xMax]} continue
+        set orient [free_slot $x $y [$turn_master getWidth]]
+        if {$orient eq ""} continue
+        set distance [expr {abs($x + [$turn_master getWidth] / 2 - $mouth_x) + abs($y - $edge_y)}]
+        lappend slots [list $x $y $orient $distance]
+      }
+    }
+    set slots [lsort -integer -index 3 $slots]
+    foreach pin $pins slot [lrange $slots 0 [expr {[llength $pins] - 1}]] {
+      lassign $slot x y orient
+      set iterm [lindex $pin 0]
+      set buffer [insert_buffer -buffer_cell $turn_buffer -net [[$iterm getNet] getName] \
+        -location [list [ord::dbu_to_microns [expr {int($x)}]] [ord::dbu_to_microns [expr {int($y)}]]] \
+        -buffer_name turn_buffer$turns -net_name turn_net$turns]
+      set inst [$block findInst [get_full_name $buffer]]
+      $inst setOrient $orient
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      $inst setPlacementStatus PLACED
+      dict lappend occupied [expr {int($y)}] [list [expr {int($x)}] [expr {int($x) + [$turn_master getWidth]}]]
+      incr turns
+    }
   }
 }
-puts "turn buffers at the spine's edge beside the partitions: $turns"
+puts "turn buffers at the channels' mouths beside the partitions: $turns"
 
 # PLANNED REPEATERS
 # Each host wire from its port buffer to its turn buffer, and each optical wire from its turn buffer
 # to its port buffer, gets evenly spaced BUFx12f SLVT repeaters at most TOP_REPEATER_PITCH_UM
-# apart, on its Manhattan route: along the spine at the port's height, then in the column channel
-# to the turn (specification, Port wires and repeaters). Left to repair, the worst host wire of run
+# apart, on its Manhattan route in the spine: along it at the port's height, then across it to the
+# turn buffer at the channel's mouth (specification, Port wires and repeaters). Left to repair, the worst host wire of run
 # top-21 had 13 buffers, BUFx3 among them, 558 ps from port to pin, against the plan's 237 ps. The
 # port and turn buffers of a planned wire become BUFx12f SLVT too. The chain's cells and nets are
 # dont_touch, so that no later repair resizes, removes or adds to them; the wire from the turn
