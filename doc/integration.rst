@@ -11,9 +11,10 @@ supply comes in on M8 and M9, and the block runs on two asynchronous clocks,
 These notes are for the chip team that places the block. Its function, ports
 and registers are in the Regulus-IFM specification and the interface note, and
 its constraints in the timing constraints note. The figures come from run
-top-19 and from run lane-13, the partition inside it. Both runs still fail
-sign-off (see Open items), and the figures will be refreshed with the next
-runs.
+top-22 and from run lane-30, the partition inside it. Lane-30 passes sign-off.
+Top-22's sign-off ran without DRC, LVS, the bench, mutants and coverage, and it
+fails (see Open items). Where a figure was not measured again in these two
+runs, the text names the older run that made it.
 
 Views
 -----
@@ -50,11 +51,15 @@ Views
      - ``flow/handoff/setup.tcl``
 
 ``scripts/check_timing_model.tcl`` compares each Liberty view's port timing
-with that of the netlist it was written from. The views are committed under ``views/``, and sign-off's ``rebuilt`` check compares
+with that of the netlist it was written from, and each group of ports must
+agree within 3.0 ps. On the views of lane-30 and top-22 it passed at SS, TT and
+FF at both levels, with a worst difference of 1.6 ps for the partition (slow
+corner) and 0.2 ps for the top. The views committed under ``views/`` come from
+lane-30 and top-22 (``make handoff``). Sign-off's ``rebuilt`` check compares
 each committed view with the one just built (Liberty figures within 1% or
-0.5 ps). ASAP7 has one set of RC rules, so the
-three SPEF corners carry the same wire capacitance (406.6 pF at the top in
-sign-off of run top-19).
+0.5 ps). It passed in lane-30's sign-off and was not run in top-22's. ASAP7 has
+one set of RC rules, so the three SPEF corners carry the same wire capacitance
+(434.5 pF at the top in sign-off of run top-22).
 
 Partition views
 ~~~~~~~~~~~~~~~
@@ -82,7 +87,7 @@ sees them only inside the block's views:
 Pins
 ----
 
-The block has 3,364 signal pins and no pin on the south edge (run top-19):
+The block has 3,364 signal pins and no pin on the south edge (run top-22):
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +165,9 @@ The block has 3,364 signal pins and no pin on the south edge (run top-19):
   column then runs along the spine and turns into the channel beside its
   partition, since over the partitions the top has only the reserved M6
   tracks. The placer orders the pins within a band.
+- Since run top-22 the host and optical wires carry planned chains of
+  ``BUFx12f`` SL repeaters along the spine, and the current flow sets the
+  repeaters at most 75 um apart with the turn buffers at the channel mouths.
 - ``core_clk`` is a 32 by 400 nm M7 shape at x = 223.504 um, the middle of the
   north edge, on an M7 track, the trunk layer. No other north pin lies within
   5 um of it. The other north pins spread from x = 12.4 to 446.4 um.
@@ -174,7 +182,7 @@ Straps
 ~~~~~~
 
 M8 and M9 carry the mesh over the whole die, VDD and VSS alternating 5.4 um
-apart, and the M9 straps are the block's supply pins (run top-19):
+apart, and the M9 straps are the block's supply pins (run top-22):
 
 .. list-table::
    :header-rows: 1
@@ -203,16 +211,16 @@ apart, and the M9 straps are the block's supply pins (run top-19):
    * - M7
      - vertical
      - 0.288 um
-     - 4.864 um
-     - x = 3.472, 5.904 um
-     - 91, 91
+     - 4.736 um
+     - x = 4.496, 6.864 um
+     - 93, 94
      - stacks onto the partitions' M6 supply wires and the rails
 
 The chip's grid connects to the 82 M9 straps along their length, at the pitch
 and positions above counted from the block's west edge. Sign-off holds those
 strap shapes at the ideal supply, so the block's drop counts from them and the
 chip's own drop to the straps comes on top. Each partition M6 supply wire meets
-a stack of its own net at least every 4.86 um (run top-19).
+a stack of its own net at least every 4.74 um (run top-22).
 
 IR drop
 ~~~~~~~
@@ -224,18 +232,19 @@ each level at TT (0.70 V) with the power of the bench's workload:
 - The top is fed over its 41 VDD and 41 VSS strap shapes on M9, with each
   partition at the power of its own sign-off run. Its sign-off configuration
   has no power section, so the first mode (``func``) and the typical corner
-  apply. The drop is 1.445% on VDD (10.1 mV, worst inside ``u_lane3`` at
-  387.504, 257.104 um) and 1.440% on VSS (run top-19).
+  apply. The drop is 1.396% on VDD and 1.405% on VSS (run top-20, with lane-19
+  in each partition). Top-22's IR check stopped without a figure, because
+  5,031 planned repeaters had their supply pins on no net in the database.
 - The partition is fed over its M6 supply wires, 165 on VDD and 166 on VSS,
   along their whole length. The power section of its limits adds 1.4 mW to
-  each SRAM's Liberty power. The drop is 0.360% on VDD and 0.366% on VSS, at
-  the SRAMs' clock buffers (run lane-13).
+  each SRAM's Liberty power. The drop is 0.360% on VDD (2.52 mV) and 0.381% on
+  VSS (2.67 mV), at the SRAMs' clock buffers (run lane-30).
 - The flow's own estimate on the placed partition (``flow/lane/ir.tcl``) feeds
   each M6 wire only every 10 um, the farthest that the top may space its
   stacks, with the timer's default activity and 1.4 mW for each SRAM. It read
-  1.01% on VDD and 1.28% on VSS (run lane-13), above the partition's 0.7%. The
-  stacks of run top-19 stand at most 4.86 um apart, so the estimate feeds the
-  wires at fewer points than the layout does.
+  1.01% on VDD and 1.28% on VSS (run lane-13), above the partition's 0.7%.
+  Lane-30 did not run it again. The stacks of run top-22 stand at most 4.74 um
+  apart, so the estimate feeds the wires at fewer points than the layout does.
 
 Power by corner
 ~~~~~~~~~~~~~~~
@@ -247,20 +256,20 @@ Sign-off computes power at TT only, on the workload (11.36 us of the bench at
    :header-rows: 1
 
    * - Figure at TT
-     - Top (top-19)
-     - Partition (lane-13)
+     - Top (top-22)
+     - Partition (lane-30)
    * - total
-     - 416.3 mW
-     - 43.4 mW
+     - 436.2 mW
+     - 43.3 mW
    * - macros
-     - 347.1 mW, the eight partitions
-     - 29.0 mW, the four SRAMs
+     - 346.6 mW, the eight partitions
+     - 29.1 mW, the four SRAMs
    * - clock
-     - 7.6 mW
-     - 4.2 mW
+     - 8.84 mW
+     - 4.20 mW
    * - leakage
-     - 0.25 mW
-     - 0.56 mW
+     - 0.81 mW
+     - 0.55 mW
 
 Clocks and resets
 -----------------
@@ -284,31 +293,31 @@ The mean clock arrival at the block's registers, counted from the pin:
      - Sign-off FF
    * - ``core_clk``
      - 941 ps
-     - 482.1 ps
-     - 323.2 ps
-     - 440.7 ps
-     - 345.6 ps
-     - 293.5 ps
+     - 507.2 ps
+     - 344.9 ps
+     - 460.0 ps
+     - 362.8 ps
+     - 310.0 ps
    * - ``ring_clk``
      - 8.0 ns
-     - 356.4 ps
-     - 239.2 ps
-     - 325.6 ps
-     - 255.2 ps
-     - 216.9 ps
+     - 383.0 ps
+     - 259.9 ps
+     - 352.7 ps
+     - 278.0 ps
+     - 237.6 ps
 
 The tree stage's figures are on the placed tree with estimated wires, the
-sign-off figures on the routed and extracted layout (both run top-19). The top's
+sign-off figures on the routed and extracted layout (both run top-22). The top's
 tree drives each partition's clock pin ahead of the top's registers by the
-partition's own insertion delay, in run top-19 232 ps slow and 153 ps fast (run lane-13) and
-since run top-22 225 ps and 146 ps (run lane-28's final reports), so
-that the partitions' registers see the top's mean arrival.
+partition's own insertion delay, 225 ps slow and 146 ps fast in run top-22
+(lane-30's final reports read 225.3 and 145.7 ps), so that the partitions'
+registers see the top's mean arrival.
 
 The port budgets count from that mean arrival, so the chip balances its
 registers that talk to the block against the clock pin plus the insertion
-delay above: 440.7 ps at SS for ``core_clk``. The port registers of
-``core_clk`` lie within 26.5 ps of the mean at SS, against the 47.05 ps that
-sign-off allows, and the tree's skew is 66.4 ps (run top-19).
+delay above: 460.0 ps at SS for ``core_clk``. The port registers of
+``core_clk`` lie within 42.1 ps of the mean at SS, against the 47.05 ps that
+sign-off allows, and the tree's skew is 96.3 ps (run top-22).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -398,20 +407,21 @@ both final layouts. Trunks, the clock nets above the last buffer level, keep to
 M5 and M6 in a partition and to M6 and M7 at the top, and the nets into the
 partitions' clock pins to M6:
 
-- In the partition 89.06% of 2,412.7 um of trunk wire lies on M5 and M6
-  (run lane-13), and no shape lies on the 337 reserved M6 tracks.
-- At the top 94.58% of 17,769.8 um lies on the permitted layers (run top-19).
-  Of the 963.9 um off them, 605.7 um lie on the eight nets into the partitions'
-  clock pins, which run about 75 um each on M3, M5 or M7 rather than M6.
-- The top uses the partitions' reserved tracks with 1,462 shapes (498.6 um).
-  Four more M6 shapes over the partitions, the clock wires' landings beside the
-  clock pins of lanes 1, 2, 5 and 6, lie on neither a reserved track nor a pin.
+- In the partition 98.76% of 2,367.9 um of trunk wire lies on M5 and M6
+  (run lane-30), and no shape lies on the 337 reserved M6 tracks.
+- At the top 97.04% of 19,485.6 um lies on the permitted layers (run top-22).
+  The eight nets into the partitions' clock pins have no wire off M6 beyond
+  their pin access, and the 576.6 um off the permitted layers is spread over
+  the tree's nets, at most 13.2 um on any one.
+- The top uses the partitions' reserved tracks with 1,431 shapes (331.7 um on
+  406 nets). Every other top M6 shape over a partition lands on one of the
+  partition's pins or supply wires.
 
 Scan
 ----
 
 The block has full scan: 32,017 ``SDFH`` flops in 36 chains, each from
-``scan_in[i]`` to ``scan_out[i]`` (run top-19 with lane-13 in each
+``scan_in[i]`` to ``scan_out[i]`` (run top-22 with lane-30 in each
 partition). Chains 0 to 31 are the partitions' own, lane ``h`` holding
 ``4h`` to ``4h+3``. The top stitches 32 and 33 on ``core_clk`` and 34 and 35 on
 ``ring_clk``, so that no chain crosses between the clocks and none needs a
@@ -473,37 +483,27 @@ Shift set-up (``ifm_top.shift.sdc``):
   mission-mode budgets.
 - The crossings between the clocks are bounded only where a path remains
   through the scan cells.
-- The longest chain takes 3,447 shift cycles. Sign-off reads +637.1 ps of setup
-  at SS and -11.5 ps of hold at FF in ``shift``, the same hold paths as in
-  ``func`` (run top-19).
+- The longest chain takes 3,447 shift cycles. Sign-off reads +622.0 ps of setup
+  at SS and -11.4 ps of hold at FF in ``shift``, the same hold path as in
+  ``func`` (run top-22).
 
 Open items
 ----------
 
-The rows of the project's pending list, with the figures of runs lane-13 and
-top-19. They will be refreshed with the next runs.
+The rows of the project's pending list, with the figures of runs lane-30 and
+top-22 where those runs measured them and of the named older run elsewhere.
 
-Partition (lane-13):
+Partition (lane-30):
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - ``ifm_lane:slack``
-     - setup -0.3 ps at SS on ``host_valid`` into the lock gate's enable, 1 of 5,905 endpoints
-   * - ``ifm_lane:clocks``
-     - port skew 53.9 ps at SS against 47.05 ps (51.3 TT, 50.5 FF), 87 of 1,540 port registers over
-   * - ``ifm_lane:electrical``
-     - 14 pins over the 80 ps slew limit at SS, worst 118.6 ps under the SRAM block
-   * - ``clock_slew_ifm_lane_slew``
-     - 21 clock tree pins over 50 ps, worst 106.8 ps at SS at ``clock_twin_9/A``
    * - ``clock_trunks_ifm_lane_layers``
-     - 89.06% of the trunk wire on M5 and M6, 264.0 um on M2 to M4 near the buffers' pins
-   * - ``ifm_lane:record``
-     - not recorded in the sign-off record, which holds lane-10, since it fails
+     - 98.76% of 2,367.9 um of trunk wire on M5 and M6, 29.2 um off on M3 and M4 pieces just beyond the check's 1 um of pin access, on the clock root's delay nets and a twin's net
 
-Top (top-19):
+Top (top-22):
 
 .. list-table::
    :header-rows: 1
@@ -511,25 +511,27 @@ Top (top-19):
    * - Item
      - Figure
    * - ``ifm_top:slack``, ``top_setup_func``
-     - setup -93.3 ps at SS on host inputs (630 endpoints, TNS -19.3 ns) and -104.9 ps on optical outputs (362 endpoints, TNS -12.9 ns), with no repair after global routing and no ECO yet
+     - setup -90.4 ps at SS on ``host_valid[7]`` into lane 7 (507 of 23,383 endpoints, TNS -7.712 ns, 304 ps port to pin against the top's 255 ps share), +8.3 ps at TT, +66.5 ps at FF, and output setup -5.1 ps at SS (4 endpoints)
    * - ``top_hold_func``
-     - hold -11.5 ps at FF (61 endpoints, TNS -0.2 ns), the same in ``shift``, and met at SS and TT
-   * - ``ifm_top:electrical``, ``floorplan_ifm_top_slew``
-     - 6,848 pins over the 80 ps slew limit at SS (4,507 TT, 4,166 FF), worst 349.0 ps
+     - hold -11.4 ps at FF (27 endpoints, TNS -86.8 ps, ``scan_in[32]`` into ``u_core_reset.stage[0]``) and -3.3 ps at TT, +11.6 ps at SS, the same in ``shift``, after the ECO's 9,639 hold buffers had reached +20.0 ps on its estimate
+   * - ``ifm_top:electrical``
+     - 2,992 pins over the 80 ps slew limit at SS (2,390 TT, 2,306 FF), worst 289.8 ps at a turn buffer's input. Of those at SS, 2,165 are repeater inputs and 429 turn buffer inputs on the planned chains' ``dont_touch`` nets, out of the ECO's reach, and 43 are partition pins
+   * - ``floorplan_ifm_top_slew``
+     - clock slew up to 98.7 ps at SS and 92.3 ps at FF in the flow's final report, and 169.6 ps at the tree stage's twins on the estimate
    * - ``clock_slew_ifm_top_slew``
-     - 61 clock pins over 50 ps at SS, worst 100.8 ps at ``clock_twin_20/A``
-   * - ``ifm_top:routing``, ``top_detailed_route``
-     - 8 routing violations, M6 shorts and end-of-line keep-outs where the top's clock wires land on the partition clock pins of lanes 1, 2, 5 and 6
+     - 71 clock pins over 50 ps at SS, worst 135.7 ps at ``clock_twin_9/A``, on the ring clock's register tree (run top-20)
+   * - ``ifm_top:grid``, ``ifm_top:ir``
+     - the 5,031 planned repeaters have their supply pins on no net in the database, so sign-off's grid check fails and its IR check cannot count their current; the last top drop measured is top-20's 1.40% on each rail. The flow now connects them at the tree stage
    * - ``ifm_top:drc``
-     - 10 M6 bends and 5 M6 widths under 44 nm at the same landings
+     - 6 M6 bends and 3 M6 widths under 44 nm at the partition clock pins of columns 1 and 3, where the top's M7 via lands on the pin's 32 nm M6 edge shape, in the 270 of 1,350 windows that the deck ran (run top-21). DRC was not run on top-22
    * - ``clock_trunks_ifm_top_layers``
-     - 94.58% of the trunk wire on M6 and M7, 963.9 um off
+     - 97.04% of 19,485.6 um of trunk wire on M6 and M7, 576.6 um off
    * - ``floorplan_ifm_top_congestion``
-     - global route overflow of 95 after placement and 134 after the tree
-   * - ``ifm_top:record``, ``ifm_top:levels``
-     - not recorded, since the top fails, and the partition's run under it fails too
+     - global route overflow of 2,376 after the tree (20 rounds), 1,834 of it on M5, with 7 gcells listed at column 2's east edge (x = 327 um), against 540 in top-21
+   * - ``ifm_top:record``
+     - not recorded, since no run of the top passes sign-off (top-18 to top-20 failed, and so does top-22's partial run)
 
-Both levels flat (top-19 with lane-13):
+Both levels flat, every net extracted (top-22 with lane-30):
 
 .. list-table::
    :header-rows: 1
@@ -537,6 +539,10 @@ Both levels flat (top-19 with lane-13):
    * - Item
      - Figure
    * - ``flat_timing_setup_func``
-     - -110.8 ps at SS (TNS -40.9 ns, ``host_data[702]`` into lane 3), +12.1 ps at TT, +85.5 ps at FF
+     - FAIL at SS, -117.0 ps (TNS -12.6 ns), and at TT, -19.0 ps, both on ``host_valid[7]`` into the enable of lane 7's lock gate, and +37.2 ps at FF
    * - ``flat_timing_hold_func``, ``flat_timing_hold_shift``
-     - -27.0 ps at FF (TNS -1.2 ns), +7.9 ps at SS, +1.5 ps at TT
+     - FAIL at FF in both modes, -7.9 ps (TNS -77.2 ps, ``u_lane_map.active_map`` into the configuration snapshot's scan inputs), with +1.3 ps at TT and +13.5 ps at SS
+
+Flat setup at SS is worse than the top's sign-off on the partition views
+(-90.4 ps), which ends the same input at lane 7's pin. Shift setup passes flat
+at every corner (+622.0 ps at SS).

@@ -551,11 +551,11 @@ and routing. The commit is the one whose files made the run.
      - the lane flow of this commit (lane-28's route, clock pin drawn as its track 1 shape)
    * - `top-22 <top-22-planned-repeaters.rst>`_
      - ifm_top
-     - GDS after the ECO (no sign-off run)
-     - -76.7 at placement, -32.8 after the tree, -40.5 on the global route, -77.7 routed, -90.4 after the ECO (flow report, func SS)
+     - GDS after the ECO; sign-off without DRC, LVS and bench (SIGNOFF FAIL: grid, IR, slack and electrical); flat timing
+     - -76.7 at placement, -32.8 after the tree, -40.5 on the global route, -77.7 routed, -90.4 after the ECO (flow report and sign-off, func SS; +8.3 TT); flat -117.0 SS
      - -545 / -39 / -411 / -3,765 / -7,719
-     - ECO estimate +20.0; routed +11.6 SS, -11.4 FF (flow report)
+     - ECO estimate +20.0; routed +11.6 SS, -3.3 TT, -11.4 FF (sign-off); flat -7.9 FF
      - 2,376 after the tree (20 rounds)
-     - 0 router violations before the ECO and after it
+     - 0 router violations before the ECO and after it; sign-off routing 0 violations, 0 opens, 0 shorts
      - 133,278 die
      - the top flow of ab4dd67, lane-30's abstract, views and layout

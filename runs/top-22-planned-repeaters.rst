@@ -146,10 +146,51 @@ Reading:
 - Hold at FF: the ECO repaired 8,857 endpoints on the placement estimate to
   +20 ps with 9,639 buffers; routed, -11.4 ps remains (top-21: -27.7 ps).
 
-Not yet run
------------
+Sign-off of top-22
+------------------
 
-The top's sign-off and flat timing on top-22.
+``signoff run signoff/ifm_top.toml -D build=build/t10 -j 4 --only
+timing,layout,logic,levels,goals`` (1 h 52 min; DRC, LVS, the bench, mutants
+and coverage left out, so the goals on the bench's figures could not be read):
+
+::
+
+    OPEN  slack        setup/func/SS -0.090433 ns, host_valid[7] to u_lane7/host_valid; 507 of 23383 endpoints miss, by 7.712 ns in all
+                       output_setup/func/SS -0.005099 ns, u_lane4/opt_data[47] to opt_data[847]; 4 of 1705 endpoints miss
+                       hold/func/FF -0.011403 ns, scan_in[32] to u_core_reset.stage[0]$_DFF_P_/SI; 27 of 21769 endpoints miss
+    OPEN  electrical   slew/func/SS: 2992 pins over; worst turn_buffer14044758/A 0.2898 ns (at most 0.08)
+    FAIL  grid         10062 supply pins are on no net of their kind: repeater049510/VDD, repeater049510/VSS, ...
+    ERROR ir           the current of repeater049510, repeater210351613, repeater210151611 and 5028 more cannot be counted
+    PASS  clocks       port_skew/func/SS/core_clk 0.042087 ns (at most 0.04705)
+    PASS  routing      0 violations, 0 of 114919 signal nets open, 0 shorts
+    PASS  power        total 436.2 mW on the run test=workload,seed=1, mode func, corner TT
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func SS
+     - -90.4 ps (TNS -7.71 ns)
+     - +11.6 ps
+   * - func TT
+     - +8.3 ps
+     - -3.3 ps
+   * - func FF
+     - +66.5 ps
+     - -11.4 ps (27 endpoints)
+   * - shift SS, TT, FF
+     - +622.0, +721.8, +776.5 ps
+     - as func
+
+The flow's final report had read the same slack at SS and FF. The grid and IR
+failures have one cause: ``global_connect`` passes over ``dont_touch`` cells, so
+the planned repeaters, which stayed ``dont_touch`` to the end, kept their
+supply pins off VDD and VSS in the database (their rails still abut the rows'
+followpins in the layout). The tree stage now frees them for its
+``global_connect``. The routing, clocks, crossings, equivalence and structure
+checks passed, and the partition's level check read lane-30's PASS.
 
 A second ECO, tried on top-21's ECO result
 ------------------------------------------
