@@ -519,7 +519,7 @@ Top (top-22):
    * - ``floorplan_ifm_top_slew``
      - clock slew up to 98.7 ps at SS and 92.3 ps at FF in the flow's final report, and 169.6 ps at the tree stage's twins on the estimate
    * - ``clock_slew_ifm_top_slew``
-     - 71 clock pins over 50 ps at SS, worst 135.7 ps at ``clock_twin_9/A``, on the ring clock's register tree (run top-20)
+     - 72 clock pins over 50 ps at SS, worst 98.7 ps at ``clock_twin_58/A`` (50 pins at TT, 44 at FF), run top-22
    * - ``ifm_top:grid``, ``ifm_top:ir``
      - the 5,031 planned repeaters have their supply pins on no net in the database, so sign-off's grid check fails and its IR check cannot count their current; the last top drop measured is top-20's 1.40% on each rail. The flow now connects them at the tree stage
    * - ``ifm_top:drc``
