@@ -559,3 +559,13 @@ and routing. The commit is the one whose files made the run.
      - 0 router violations before the ECO and after it; sign-off routing 0 violations, 0 opens, 0 shorts
      - 133,278 die
      - the top flow of ab4dd67, lane-30's abstract, views and layout
+   * - `top-23 <top-23-channel-mouths.rst>`_
+     - ifm_top
+     - detailed route; ECO stopped on a filler overlap check (first attempt), second attempt not finished when recorded
+     - -38.8 at placement, -33.1 after the tree, -65.6 on the global route, -96.2 routed before the ECO (flow report, func SS)
+     - -259 / -75 / -1,703 / -7,746
+     - +8.8 SS and -20.2 FF after the tree, -28.3 FF on the global route, -19.8 routed
+     - 2,196 after the tree (20 rounds)
+     - first route 1 violation
+     - 133,278 die
+     - the top flow of this record's commit (turn buffers at the channel mouths, repeaters 75 um apart), lane-30's abstract, views and layout

@@ -1,0 +1,134 @@
+top-23: turn buffers at the channel mouths, repeaters 75 um apart
+==================================================================
+
+Top-23 (build t11) rebuilds the top from top-22's synthesis, floorplan and
+power grid with the top flow of this record's commit, on lane-30's abstract,
+views and layout. It answers what top-22's routed chains showed
+(runs/top-22-planned-repeaters.rst and the specification's Port wires and
+repeaters): 2,594 of top-22's 2,992 slew pins at SS were inputs of its planned
+repeater chains, and sign-off found the repeaters' supply pins on no net.
+
+Cause
+-----
+
+Measured stage by stage on top-22's extracted wires at SS, a ``BUFx12f`` SL
+stage reaches 80 ps of transition at about 92 um of routed wire, and takes
+about 64 ps per 100 um:
+
+::
+
+    routed stage   stages   delay    transition at the next input
+    80-90 um         272    53.9 ps   68.9 ps
+    90-100 um        491    57.8 ps   81.5 ps
+    100-110 um       258    65.4 ps   94.7 ps
+    110-120 um       112    67.8 ps  110.1 ps
+
+With every repeater swapped in the same session for ``BUFx16f`` SL the
+90-100 um stages read 61.4 ps and 79.5 ps, for ``BUFx24`` SL 67.9 ps and 78.6
+ps, and for ``INVx8``, ``INVx11`` and ``INVx13`` SL 57.3 to 58.4 ps and 113.0
+to 122.7 ps. The router took top-22's stages 6% over their span at the median,
+17% at the 90th percentile and 54% at the 99th (first route). The worst stages,
+up to 2.4 times their span and 290 ps of transition, ended at turn buffers:
+placement had put the 400 turn buffers of a channel on one point at its mouth,
+legalisation spread them up to 11 um into the channel, and the last stage ran
+up the channel among 400 wires (the wire of ``turn_buffer14044758``: 228 um for
+a span of 111.5 um, 178 um of it on M7, up to the north edge channel and back).
+
+The grid failure: ``global_connect`` passes over ``dont_touch`` cells, and the
+repeaters stayed ``dont_touch`` to the end.
+
+Fix
+---
+
+- Repeaters at most 75 um apart (``TOP_REPEATER_PITCH_UM``).
+- Each turn buffer on a site of its own in the spine's first rows beside the
+  channel mouth, host buffers east of it and optical ones west, at two thirds
+  density, the pins furthest from the spine (and ``host_valid``) nearest the
+  mouth, held through global placement.
+- The ECO frees the chains for its passes on the extracted wires and holds
+  their nets again for the passes on the placement estimate.
+- The tree stage frees every ``dont_touch`` cell for its ``global_connect``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-22
+     - top-23
+   * - placement, SS (ps)
+     - -76.7 / -545; 5,031 repeaters
+     - -38.8 / -259 (``u_lane7/dsk_wr_valid`` into ``u_deskew.late_any``; no host or
+       optical wire among the five worst); 7,617 repeaters; planned stages 65.5 um
+       at the median, 70.0 at the 90th percentile, 81.5 at most; turn buffers moved
+       3.1 um at the median and 13.7 um at most by legalisation, 286 of 3,264 into
+       a channel
+   * - after the tree, views
+     - setup -32.8 (TNS -39), hold +20.9 SS, +1.2 FF; clock slew 169.6 ps
+     - setup -33.1 (TNS -75), hold +8.8 SS, -20.2 FF (TNS -141); FF setup +133.3;
+       clock slew 171.7 ps; core clock insertion 500.2 ps
+   * - global route, 20 rounds
+     - -40.5 (TNS -411), hold -22.1 FF, overflow 2,376 (M5 1,834)
+     - -65.6 (TNS -1,703; the crossbar hop from lane 4 into ``u_xbar.lane[7]``,
+       then ``host_valid[3]`` into lane 3 at -61.0), hold -28.3 FF (TNS -2,320),
+       overflow 2,196 (M5 1,689, M7 386, M4 96, M6 25), 9 gcells listed, all at
+       column 2's east edge (x = 327 um), on turn and pin nets
+   * - detailed route
+     - 66.1 min at 8 threads (24.6 GB), 0 violations
+     - 63.4 min at 10 threads (20.8 GB), 1 violation after the last round
+   * - routed chains (first route)
+     - stages routed 6% over their span at the median, 17% at the 90th
+       percentile, 54% at the 99th; 2,622 stages over 95 um of wire
+     - 6%, 17% and 71%; 321 stages over 92 um, 199 over 100 um; the last stages
+       into turn buffers 3% and 10% over at the median and 90th percentile, at
+       most 1.96 times (2.43 in top-22)
+   * - routed, before the ECO (flow's extraction)
+     - setup -77.7 (TNS -3.77 ns), hold -15.6, 4,110 slew pins
+     - setup -96.2 (TNS -7.75 ns), hold -19.8 (TNS -1.66 ns), 2,983 slew pins
+
+ECO, first attempt (10 threads): the passes on the extracted wires, with the
+chains free, found 5,335 slew pins and put in 5,723 buffers and 438 resizes, and
+setup repair reached -68.6 ps. The passes on the placement estimate added 7,228
+buffers and 3,332 resizes for 4,006 slew pins, and left setup at -60.3 ps with
+1,351 endpoints failing on that estimate (TNS -45.8 ns). Hold repair put in
+1,005 buffers to +20.0 ps (top-22: 9,639). Legalisation placed every cell, but
+the check after filler placement stopped the stage:
+
+::
+
+    [WARNING DPL-0005] Overlap check failed (475).
+     _29539_ (INVx1_ASAP7_75t_L) overlaps FILLER_7_3_eco_824_7545 (FILLER_ASAP7_75t_R)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+Each of the 475 overlaps is one site wide, between a one-site filler and a
+register or inverter of lane 3's destination band (rows 806 to 825, x = 339 to
+422 um). The cause was not found in the time of this run. The ECO now takes
+out the fillers that the check names and checks again; the second attempt ran
+with that, at 12 threads.
+
+Reading
+-------
+
+- The planned stages now stay short: 321 routed stages exceed 92 um, against
+  about 2,600 over 95 um in top-22, and the last stages into the turn buffers
+  detour at most 1.96 times. Before the ECO the flow counts 2,983 slew pins
+  (top-22: 4,110), and the ECO's passes on the extracted wires, with the chains
+  free, took 5,335 slew pins in hand.
+- Setup got worse from the global route on: -65.6 ps there and -96.2 ps routed,
+  against -40.5 and -77.7 ps in top-22. On the global route the crossbar hop
+  from lane 4 to the east optical lanes leads. The spine now holds 2,586 more
+  repeaters; whether they cost the hop its margin was not isolated.
+  ``host_valid`` into lane 3 reads -61.0 ps on the global route, where the
+  specification expects it to stay over its share at any pitch.
+- The global route still overflows by 2,196, so the turn buffers in the channels
+  were not the cause of top-22's M5 overflow. The listed gcells lie on turn
+  and pin nets at column 2's east edge.
+
+Not run
+-------
+
+The ECO's second attempt, the final stage, sign-off and flat timing of top-23
+had not finished when this record was written. Top-22 stays the best routed
+database and the source of the committed top views.
