@@ -561,7 +561,7 @@ and routing. The commit is the one whose files made the run.
      - the top flow of ab4dd67, lane-30's abstract, views and layout
    * - `top-23 <top-23-channel-mouths.rst>`_
      - ifm_top
-     - detailed route; ECO stopped on a filler overlap check (first attempt), second attempt not finished when recorded
+     - detailed route; the ECO stopped twice at its placement check after filler placement (DPL-0033, 475 overlaps)
      - -38.8 at placement, -33.1 after the tree, -65.6 on the global route, -96.2 routed before the ECO (flow report, func SS)
      - -259 / -75 / -1,703 / -7,746
      - +8.8 SS and -20.2 FF after the tree, -28.3 FF on the global route, -19.8 routed

@@ -104,12 +104,31 @@ the check after filler placement stopped the stage:
 
 Each of the 475 overlaps is one site wide, between a one-site filler and a
 register or inverter of lane 3's destination band (rows 806 to 825, x = 339 to
-422 um). The cause was not found in the time of this run. The ECO now takes
-out the fillers that the check names and checks again; the second attempt ran
-with that, at 12 threads.
+422 um). The cause was not found in the time of this run.
+
+ECO, second attempt (12 threads), with the ECO taking out the fillers that the
+check names and checking again: the repair came out as in the first attempt
+(5,723 and 7,228 buffers, 1,005 hold buffers), and the check failed again.
+
+::
+
+    overlapping fillers removed: 475
+    [WARNING DPL-0005] Overlap check failed (471).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The same cells now overlapped the fillers beside the removed ones, one or two
+sites each (``_29539_`` at x = 408.40 to 408.51 um, where the first check had
+found it at 408.51 to 408.56 um). The filler placer therefore sees these cells
+narrower or elsewhere than their boxes, so taking fillers out treats no cause,
+and the change was withdrawn. A diagnostic copy of the ECO, which writes the
+legalised database and checks placement before and after filler placement,
+was started on the same input.
 
 Reading
 -------
+
+- The tree stage's ``global_connect`` now reaches the repeaters: in
+  ``6_cts.odb`` no repeater's VDD pin is on no net (top-22's tree: all 5,031).
 
 - The planned stages now stay short: 321 routed stages exceed 92 um, against
   about 2,600 over 95 um in top-22, and the last stages into the turn buffers
@@ -129,6 +148,7 @@ Reading
 Not run
 -------
 
-The ECO's second attempt, the final stage, sign-off and flat timing of top-23
-had not finished when this record was written. Top-22 stays the best routed
-database and the source of the committed top views.
+The ECO of top-23 did not finish, so it has no final stage, sign-off or flat
+timing, and the committed flow stops at the ECO's placement check on top-23's
+routed database. Top-22 stays the best routed database and the source of the
+committed top views.

@@ -260,25 +260,7 @@ foreach vt $flow_vts {
 }
 filler_placement -prefix FILLER_${output}_ $fillers
 global_connect
-# In run top-23 the filler placer put 475 one-site fillers that each overlapped by one site a
-# destination register or inverter of lane 3's band, which the legaliser had placed without
-# failure (DPL-0033 at this check). Fillers that the check finds overlapping are taken out, and
-# the check must then pass.
-if {[catch {check_placement -verbose -report_file_name $reports/${output}_check_placement.rpt}]} {
-  set report [open $reports/${output}_check_placement.rpt]
-  set text [read $report]
-  close $report
-  set removed 0
-  foreach {- name} [regexp -all -inline {"name": "(FILLER_[^"]+)"} $text] {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-  }
-  puts "overlapping fillers removed: $removed"
-  check_placement -verbose -report_file_name $reports/${output}_check_placement.rpt
-}
+check_placement -verbose -report_file_name $reports/${output}_check_placement.rpt
 write_db $out/${output}_placed.odb
 
 set_routing_layers -signal M2-M7 -clock M2-M7
