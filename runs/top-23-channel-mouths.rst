@@ -120,9 +120,27 @@ The same cells now overlapped the fillers beside the removed ones, one or two
 sites each (``_29539_`` at x = 408.40 to 408.51 um, where the first check had
 found it at 408.51 to 408.56 um). The filler placer therefore sees these cells
 narrower or elsewhere than their boxes, so taking fillers out treats no cause,
-and the change was withdrawn. A diagnostic copy of the ECO, which writes the
-legalised database and checks placement before and after filler placement,
-was started on the same input.
+and the change was withdrawn.
+
+A diagnostic copy of the ECO (not committed) ran the same repair and
+legalisation on the same input at 10 threads, then checked placement, placed
+the fillers and checked again, leaving out the wire removal and the global
+route that come between legalisation and fillers in the ECO. Both checks
+passed, and the four cells named above stood where the ECO's report put them,
+unmoved since the routed database, each in ``u_lane3_registers``:
+
+::
+
+    DIAG check before fillers failed: 0
+    DIAG check after fillers failed: 0
+    DIAG _29539_ INVx1_ASAP7_75t_L width 162 loc 408402 223560 orient R0 status PLACED ... group u_lane3_registers
+
+So the cells are placed legally, and the fillers overlap them only when the
+wire removal and global route (with the partitions retyped as core cells, and
+the long wires' layer rules) come between legalisation and filler placement,
+or when no placement check comes before the fillers. Which of the two it is
+was not tried. The next ECO checks placement before the fillers and places them
+before the global route.
 
 Reading
 -------
