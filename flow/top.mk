@@ -196,17 +196,28 @@ $(TOP)/7_2_route.odb: $(TOP_STAMPS)/route
 
 # ECO
 # Repair on the routed database with its extracted wires: clock drivers, slew, setup at SS and
-# hold at both corners, legalisation of the new and resized cells only, then a fresh global route
-# and detailed routing of the whole top.
+# hold at both corners, legalisation of the new and resized cells only, fillers, then a fresh
+# global route of the whole top. Detailed routing is a step of its own, so that it can start again
+# from the global route.
 .PHONY: top_eco
 top_eco: $(TOP)/7_3_eco.odb
 
 $(TOP_STAMPS)/eco: $(TOP)/7_2_route.odb FORCE
 	$(call stamp,$< $(TOP_DIR)/eco.tcl $(TOP_DIR)/long_wires.tcl $(TOP_DIR)/partition_tracks.tcl $(COMMON_DIR)/trunk_guides.tcl $(TOP_TREE_VIEWS) \
-	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_ROUTE_ITERATIONS TOP_GROUTE_ITERATIONS TOP_LONG_WIRE_UM TOP_LONG_WIRE_SLACK_PS)
+	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_GROUTE_ITERATIONS TOP_LONG_WIRE_UM TOP_LONG_WIRE_SLACK_PS)
 
-$(TOP)/7_3_eco.odb: $(TOP_STAMPS)/eco
+$(TOP)/7_3_eco_groute.odb: $(TOP_STAMPS)/eco
 	$(call run,env $(top_tree_env) ECO_INPUT=7_2_route ECO_OUTPUT=7_3_eco openroad -no_init -exit $(TOP_DIR)/eco.tcl,$(TOP_LOGS)/7_3_eco.log)
+
+# The router's stubborn-tile rounds after the ECO grow with the thread count: at 12 threads they
+# reached 45.4 GB and were killed on this 48 GB machine (run top-23), and top-22's peaked at
+# 46.9 GB at 10 threads. The ECO's router therefore runs at a thread count of its own.
+TOP_ECO_ROUTE_THREADS ?= 8
+$(TOP_STAMPS)/eco_route: $(TOP)/7_3_eco_groute.odb FORCE
+	$(call stamp,$< $(TOP_DIR)/eco_route.tcl $(COMMON_DIR)/platform.tcl,TOP_ROUTE_ITERATIONS TOP_ECO_ROUTE_THREADS)
+
+$(TOP)/7_3_eco.odb: $(TOP_STAMPS)/eco_route
+	$(call run,env OUT_DIR=$(TOP) THREADS=$(TOP_ECO_ROUTE_THREADS) ECO_OUTPUT=7_3_eco openroad -no_init -exit $(TOP_DIR)/eco_route.tcl,$(TOP_LOGS)/7_3_eco_route.log)
 
 # FINAL
 # The GDS holds each partition's own layout, copied from its GDS.

@@ -138,9 +138,28 @@ unmoved since the routed database, each in ``u_lane3_registers``:
 So the cells are placed legally, and the fillers overlap them only when the
 wire removal and global route (with the partitions retyped as core cells, and
 the long wires' layer rules) come between legalisation and filler placement,
-or when no placement check comes before the fillers. Which of the two it is
-was not tried. The next ECO checks placement before the fillers and places them
-before the global route.
+or when no placement check comes before the fillers.
+
+Two more diagnostic sessions (not committed, one thread each) started from the
+diagnostic copy's legalised database, written just after legalisation. One
+took the wires off, ran the ECO's global route and then placed the fillers, as
+the ECO had; the other placed the fillers first, as the ECO now does. Every
+placement check passed in both, after the wire removal, after the global route
+and after the fillers:
+
+::
+
+    TEST wires_off check failed: 0
+    TEST after_groute check failed: 0
+    [INFO DPL-0001] Placed 2058023 filler instances.
+    TEST final check failed: 0
+
+So neither the global route nor the wire removal changes the placement. The
+overlaps appear only when legalisation, the global route and the filler
+placement run in one session, which points at state that the placer keeps from
+its legalisation to the filler placement; the placer's code was not read. The
+ECO therefore checks placement and places the fillers straight after
+legalisation, before the wires come off.
 
 Reading
 -------

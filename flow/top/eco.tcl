@@ -226,6 +226,20 @@ foreach inst $unfixed {
 }
 global_connect
 
+# FILL
+# Fillers go in straight after legalisation, before the wires come off. Placed after the fresh
+# global route, 475 of them overlapped cells of lane 3's destination band by one site (DPL-0033),
+# where the same placement took its fillers and passed both placement checks when nothing came
+# between (run top-23).
+check_placement -verbose -report_file_name $reports/${output}_check_legal.rpt
+set fillers {}
+foreach vt $flow_vts {
+  lappend fillers [cell_name FILLER $vt] [cell_name FILLERxp5 $vt]
+}
+filler_placement -prefix FILLER_${output}_ $fillers
+global_connect
+check_placement -verbose -report_file_name $reports/${output}_check_placement.rpt
+
 # WIRES
 # Every signal wire comes off, and the router starts again from a fresh global route. With the
 # wires of the untouched nets kept and every net given new guides, the router's first round took
@@ -253,22 +267,4 @@ route_long_wires_high {
 close_partition_tracks
 move_trunk_guides M6 M7
 
-# FILL AND ROUTE
-set fillers {}
-foreach vt $flow_vts {
-  lappend fillers [cell_name FILLER $vt] [cell_name FILLERxp5 $vt]
-}
-filler_placement -prefix FILLER_${output}_ $fillers
-global_connect
-check_placement -verbose -report_file_name $reports/${output}_check_placement.rpt
-write_db $out/${output}_placed.odb
-
-set_routing_layers -signal M2-M7 -clock M2-M7
-set rounds {}
-if {[info exists ::env(TOP_ROUTE_ITERATIONS)] && $::env(TOP_ROUTE_ITERATIONS) ne ""} {
-  set rounds [list -droute_end_iter $::env(TOP_ROUTE_ITERATIONS)]
-}
-detailed_route -via_in_pin_bottom_layer M5 -via_in_pin_top_layer M6 -output_drc $reports/${output}_drc.rpt \
-  -drc_report_iter_step 5 -verbose 1 {*}$rounds
-
-write_db $out/$output.odb
+write_db $out/${output}_groute.odb
