@@ -549,6 +549,16 @@ and routing. The commit is the one whose files made the run.
      - 0
      - 6,438.5 die
      - the lane flow of this commit (lane-28's route, clock pin drawn as its track 1 shape)
+   * - `lane-30 release <lane-30-release.rst>`_
+     - ifm_lane
+     - ``signoff run --release`` on lane-30's layout: SIGNOFF PASS, 30 checks passed
+     - +3.7 (func SS)
+     - 0
+     - +3.3 FF
+     - 0
+     - 0
+     - 6,438.5 die
+     - lane-30's layout and views, the configuration of this record's commit
    * - `top-22 <top-22-planned-repeaters.rst>`_
      - ifm_top
      - GDS after the ECO; sign-off without DRC, LVS and bench (SIGNOFF FAIL: grid, IR, slack and electrical); flat timing
