@@ -571,11 +571,11 @@ and routing. The commit is the one whose files made the run.
      - the top flow of ab4dd67, lane-30's abstract, views and layout
    * - `top-23 <top-23-channel-mouths.rst>`_
      - ifm_top
-     - detailed route; the ECO stopped twice at its placement check after filler placement (DPL-0033, 475 overlaps)
-     - -38.8 at placement, -33.1 after the tree, -65.6 on the global route, -96.2 routed before the ECO (flow report, func SS)
-     - -259 / -75 / -1,703 / -7,746
-     - +8.8 SS and -20.2 FF after the tree, -28.3 FF on the global route, -19.8 routed
-     - 2,196 after the tree (20 rounds)
-     - first route 1 violation
+     - GDS after the ECO (third attempt, fillers after legalisation, router at 8 threads); the first two ECOs stopped at their placement check (DPL-0033), the third's router was killed for memory at 12 threads; no sign-off
+     - -38.8 at placement, -33.1 after the tree, -65.6 on the global route, -96.2 routed before the ECO, -258.1 after it (flow report, func SS; chains freed in the ECO)
+     - -259 / -75 / -1,703 / -7,746 / -89,410
+     - +8.8 SS and -20.2 FF after the tree, -28.3 FF on the global route, -19.8 routed, -29.6 FF after the ECO
+     - 2,196 after the tree (20 rounds), 2,067 on the ECO's global route
+     - first route 1 violation, ECO route 1 violation
      - 133,278 die
      - the top flow of this record's commit (turn buffers at the channel mouths, repeaters 75 um apart), lane-30's abstract, views and layout

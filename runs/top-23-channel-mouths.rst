@@ -161,6 +161,59 @@ its legalisation to the filler placement; the placer's code was not read. The
 ECO therefore checks placement and places the fillers straight after
 legalisation, before the wires come off.
 
+ECO, third attempt: with the fillers placed straight after legalisation (12
+threads), the repair came out as before and both placement checks passed
+(``Placed 2058023 filler instances``, no DPL-0033). The fresh global route
+overflowed by 2,067 (M5 1,712, M7 267, M4 57, M6 31) in 25 minutes, with 13,956
+long wires on M4 to M7. The detailed router then ran 103 minutes and was killed
+by the kernel for memory in its 8th stubborn-tile round, at 45.4 GB with 53
+violations left:
+
+::
+
+    Out of memory: Killed process 21436 (openroad.bin) total-vm:46530312kB, anon-rss:45420068kB
+
+The ECO's detailed routing is now a step of its own that reads the ECO's
+global route (``7_3_eco_groute.odb``) at ``TOP_ECO_ROUTE_THREADS`` (8). From
+that database it ran 103 minutes at 8 threads, peaked at 39.1 GB and ended
+with 1 violation, an M2 spacing between a pin net and lane 1's obstruction at
+(119.22, 235.16), as in top-21. Its first round counted 85,341 violations, as
+at 12 threads.
+
+The final stage and the flow's timing on the partition views (func) then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (TNS)
+     - Hold WNS
+     - Pins over the electrical limits
+     - Clock slew, worst
+   * - SS
+     - -258.1 ps (-89.4 ns)
+     - -2.2 ps
+     - 1,746
+     - 149.4 ps
+   * - FF
+     - +7.3 ps
+     - -29.6 ps (TNS -680.6 ps, ring pipeline registers on ``ring_clk``)
+     - 1,142
+     - 146.8 ps
+
+Shift setup reads +754.4 ps at SS. The worst setup path is lane 0's optical
+wire ``opt_data[134]`` to the east edge (-258.1 ps), where the ECO's first pass
+had put ``BUFx2`` and ``BUFx3`` LVT buffers between the planned ``BUFx12f``
+stages: the partition pin's net took ``wire82684`` (``BUFx2``, 33.3 fF, 164.5
+ps of slew) and each 75 um stage two or three ``BUFx3``. Counted on the
+databases, 837 ``wire`` buffers stood next to a chain cell after the first
+route and 3,560 after the ECO, 1,839 of them ``BUFx3`` LVT and 416 ``BUFx2``
+SLVT. Freeing the chains for the passes on the extracted wires (the change that
+top-22's record led to) therefore made them slower, and the ECO now keeps the
+chains held through every pass, as in top-22, whose chains had been 100 um
+apart. Top-23's final layout is not signed off; top-22 stays the best routed
+top.
+
 Reading
 -------
 
@@ -185,7 +238,6 @@ Reading
 Not run
 -------
 
-The ECO of top-23 did not finish, so it has no final stage, sign-off or flat
-timing, and the committed flow stops at the ECO's placement check on top-23's
-routed database. Top-22 stays the best routed database and the source of the
-committed top views.
+Top-23's final layout had no sign-off run, flat timing or own checks, since its
+flow timing was far behind top-22's. The ECO with the chains held has not run
+on top-23's routed database.

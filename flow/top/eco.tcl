@@ -170,32 +170,12 @@ puts "clock drivers sized up on extracted wires: $upsized, nets split: $splits"
 set test_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_ports
 
-# The planned repeaters and their wires are free for the passes on the extracted wires, which see
-# the router's detours: in run top-22, 2,594 of their stages read over the slew limit after the
-# ECO, out of its reach. Their nets are held again for the passes on the placement estimate, which
-# sees only their Manhattan length. The cells stay free: a buffer that a first pass put into a chain
-# has a held cell as its load otherwise, and repair_design stops on that (RSZ-3006).
-set chain_insts {}
-set chain_nets {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] && [regexp {^(pin_buffer|turn_buffer|repeater)\d+$} [$inst getName]]} {
-    $inst setDoNotTouch 0
-    lappend chain_insts [$inst getName]
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
-    $net setDoNotTouch 0
-    lappend chain_nets [$net getName]
-  }
-}
-puts "planned chains freed: [llength $chain_insts] cells, [llength $chain_nets] nets"
+# The planned repeaters and their wires stay held through every pass. Freed for the passes on the
+# extracted wires, the chains took 2,723 more wire buffers, most of them BUFx2 and BUFx3, between
+# their BUFx12f stages, and the routed result read -258.1 ps at SS on lane 0's optical wires where
+# it had read -96.2 ps before the ECO (run top-23); at 75 um the stages are short enough as planned.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-foreach name $chain_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} { $net setDoNotTouch 1 }
-}
 estimate_parasitics -placement
 repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
