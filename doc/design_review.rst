@@ -204,8 +204,8 @@ testbench (see the verification note) unless a flow stage is named.
    * - 37
      - The planned repeaters 100 um apart do not meet the 80 ps transition on the routed wire: a ``BUFx12f`` SL stage reaches 80 ps at about 92 um of routed wire, the router stretched the stages 17% at the 90th percentile, and 2,594 chain inputs read over the limit (run top-22). The 400 turn buffers of each channel, inserted on one point at its mouth, were spread up to 11 um into the channel, and the last stage then routed up to 2.4 times its span.
      - serious
-     - Repeaters at most 75 um apart; each turn buffer on a site of its own in the spine's first rows beside the mouth, host buffers east of it and optical ones west; the ECO frees the chains for its passes on the extracted wires. ``host_valid`` stays over its share at the measured 64 ps per 100 um (specification, Port wires and repeaters).
-     - the top's routed chains (run top-23: 321 stages over 92 um of wire); the final layout and sign-off have not run, since top-23's ECO stopped
+     - Repeaters at most 75 um apart; each turn buffer on a site of its own in the spine's first rows beside the mouth, host buffers east of it and optical ones west; the ECO keeps the chains held, since freed they took about 2,700 small buffers between their stages and read -258.1 ps at SS after the ECO (run top-23). ``host_valid`` stays over its share at the measured 64 ps per 100 um (specification, Port wires and repeaters).
+     - the top's routed chains (run top-23: 321 stages over 92 um of wire before the ECO); the ECO with the chains held and sign-off have not run on top-23
 
 The budgets recomputed in the first reading held: the partition area and
 aspect, the 3:2 die with 10 um channels, the crossbar hop (about 730 of 941 ps at

@@ -890,8 +890,10 @@ wires: such stages routed up to 2.4 times their span, with up to 290 ps of
 transition. Each turn buffer now has a site of its own in the spine's first
 rows beside the mouth, host buffers east of it and optical ones west of it, so
 that only the free wire from the turn buffer to the pin runs in the channel.
-The ECO frees the chains for its passes on the extracted wires, so that the
-stages that the router still stretches get their repair.
+The ECO keeps the chains held through all of its passes. Freed for the passes
+on the extracted wires, they took about 2,700 small buffers (mostly ``BUFx3``
+LVT) between their ``BUFx12f`` stages, and the optical wires of lane 0 then
+read -258.1 ps at SS (run top-23).
 
 Sizes and margins
 -----------------
