@@ -579,3 +579,13 @@ and routing. The commit is the one whose files made the run.
      - first route 1 violation, ECO route 1 violation
      - 133,278 die
      - the top flow of this record's commit (turn buffers at the channel mouths, repeaters 75 um apart), lane-30's abstract, views and layout
+   * - `top-24 <top-24-buffer-pairs.rst>`_
+     - ifm_top
+     - placement trials on adjacent buffer pairs (not committed): no timing-driven buffers kept, then a pair pass that removed every buffer (stopped)
+     - -111.1 at placement (first trial, func SS)
+     - -6,889
+     - not reached
+     - not reached
+     - not reached
+     - 133,278 die
+     - the top flow of this record's commit with ``-keep_resize_below_overflow 0`` (first trial) or a buffer pair pass (second), top-23's synthesis, floorplan and grid
