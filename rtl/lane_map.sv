@@ -118,13 +118,14 @@ module lane_map (
 
   assign named_aligned = &(aligned | ~used);
 
+  // The picks hold between switches instead of decoding the active map again,
+  // since the active map changes only when they load. This keeps the decode
+  // off the switch's late select.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       select_pick <= '0;
     end else if (switch_next | apply) begin
       select_pick <= shadow_decoded;
-    end else begin
-      select_pick <= picks(active_map);
     end
   end
 
