@@ -232,9 +232,11 @@ each level at TT (0.70 V) with the power of the bench's workload:
 - The top is fed over its 41 VDD and 41 VSS strap shapes on M9, with each
   partition at the power of its own sign-off run. Its sign-off configuration
   has no power section, so the first mode (``func``) and the typical corner
-  apply. The drop is 1.396% on VDD and 1.405% on VSS (run top-20, with lane-19
-  in each partition). Top-22's IR check stopped without a figure, because
-  5,031 planned repeaters had their supply pins on no net in the database.
+  apply. The drop is 1.360% on VDD (9.52 mV, at lane 3) and 1.326% on VSS
+  (9.28 mV, at lane 4) at 441.6 mW (run top-25, with lane-30 in each
+  partition). Top-22's IR check stopped without a figure, because 5,031 planned
+  repeaters had their supply pins on no net in the database; the tree stage
+  has connected them since top-23.
 - The partition is fed over its M6 supply wires, 165 on VDD and 166 on VSS,
   along their whole length. The power section of its limits adds 1.4 mW to
   each SRAM's Liberty power. The drop is 0.360% on VDD (2.52 mV) and 0.381% on
@@ -522,8 +524,6 @@ Top (top-22):
      - clock slew up to 98.7 ps at SS and 92.3 ps at FF in the flow's final report, and 169.6 ps at the tree stage's twins on the estimate
    * - ``clock_slew_ifm_top_slew``
      - 72 clock pins over 50 ps at SS, worst 98.7 ps at ``clock_twin_58/A`` (50 pins at TT, 44 at FF), run top-22
-   * - ``ifm_top:grid``, ``ifm_top:ir``
-     - the 5,031 planned repeaters have their supply pins on no net in the database, so sign-off's grid check fails and its IR check cannot count their current; the last top drop measured is top-20's 1.40% on each rail. The flow now connects them at the tree stage
    * - ``clock_trunks_ifm_top_layers``
      - 97.04% of 19,485.6 um of trunk wire on M6 and M7, 576.6 um off
    * - ``floorplan_ifm_top_congestion``

@@ -591,7 +591,7 @@ and routing. The commit is the one whose files made the run.
      - the top flow of acbded7 with each trial's pass in place.tcl, top-23's synthesis, floorplan and grid (build t12)
    * - `top-25 <top-25-held-chains.rst>`_
      - ifm_top
-     - the ECO of 739cc96 (chains held, host_valid at twice the spacing) on top-23's first route; GDS; flow report only, no sign-off; last hold round on it (cfde72b), router not finished
+     - the ECO of 739cc96 (chains held, host_valid at twice the spacing) on top-23's first route; GDS; flow report; sign-off of grid, power and IR only (grid passes, IR 1.36% VDD and 1.33% VSS); last hold round on it (cfde72b), router not finished
      - -120.8 after the ECO (flow report, func SS); host_valid[7] -3.8, host_valid[3] -23.1
      - -19,254
      - +0.4 SS, -33.0 FF after the ECO; +8.1 after the hold round's repair, on the extracted wires (not routed)

@@ -149,8 +149,29 @@ of the nets on the pins of every new or moved cell, the other wires kept.
   works, the round stays out of the final stage's path (``TOP_HOLD_ROUND`` =
   0 in ``flow/top.mk``; the final stage reads the ECO's database).
 
+Grid, power and IR sign-off
+---------------------------
+
+``signoff run signoff/ifm_top.toml -D build=build/t11 --only grid,power,ir
+-j 2`` on top-25's final layout (20.6 min), to see whether the tree stage's
+``global_connect`` (since top-23) cures top-22's grid failure:
+
+::
+
+    FAIL  grid         7 of 8 items passed, 600 s
+            fail pending/*: nothing fails under the pending row ifm_top:grid: remove the row
+    PASS  power        4 of 4 items passed, 753 s
+    FAIL  ir           2 of 3 items passed, 1231 s
+            fail pending/*: nothing fails under the pending row ifm_top:ir: remove the row
+    figures: power_mw=441.56
+
+- Grid: 0 supply pins on no net of their kind, both rails fed and in one piece.
+- IR: VDD 1.3596% (9.52 mV at lane 3), VSS 1.3263% (9.28 mV at lane 4),
+  against the top's 1.8%; power 441.6 mW at TT on the bench's workload.
+- Both checks fail only on their stale pending rows, which are removed.
+
 Not run
 -------
 
-No sign-off of top-25 or of its hold round: its flow figures are behind
+No full sign-off of top-25 or of its hold round: its flow figures are behind
 top-22's. No flat timing or own checks of top-25.
