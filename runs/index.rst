@@ -619,3 +619,13 @@ and routing. The commit is the one whose files made the run.
      - not reached
      - 133,278 die
      - the top flow of cfde72b, top-23's synthesis, floorplan and grid (build t14)
+   * - `top-27 <top-27-lane-map-picks.rst>`_
+     - ifm_top
+     - synthesis to the global route with the lane map's picks held between switches; two scratch global routes on top-26's tree with the router's grid origin moved (no effect)
+     - -24.9 at placement, -9.7 after the tree, -23.4 on the global route (func SS)
+     - -304 / -10 / -146
+     - -0.1 SS and -9.2 FF after the tree, -12.7 on the global route
+     - 1,043 after the tree (20 rounds); 953 with either grid origin, as top-26
+     - not reached
+     - 133,278 die
+     - the lane map of e176708, the top flow of cfde72b, lane-30's views and layout (build t15)
