@@ -53,7 +53,11 @@ TOP_REPEATER_PITCH_UM ?= 75
 # A logic cell or partition pin whose farthest load lies beyond this gets a strong buffer beside it
 # before the placement's electrical repair (place.tcl, STRONG DRIVERS).
 TOP_STRONG_DRIVER_UM ?= 15
-export TOP_PLACE_DENSITY TOP_CROSSBAR_DENSITY TOP_SDC TOP_REPEATER_PITCH_UM TOP_STRONG_DRIVER_UM
+# Setup repair before routing aims this far above zero. Routed setup trailed the global route by
+# 37 ps in top-22 (-40.5 to -77.7 ps) and by 31 ps in top-23 (-65.6 to -96.2 ps), and repair at a
+# 5 ps margin left the crossbar hop and the host wires with no more than that.
+TOP_SETUP_MARGIN_PS ?= 40
+export TOP_PLACE_DENSITY TOP_CROSSBAR_DENSITY TOP_SDC TOP_REPEATER_PITCH_UM TOP_STRONG_DRIVER_UM TOP_SETUP_MARGIN_PS
 
 # global route
 # Extra rounds against overflow take about 30 s each at this size with the long wires high. On
@@ -105,7 +109,7 @@ $(TOP)/3_pdn.odb: $(TOP_STAMPS)/pdn
 
 $(TOP_STAMPS)/place: $(TOP)/3_pdn.odb FORCE
 	$(call stamp,$< $(TOP_DIR)/place.tcl $(TOP_DIR)/scan_swap.tcl $(TOP_DIR)/scan_stitch.tcl $(TOP_DIR)/partition_budgets.tcl $(TOP_LANE_VIEWS) $(COMMON_FILES) \
-	  $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_PLACE_DENSITY TOP_CROSSBAR_DENSITY TOP_REPEATER_PITCH_UM TOP_STRONG_DRIVER_UM LANE_LIB_SLOW)
+	  $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_PLACE_DENSITY TOP_CROSSBAR_DENSITY TOP_REPEATER_PITCH_UM TOP_STRONG_DRIVER_UM TOP_SETUP_MARGIN_PS LANE_LIB_SLOW)
 
 $(TOP)/4_place.odb: $(TOP_STAMPS)/place
 	$(call run,env $(top_env) openroad -no_init -exit $(TOP_DIR)/place.tcl,$(TOP_LOGS)/4_place.log)
@@ -159,7 +163,7 @@ top_cts: $(TOP)/6_cts.odb $(TOP)/reports/6_cts_timing.rpt
 
 $(TOP_STAMPS)/cts: $(TOP)/4_place.odb FORCE
 	$(call stamp,$< $(TOP_DIR)/cts.tcl $(TOP_DIR)/partition_budgets.tcl $(TOP_DIR)/partition_clock.tcl $(TOP_TREE_VIEWS) \
-	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_PARTITION_INSERTION_SLOW TOP_PARTITION_INSERTION_FAST)
+	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_PARTITION_INSERTION_SLOW TOP_PARTITION_INSERTION_FAST TOP_SETUP_MARGIN_PS)
 
 $(TOP)/6_cts.odb: $(TOP_STAMPS)/cts
 	$(call run,env $(top_tree_env) openroad -no_init -exit $(TOP_DIR)/cts.tcl,$(TOP_LOGS)/6_cts.log)

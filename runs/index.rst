@@ -629,3 +629,13 @@ and routing. The commit is the one whose files made the run.
      - not reached
      - 133,278 die
      - the lane map of e176708, the top flow of cfde72b, lane-30's views and layout (build t15)
+   * - `top-28 <top-28-setup-margin.rst>`_
+     - ifm_top
+     - top-27 with the placement's and tree's setup repair at a 40 ps margin, synthesis to the global route; detailed route started
+     - -6.3 at placement, -9.6 after the tree, -24.6 on the global route, only host_valid[3] and host_valid[7] failing (func SS)
+     - -6 / -10 / -30
+     - +12.5 SS and -2.6 FF after the tree, -11.1 on the global route
+     - 836 after the tree (20 rounds)
+     - not reached
+     - 133,278 die
+     - the top flow of this record's commit, lane-30's views and layout (build t16)

@@ -502,7 +502,7 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_tie_fanout -separation 1 [get_lib_pins */TIEHI*/H]
 repair_tie_fanout -separation 1 [get_lib_pins */TIELO*/L]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -repair_tns 100
 
 # DETAILED PLACEMENT
 # A repeater that repair puts over the middle of a partition is 136 rows from
@@ -514,7 +514,7 @@ detailed_placement -max_displacement $reach
 # channel, up to half a partition away, which costs the long port and
 # crossbar wires their margin: repair once more on legal positions.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -repair_tns 100
 detailed_placement -max_displacement $reach
 
 # Timing repair removes and moves buffers without looking at slew, and
