@@ -56,3 +56,103 @@ The specification expects ``host_valid`` into the far column to stay over its
 share at the measured delay per 100 um (Port wires and repeaters). With every
 other path passing and the overflow confined to column 2's pin GCells
 (top-27), the detailed route was started from this global route.
+
+Detailed route
+--------------
+
+- ``make top_route`` at 12 threads: 3,000 s, 26.1 GB peak, 1 violation left
+  after 20 rounds (an M2 spacing at lane 1's west edge, 119.22, 235.58 um).
+- The final stage was run on the route itself (``TOP_FINAL_INPUT=7_2_route``),
+  so that the flow's report times the routed, extracted layout before the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS / TNS
+     - Hold WNS / TNS
+     - Pins over electrical limits
+     - Clock slew, worst
+   * - func SS
+     - -40.2 ps / -542.5 ps
+     - -3.4 ps / -7.6 ps
+     - 1,583 (112 at partition pins)
+     - 145.7 ps
+   * - func FF
+     - +147.8 ps
+     - -9.5 ps / -61.2 ps
+     - 822 (74)
+     - 136.3 ps
+   * - shift SS
+     - +784.5 ps
+     - +15.4 ps
+     - 1,583
+     - 145.7 ps
+   * - shift FF
+     - +860.7 ps
+     - -5.3 ps / -17.2 ps
+     - 822
+     - 136.3 ps
+
+Routed setup trails the global route by 15.6 ps, against 37 ps in top-22 and
+31 ps in top-23, and is the best routed top so far before an ECO (top-22
+-77.7 ps, top-23 -96.2 ps). The worst paths are the crossbar hop again, now
+with ``host_valid`` out of the lead:
+
+::
+
+    -40.2  u_lane3/xbar_out_data[58] -> u_xbar.lane[1].data[58]
+    -29.9  u_lane4/xbar_out_sym_valid[13] -> u_xbar.lane[6].sym_valid[13]
+
+Both run through nine ``BUFx12f`` and ``BUFx16f`` stages to the select, most of
+them RVT, where the stage into the last buffer before the select carries 32.4 fF
+and takes 112.5 ps. The slew misses are led by the crossbar select inputs (up to
+288.2 ps at ``AO222`` inputs) and partition pins; the ECO's passes on the
+extracted wires meet both.
+
+Timing sign-off of the route
+----------------------------
+
+``signoff run signoff/ifm_top.toml -D build=build/t16r --only timing -j 3``
+(55 min) on the final stage's output from the route, before the ECO:
+
+::
+
+    PASS  parasitics   3 of 3 items passed, 1309 s
+    PASS  corners      11 of 11 items passed, 1310 s
+    PASS  clocks       16 of 16 items passed, 3292 s
+    PASS  constrained  19 of 19 items passed, 3292 s
+    PASS  exceptions   3 of 3 items passed, 3292 s
+    PASS  sdc          23 of 23 items passed, 3294 s
+    SIGNOFF PARTIAL ifm_top (not signed off): 6 passed; open: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - func
+     - SS
+     - TT
+     - FF
+   * - setup
+     - -40.2 ps (53 of 23,383 endpoints, TNS -0.54 ns, the crossbar hop)
+     - +101.7 ps
+     - +147.8 ps
+   * - output setup
+     - +4.3 ps (lane 4 to ``opt_data[906]``)
+     - +99.1 ps
+     - +149.2 ps
+   * - hold
+     - -3.4 ps (4 endpoints)
+     - -2.2 ps (10)
+     - -9.5 ps (45, ``u_lane_map.active_map[196]`` into ``u_xbar.lane[5].lane_num[8]``)
+   * - slew, pins over 80 ps
+     - 1,583 (worst 288.2 ps)
+     - 913
+     - 822
+
+Shift mode reads the same hold and passes setup. Port skew is 41.0 ps at SS
+(limit 47.05 ps), the clock latency 427.9 ps and skew 102.0 ps. Against
+top-22's release run, setup at SS goes from -90.4 to -40.2 ps (507 to 53
+failing endpoints), TT from +8.3 to +101.7 ps, and FF hold from -11.4 to -9.5
+ps, before any ECO. This is a partial run: DRC, LVS, grid, IR, routing and the
+function checks did not run on this layout.
