@@ -156,3 +156,16 @@ top-22's release run, setup at SS goes from -90.4 to -40.2 ps (507 to 53
 failing endpoints), TT from +8.3 to +101.7 ps, and FF hold from -11.4 to -9.5
 ps, before any ECO. This is a partial run: DRC, LVS, grid, IR, routing and the
 function checks did not run on this layout.
+
+Own checks on the route
+-----------------------
+
+``make check_clock_slew check_clock_trunks LEVEL=ifm_top BUILD=build/t16r`` on
+the same layout:
+
+- Clock slew: 145.7 ps at SS (67 tree pins over 50 ps), 138.3 ps at TT (41) and
+  136.3 ps at FF (37), the same in shift, worst at ``clock_twin_25/A`` every
+  time. Top-22's final layout read 98.7 ps at SS (72 pins) after its ECO; the
+  tree stage's twins still lengthen their parents' nets.
+- Trunks: 97.55% of 20,482.7 um of trunk wire on M6 and M7, 501.0 um off
+  (top-22: 97.04%).
