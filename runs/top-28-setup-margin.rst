@@ -169,3 +169,22 @@ the same layout:
   tree stage's twins still lengthen their parents' nets.
 - Trunks: 97.55% of 20,482.7 um of trunk wire on M6 and M7, 501.0 um off
   (top-22: 97.04%).
+
+Tree net splits (scratch tree stage, build t17)
+-----------------------------------------------
+
+The worst clock pins sit on the lane map's gated clock: after top-28's tree,
+on the placement estimate, ``clock_twin_25/A`` reads 183.6 ps and
+``clock_twin_24/A`` 162.2 ps, both on ``clknet_1_1_0_u_lane_map.map_clock``,
+and 68 clock inputs read over 50 ps. The partition's tree stage splits a tree
+net whose loads spread over 80 um into two halves driven side by side
+(lane-24). The same split, added after the twins in the top's tree stage and run
+on top-28's placement, split 24 nets (the lane map's, the configuration
+snapshot's and the ring's upper nets among them) and moved the worst slew up
+one level: 212.3 ps at ``clkbuf_1_1_0_u_lane_map.map_clock/A`` on the gate's
+own output net, 58 inputs over 50 ps, setup -14.5 ps at SS (top-28's tree:
+-9.6 ps). The lane map's 320 gated registers stand across the spine, so every
+level of that gate's subtree spans it, and a split only moves the long net to
+the level above. The split was not kept; the lever left is the gate's subtree
+itself (a buffer beside the gate and repeaters along its upper nets, or a gate
+for each group of registers).
