@@ -188,3 +188,87 @@ level of that gate's subtree spans it, and a split only moves the long net to
 the level above. The split was not kept; the lever left is the gate's subtree
 itself (a buffer beside the gate and repeaters along its upper nets, or a gate
 for each group of registers).
+
+ECO
+---
+
+``make top_eco`` on the route (``flow/top/eco.tcl`` of this flow):
+
+- Clock drivers: 26 sized up on the extracted wires, 18 nets split.
+- On the extracted wires: 3,085 slew violations, 2,944 buffers; setup repair
+  reached +2.6 ps with only ``u_lane3/host_valid`` failing.
+- On the placement estimate: 2,396 slew violations, 4,231 buffers and 2,033
+  resizes; setup -27.1 ps (``host_valid``); hold at a 20 ps margin: 8,726
+  endpoints, 8,515 hold buffers, +20.0 ps on the estimate.
+- Global route overflow 1,355 (M5 947, M7 241). Detailed route at 8 threads:
+  4,603 s, 36.7 GB peak, 1 violation left (M3 spacing to VSS at 227.22,
+  165.22 um).
+
+Flow final report after the ECO, against the route before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Route: setup / hold
+     - After the ECO: setup / hold
+     - Electrical pins, route / ECO
+     - Clock slew, route / ECO
+   * - func SS
+     - -40.2 ps (TNS -0.54 ns) / -3.4 ps
+     - -72.5 ps (TNS -6.47 ns) / +13.2 ps
+     - 1,583 / 1,326
+     - 145.7 / 200.8 ps
+   * - func FF
+     - +147.8 ps / -9.5 ps (TNS -61.2 ps)
+     - +101.5 ps / -3.9 ps (TNS -14.8 ps)
+     - 822 / 944
+     - 136.3 / 197.2 ps
+   * - shift SS
+     - +784.5 ps / +15.4 ps
+     - +750.6 ps / +30.5 ps
+     - 1,583 / 1,326
+     -
+   * - shift FF
+     - +860.7 ps / -5.3 ps
+     - +845.0 ps / +4.1 ps
+     - 822 / 944
+     -
+
+The ECO traded 33.3 ps of setup at SS, and twelve times the TNS, for 5.6 ps of
+hold at FF. The worst setup path after it runs from the configuration
+snapshot into lane 4's ``cfg_am_period[15]`` through two of the ECO's hold
+buffers, its slew buffers (``BUFx4`` and ``BUFx4f``) and the snapshot's gated
+clock, which the ECO split once more (``eco_clock_split_2_high``); the crossbar
+hop follows at -64.9 ps. The worst slew pin is a hold buffer's input (309.8 ps).
+
+The cause is in the ECO's second round, which runs on the placement estimate:
+the routed hold missed at 45 endpoints at FF, by 9.5 ps at worst, but the
+estimate with a 20 ps margin sent 8,726 endpoints to repair, and its 8,515
+buffers and the estimate's 4,231 slew buffers sit on paths whose routed setup
+the estimate does not see. The ECO's passes belong on the extracted wires, with
+a hold margin set by the routed miss, and the round's buffers should leave the
+routed wires of other nets in place. Those changes were not made or run here;
+the route before the ECO stays top-28's best layout, and build t16's
+``6_final`` is the ECO's.
+
+Clock gates and the strong driver pass (scratch placement, build t17)
+---------------------------------------------------------------------
+
+Top-28's placement put a ``BUFx12f`` LVT strong driver behind each of the top's
+five clock gates (the lane map's, and the configuration and status snapshots'
+hold and snapshot clocks), since a clock gate counts as a logic cell there,
+and the tree stage then built each gated tree from that buffer. With the gates
+left out of the pass (7,510 strong drivers against 7,515), a scratch placement
+and tree stage from top-28's grid read the same placement (-6.3 ps), and after
+the tree -26.1 ps at SS (top-28: -9.6 ps), hold +15.3 ps at SS and -0.1 ps at
+FF, and the same worst clock slew on the estimate (183.6 ps at
+``clock_twin_25/A``). The change was not kept: it moved nothing on the clock
+slew, and the extra buffer in the gated trees stays.
+
+Not run
+-------
+
+Full sign-off of top-28 (DRC, LVS, grid, IR, routing, function checks), flat
+timing, the scan, reset and reserved track checks, and sign-off of the ECO's
+layout.
