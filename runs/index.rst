@@ -631,7 +631,7 @@ and routing. The commit is the one whose files made the run.
      - the lane map of e176708, the top flow of cfde72b, lane-30's views and layout (build t15)
    * - `top-28 <top-28-setup-margin.rst>`_
      - ifm_top
-     - top-27 with the placement's and tree's setup repair at a 40 ps margin, synthesis to the detailed route; final stage and timing sign-off (``--only timing``) on the route before the ECO; ECO
+     - top-27 with the placement's and tree's setup repair at a 40 ps margin, synthesis to the detailed route; final stage, timing sign-off (``--only timing``), own clock checks and flat timing (-49.0 SS, hold -9.5 FF) on the route before the ECO; ECO
      - -6.3 at placement, -9.6 after the tree, -24.6 on the global route (only host_valid[3] and host_valid[7]), -40.2 routed (sign-off, func SS; +101.7 TT, +147.8 FF), -72.5 after the ECO (flow report)
      - -6 / -10 / -30 / -543 / -6,472
      - +12.5 SS and -2.6 FF after the tree, -11.1 on the global route; routed -3.4 SS, -2.2 TT, -9.5 FF (sign-off); +13.2 SS and -3.9 FF after the ECO (flow report)

@@ -266,9 +266,43 @@ FF, and the same worst clock slew on the estimate (183.6 ps at
 ``clock_twin_25/A``). The change was not kept: it moved nothing on the clock
 slew, and the extra buffer in the gated trees stays.
 
+
+Flat timing of the route
+------------------------
+
+``make check_flat_timing`` with top-28's route as sign-off exported it
+(``build/t16r/so_timing``) and lane-30's netlist and parasitics in each
+partition, every net extracted (about 2 min a mode and corner, 3.6 GB):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS / TNS
+     - Hold WNS / TNS
+   * - func SS
+     - -49.0 ps / -1.18 ns (``host_data[1536]`` into ``u_lane7/host_word[136]``)
+     - -3.4 ps / -7.6 ps
+   * - func TT
+     - +41.9 ps
+     - -2.2 ps / -10.6 ps
+   * - func FF
+     - +97.6 ps
+     - -9.5 ps / -49.3 ps (``u_lane_map.active_map[196]`` into ``u_xbar.lane[5].lane_num[8]``)
+   * - shift SS
+     - +583.6 ps
+     - -3.4 ps / -7.6 ps
+   * - shift FF
+     - +760.1 ps
+     - -9.5 ps / -49.3 ps
+
+Flat hold equals sign-off's on the views at every corner. Flat setup at SS is
+8.8 ps worse than the views' -40.2 ps and ends inside lane 7 on a host input,
+where the views' worst SS path is the crossbar hop; top-22 read -117.0 ps flat.
+
 Not run
 -------
 
-Full sign-off of top-28 (DRC, LVS, grid, IR, routing, function checks), flat
-timing, the scan, reset and reserved track checks, and sign-off of the ECO's
-layout.
+Full sign-off of top-28 (DRC, LVS, grid, IR, routing, function checks), the
+scan, reset and reserved track checks, flat timing in shift at TT, and any
+sign-off or own check of the ECO's layout.
