@@ -252,6 +252,19 @@ routed wires of other nets in place. Those changes were not made or run here;
 the route before the ECO stays top-28's best layout, and build t16's
 ``6_final`` is the ECO's.
 
+A scratch ECO repair on the same route (build t18: ``eco.tcl`` of this flow
+up to its repaired-state report, with the round on the placement estimate left
+out and hold repaired on the extracted wires at an 8 ps margin; no
+legalisation, global route or detailed route) read:
+
+- Slew on the extracted wires: 3,085 violations, 2,944 buffers, as in the ECO.
+- Setup: +2.6 ps at SS on the extracted wires, ``host_valid`` included.
+- Hold: 902 endpoints within 8 ps, 970 hold buffers (the ECO: 8,726 and
+  8,515), +8.0 ps on the extracted wires; setup still +2.6 ps after it.
+
+That repair was not routed, so it has no routed figure; it is the recipe that
+the next ECO run is to carry.
+
 Clock gates and the strong driver pass (scratch placement, build t17)
 ---------------------------------------------------------------------
 
