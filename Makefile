@@ -128,7 +128,7 @@ lane_final: $(LANE)/6_final.odb $(LANE)/6_final.gds $(LANE)/reports/6_final_timi
 lane_lef: $(LANE)/ifm_lane.lef
 lane_views: $(LANE)/ifm_lane_slow.lib $(LANE)/ifm_lane_typical.lib $(LANE)/ifm_lane_fast.lib
 lane_abstract: lane_lef lane_views
-lane_signoff: $(LANE_SIGNOFF)/report.json
+lane_signoff: $(LANE_SIGNOFF)/report.json $(LANE_SIGNOFF)/verdict
 lane_reports: $(LANE)/reports/4_place.png $(LANE)/reports/4_place_ir.rpt
 
 $(LANE_STAMPS)/synth: FORCE
@@ -275,14 +275,18 @@ $(LANE)/ifm_lane_%.lib: $(LANE_STAMPS)/views
 	$(call run,env $(lane_env) CORNER=$* openroad -no_init -exit $(LANE_DIR)/abstract.tcl,$(LANE_LOGS)/7_abstract_$*.log)
 
 # SIGN-OFF
-# The configuration's files follow BUILD through its variable build.
+# The configuration's files follow BUILD through its variable build. A run that fails still
+# writes its report, so the rule goes on after a FAIL and keeps the run's last line, its verdict,
+# in the file verdict beside the report. make signoff reads it from there.
 $(LANE_STAMPS)/signoff: $(LANE)/6_final.odb FORCE
 	$(call stamp,$< $(LANE)/6_final.gds $(LANE)/1_synth.v signoff/ifm_lane.toml signoff/ifm_lane.limits.toml signoff/pending $(LANE_JSON) $(LANE_RTL) $(LANE_SDC_FILES) constraints/ifm_lane.shift.sdc,)
 
-$(LANE_SIGNOFF)/report.json: $(LANE_STAMPS)/signoff
+$(LANE_SIGNOFF)/report.json $(LANE_SIGNOFF)/verdict &: $(LANE_STAMPS)/signoff
 	signoff run signoff/ifm_lane.toml -D build=$(BUILD) --out $(LANE_SIGNOFF) > $(LANE_LOGS)/8_signoff.log 2>&1 || true
+	@mkdir -p $(LANE_SIGNOFF)
+	@tail -1 $(LANE_LOGS)/8_signoff.log > $(LANE_SIGNOFF)/verdict
 	@tail -3 $(LANE_LOGS)/8_signoff.log
-	@test -f $@
+	@test -f $(LANE_SIGNOFF)/report.json
 
 # REPORTS
 $(LANE_STAMPS)/image: $(LANE)/4_place.odb FORCE
@@ -319,32 +323,61 @@ include flow/checks.mk
 
 # SIGN-OFF OF BOTH LEVELS
 # Every level from its sources to GDS, the sign-off command at each level, then the project's own
-# checks on the final layouts. It takes hours and runs outside CI. Every check runs; the target
-# fails at the end if one failed.
-.PHONY: signoff own_checks
+# checks on the final layouts. It takes hours and runs outside CI. Every level and check runs, and
+# the target fails at the end unless both levels read SIGNOFF PASS and every own check passes.
+# A miss with a row in signoff/pending fails its check here (PENDING=fail), although CI accepts it.
+.PHONY: signoff signoff_summary own_checks
 signoff: lane_signoff top_signoff
-	$(MAKE) own_checks
+	-$(MAKE) --no-print-directory own_checks PENDING=fail
+	@$(MAKE) --no-print-directory signoff_summary
+
+# Each level's verdict and the own checks' results, as the last runs left them.
+signoff_summary:
+	@echo "SIGN-OFF SUMMARY"; failed=; \
+	for report in $(LANE_SIGNOFF) $(TOP_SIGNOFF); do \
+	  level=$$(basename $$report); verdict=$$(cat $$report/verdict 2>/dev/null); \
+	  printf '%-12s %s\n' $$level "$${verdict:-no verdict in $$report}"; \
+	  [ "$$(echo $$verdict | cut -d' ' -f1,2)" = "SIGNOFF PASS" ] || failed="$$failed $$level"; \
+	done; \
+	results=$(CHECKS)/own_checks.txt; \
+	passed=$$(grep -c '^PASS ' $$results 2>/dev/null); misses=$$(sed -n 's/^FAIL //p' $$results 2>/dev/null | xargs); \
+	if [ "$$(tail -1 $$results 2>/dev/null)" = "own checks passed" ]; then \
+	  printf '%-12s %s passed\n' "own checks" $$passed; \
+	elif [ -f $$results ]; then \
+	  printf '%-12s %s passed, failed: %s\n' "own checks" $${passed:-0} "$${misses:-none, but the run did not finish}"; \
+	  failed="$$failed own_checks"; \
+	else \
+	  printf '%-12s %s\n' "own checks" "no results in $$results"; failed="$$failed own_checks"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
+	echo "signed off"
+
+# Each check runs as a make target of its own, so that one failure stops none of the others, and
+# its result goes to own_checks.txt in CHECKS. A dry run (make -n) still runs this recipe for its
+# calls of make, so it keeps no results.
+own_results = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),/dev/null,$(CHECKS)/own_checks.txt)
 
 own_checks:
-	@mkdir -p $(BUILD)/checks; failed=; \
+	@mkdir -p $(CHECKS); : > $(own_results); failed=; \
+	run_check() { name=$$1; shift; \
+	  if $(MAKE) --no-print-directory "$$@"; then result=PASS; else result=FAIL; failed="$$failed $$name"; fi; \
+	  echo "$$result $$name" >> $(own_results); }; \
 	for level in ifm_lane ifm_top; do \
-	  $(MAKE) --no-print-directory check_vt_share LEVEL=$$level DB=$(BUILD)/$$level/6_final.odb || failed="$$failed vt_share_$$level"; \
-	  $(MAKE) --no-print-directory check_aging_derate LEVEL=$$level DB=$(BUILD)/$$level/6_final.odb || failed="$$failed aging_derate_$$level"; \
-	  $(MAKE) --no-print-directory check_clock_trunks LEVEL=$$level DB=$(BUILD)/$$level/6_final.odb || failed="$$failed clock_trunks_$$level"; \
-	  $(MAKE) --no-print-directory check_clock_slew LEVEL=$$level || failed="$$failed clock_slew_$$level"; \
-	  $(MAKE) --no-print-directory check_scan_shift LEVEL=$$level NETLIST=$(BUILD)/$$level/6_final.v \
-	    SCAN_LANE_NETLIST=$(LANE)/6_final.v || failed="$$failed scan_shift_$$level"; \
+	  run_check vt_share_$$level check_vt_share LEVEL=$$level DB=$(BUILD)/$$level/6_final.odb; \
+	  run_check aging_derate_$$level check_aging_derate LEVEL=$$level DB=$(BUILD)/$$level/6_final.odb; \
+	  run_check clock_trunks_$$level check_clock_trunks LEVEL=$$level DB=$(BUILD)/$$level/6_final.odb; \
+	  run_check clock_slew_$$level check_clock_slew LEVEL=$$level; \
+	  run_check scan_shift_$$level check_scan_shift LEVEL=$$level NETLIST=$(BUILD)/$$level/6_final.v \
+	    SCAN_LANE_NETLIST=$(LANE)/6_final.v; \
+	  run_check floorplan_$$level check_floorplan LEVEL=$$level DB=$(BUILD)/$$level/6_final.odb; \
 	done; \
-	$(MAKE) --no-print-directory check_reserved_tracks DB=$(LANE)/6_final.odb || failed="$$failed reserved_tracks"; \
-	$(MAKE) --no-print-directory check_reset_x || failed="$$failed reset_x"; \
-	$(MAKE) --no-print-directory check_flat_timing || failed="$$failed flat_timing"; \
-	LEVEL=ifm_lane DB=$(LANE)/6_final.odb FLOORPLAN_DB=$(LANE)/2_floorplan.odb $(floorplan_check) > $(BUILD)/checks/floorplan_lane.txt 2>&1 \
-	  || failed="$$failed floorplan_lane"; grep -E '^(PASS|FAIL)|checks,' $(BUILD)/checks/floorplan_lane.txt; \
-	LEVEL=ifm_top DB=$(TOP)/6_final.odb LANE_LEF=$(LANE_LEF) $(floorplan_check) > $(BUILD)/checks/floorplan_top.txt 2>&1 \
-	  || failed="$$failed floorplan_top"; grep -E '^(PASS|FAIL)|checks,' $(BUILD)/checks/floorplan_top.txt; \
-	$(MAKE) --no-print-directory check_timing_model || failed="$$failed timing_model"; \
-	$(MAKE) --no-print-directory check_timing_model_fault || failed="$$failed timing_model_fault"; \
-	$(MAKE) --no-print-directory check_faults FAULT_ROUTED_DB=$(LANE)/6_final.odb || failed="$$failed faults"; \
-	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; else echo "own checks passed"; fi
+	run_check reserved_tracks check_reserved_tracks DB=$(LANE)/6_final.odb; \
+	run_check reset_x check_reset_x; \
+	run_check flat_timing check_flat_timing; \
+	run_check timing_model check_timing_model; \
+	run_check timing_model_fault check_timing_model_fault; \
+	run_check faults check_faults FAULT_ROUTED_DB=$(LANE)/6_final.odb; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed" | tee -a $(own_results); exit 1; fi; \
+	echo "own checks passed" | tee -a $(own_results)
 include flow/reports.mk
 include flow/handoff.mk

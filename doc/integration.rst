@@ -48,7 +48,15 @@ Views
      - ``constraints/``
    * - set-up scripts
      - a session that reads the views in order
-     - ``flow/handoff/setup.tcl``
+     - ``flow/handoff/setup.tcl``, with ``partition_tracks.tcl`` and ``trunk_guides.tcl`` from the flow
+
+The set-up script applies the long-life derates, the transition limits and the
+routing layers, and it applies the clock trunk rule itself rather than running
+the project's trunk check. The global router holds trunks to M6 and M7 in a top
+session and to M5 and M6 in a partition session, and
+``trunks_before_detailed_route``, called after each global route, moves their
+guides onto those layers as the flow does. It has been tried on small test
+blocks at both levels, not on a session of the full block.
 
 ``scripts/check_timing_model.tcl`` compares each Liberty view's port timing
 with that of the netlist it was written from, and each group of ports must

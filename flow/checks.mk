@@ -10,12 +10,21 @@ FLAT_CORNERS ?= SS TT FF
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
 .PHONY: check_vt_share check_aging_derate check_reset_x check_scan_shift check_clock_trunks \
-  check_reserved_tracks check_flat_timing check_clock_slew check_faults
+  check_reserved_tracks check_flat_timing check_clock_slew check_faults check_floorplan
+
+# PENDING ROWS
+# A miss whose key has a row in signoff/pending prints FAIL with "(pending: KEY)" but leaves the
+# script's status at 0, which CI relies on. With PENDING=fail, as make signoff sets it, such a miss
+# fails its check too.
+PENDING ?= accept
+$(if $(filter-out accept fail,$(PENDING)),$(error PENDING is accept or fail, not $(PENDING)))
+pending_mark := (pending:
+pending_miss = $(if $(filter fail,$(PENDING)),grep -q '^FAIL .*$(pending_mark) ' $(1),false)
 
 # A check's report goes to its file; the run stops on a failure, after its lines are shown.
 define check_run
 	@mkdir -p $(CHECKS)
-	@$(1) > $(2) 2>&1; status=$$?; grep -E '^(PASS|FAIL|note)|checks,' $(2); \
+	@$(1) > $(2) 2>&1 && ! $(call pending_miss,$(2)); status=$$?; grep -E '^(PASS|FAIL|note)|checks,' $(2); \
 	if [ $$status -ne 0 ]; then echo "see $(2)"; exit 1; fi
 endef
 
@@ -36,7 +45,8 @@ check_aging_derate:
 	  report=$(CHECKS)/aging_derate_$(LEVEL)_$${mode}_$$corner.txt; \
 	  lane_lib=$(if $(filter ifm_top,$(LEVEL)),$(BUILD)/ifm_lane/ifm_lane_$$corner.lib); \
 	  env LEVEL=$(LEVEL) DB=$(DB) MODE=$$mode CORNER=$$corner LANE_LIB=$$lane_lib \
-	    openroad -no_init -exit scripts/check_aging_derate.tcl > $$report 2>&1 || failed="$$failed $$report"; \
+	    openroad -no_init -exit scripts/check_aging_derate.tcl > $$report 2>&1 && ! $(call pending_miss,$$report) \
+	    || failed="$$failed $$report"; \
 	  grep -E '^(PASS|FAIL|note)|checks,' $$report; \
 	done; done; if [ -n "$$failed" ]; then echo "see$$failed"; exit 1; fi
 
@@ -78,9 +88,18 @@ check_flat_timing:
 	  report=$(CHECKS)/flat_timing_$${mode}_$$corner.txt; \
 	  env MODE=$$mode CORNER=$$corner WORK=$(CHECKS)/flat_liberty TOP_NETLIST=$(FLAT_TOP_NETLIST) LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	    TOP_SPEF=$(subst %,$$corner,$(TOP_SPEF)) LANE_SPEF=$(subst %,$$corner,$(LANE_SPEF)) \
-	    sta -no_init -exit scripts/check_flat_timing.tcl > $$report 2>&1 || failed="$$failed $$report"; \
+	    sta -no_init -exit scripts/check_flat_timing.tcl > $$report 2>&1 && ! $(call pending_miss,$$report) \
+	    || failed="$$failed $$report"; \
 	  grep -E '^(PASS|FAIL|note)|checks,' $$report; \
 	done; done; if [ -n "$$failed" ]; then echo "see$$failed"; exit 1; fi
+
+# FLOORPLAN
+# The partition's check also reads its database before placement, the top's the partition's LEF.
+check_floorplan: DB ?= $(BUILD)/$(LEVEL)/4_place.odb
+check_floorplan:
+	$(call check_run,env LEVEL=$(LEVEL) DB=$(DB) \
+	  $(if $(filter ifm_top,$(LEVEL)),LANE_LEF=$(LANE_LEF),FLOORPLAN_DB=$(BUILD)/ifm_lane/2_floorplan.odb) \
+	  openroad -no_init -exit scripts/check_floorplan.tcl,$(CHECKS)/floorplan_$(LEVEL).txt)
 
 # PLANTED FAULTS
 # Each check must fail on its own planted fault, on the item that the fault breaks. The inputs
@@ -130,6 +149,7 @@ check_clock_slew:
 	  report=$(CHECKS)/clock_slew_$(LEVEL)_$${mode}_$$corner.txt; \
 	  lane_lib=$(if $(filter ifm_top,$(LEVEL)),$(BUILD)/ifm_lane/ifm_lane_$$corner.lib); \
 	  env LEVEL=$(LEVEL) DB=$(DB) SPEF=$(SPEF) MODE=$$mode CORNER=$$corner LANE_LIB=$$lane_lib \
-	    openroad -no_init -exit scripts/check_clock_slew.tcl > $$report 2>&1 || failed="$$failed $$report"; \
+	    openroad -no_init -exit scripts/check_clock_slew.tcl > $$report 2>&1 && ! $(call pending_miss,$$report) \
+	    || failed="$$failed $$report"; \
 	  grep -E '^(PASS|FAIL|note)|checks,' $$report; \
 	done; done; if [ -n "$$failed" ]; then echo "see$$failed"; exit 1; fi

@@ -12,7 +12,7 @@ HANDOFF_TOP := $(HANDOFF)/ifm_top
 
 HANDOFF_VIEWS = $(foreach level,ifm_lane ifm_top,$(addprefix $(HANDOFF)/$(level)/$(level),.gds .v .lef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) .func.sdc .shift.sdc) $(HANDOFF)/$(level)/longlife.tcl) \
-  $(HANDOFF)/setup.tcl $(HANDOFF)/partition_tracks.tcl
+  $(HANDOFF)/setup.tcl $(HANDOFF)/partition_tracks.tcl $(HANDOFF)/trunk_guides.tcl
 
 .PHONY: handoff check_timing_model check_timing_model_fault
 handoff: $(HANDOFF_VIEWS)
@@ -58,6 +58,10 @@ $(HANDOFF)/setup.tcl: $(HANDOFF_DIR)/setup.tcl
 	cp $< $@
 
 $(HANDOFF)/partition_tracks.tcl: $(TOP_DIR)/partition_tracks.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/trunk_guides.tcl: $(COMMON_DIR)/trunk_guides.tcl
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -110,7 +114,7 @@ check_timing_model: $(HANDOFF_VIEWS)
 	  report=$(CHECKS)/timing_model_$${level}_$$corner.txt; \
 	  lane_lib=$$([ $$level = ifm_top ] && echo $(HANDOFF_LANE)/ifm_lane_$$corner.lib); \
 	  env $(call timing_model_env,$${level},$${corner},$${lane_lib}) sta -no_init -exit scripts/check_timing_model.tcl > $$report 2>&1 \
-	    || failed="$$failed $$report"; \
+	    && ! $(call pending_miss,$$report) || failed="$$failed $$report"; \
 	  grep -E '^(PASS|FAIL|planting)|groups,' $$report; \
 	done; done; if [ -n "$$failed" ]; then echo "see$$failed"; exit 1; fi
 

@@ -270,14 +270,17 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb
 # SIGN-OFF
 TOP_SIGNOFF := $(BUILD)/signoff/ifm_top
 .PHONY: top_signoff
-top_signoff: $(TOP_SIGNOFF)/report.json
+top_signoff: $(TOP_SIGNOFF)/report.json $(TOP_SIGNOFF)/verdict
 
 $(TOP_STAMPS)/signoff: $(TOP)/6_final.odb $(TOP)/6_final.gds $(LANE_SIGNOFF)/report.json FORCE
 	$(call stamp,$< $(TOP)/6_final.gds $(TOP)/1_synth.v $(LANE)/6_final.gds $(LANE_LEF) $(LANE)/ifm_lane_slow.lib $(LANE)/ifm_lane_typical.lib \
 	  $(LANE)/ifm_lane_fast.lib signoff/ifm_top.toml signoff/ifm_top.limits.toml signoff/pending $(TOP_JSON) $(TOP_RTL) \
 	  constraints/ifm_top.func.sdc constraints/ifm_top.shift.sdc constraints/longlife.tcl,)
 
-$(TOP_SIGNOFF)/report.json: $(TOP_STAMPS)/signoff
+# As at the partition, a failed run goes on, and its verdict line goes to verdict beside the report.
+$(TOP_SIGNOFF)/report.json $(TOP_SIGNOFF)/verdict &: $(TOP_STAMPS)/signoff
 	signoff run signoff/ifm_top.toml -D build=$(BUILD) --out $(TOP_SIGNOFF) > $(TOP_LOGS)/8_signoff.log 2>&1 || true
+	@mkdir -p $(TOP_SIGNOFF)
+	@tail -1 $(TOP_LOGS)/8_signoff.log > $(TOP_SIGNOFF)/verdict
 	@tail -3 $(TOP_LOGS)/8_signoff.log
-	@test -f $@
+	@test -f $(TOP_SIGNOFF)/report.json
