@@ -242,10 +242,15 @@ less the partition's input budget on a partition input, and an input delay of
 913 ps less its output budget on a partition output (941 ps less the 28 ps
 uncertainty, which both levels apply).
 
-The partition's timing views carry no derate (OpenSTA's model writer sets
-derates aside). The top derates the views' delay arcs, but not their setup and
-hold values, so the partition's input budgets above stand as the limit on the
-top's own wiring into a partition.
+The partition's timing views carry the long-life derates. OpenSTA's model
+writer sets derates aside, so the abstract moves each setup and hold arc by
+what the derates add to it, and each clock-to-output arc by what it needs to
+give the partition's derated arrival once the top applies its late cell derate
+of 1.10 to the view. With the views, the top therefore times its wiring into a
+partition against the partition's own derated margin at each pin. The input
+budgets above are the limit only in budgets mode, and a view's margin differs
+from its budget by the views' shift (specification, section Port wires and
+repeaters).
 
 Exceptions
 ----------

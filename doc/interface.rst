@@ -170,7 +170,7 @@ synchronous: the top drives it from a register.
    * - ``xbar_in_lane_num``
      - in
      - 20
-     - optical-side PCS lane number for each slice's AM, slice ``p`` in ``5p+4:5p``
+     - optical-side PCS lane number for each slice's AM, slice ``p`` in ``5p+4:5p``. While a slice is aligned it changes only with an AM word at position 0. A symbol 0 that the slot offset wraps into the next optical word takes the next word's number
    * - ``dsk_wr_valid``
      - out
      - 1
@@ -178,7 +178,7 @@ synchronous: the top drives it from a register.
    * - ``dsk_am_mark``
      - out
      - 4
-     - that word is slice ``p``'s AM word
+     - slice ``p``'s AM word, two words before this one, matched with the slice's own lane number
    * - ``dsk_mark_epoch``
      - out
      - 4
@@ -194,7 +194,7 @@ synchronous: the top drives it from a register.
    * - ``dsk_join``
      - in
      - 4
-     - slice ``p`` joins: its read pointer takes its last marked AM address
+     - slice ``p`` reads its last marked AM word in this read, as it joins or as the read side skips to that word
    * - ``dsk_drop``
      - in
      - 4
@@ -239,6 +239,10 @@ synchronous: the top drives it from a register.
      - in, in, in, out
      - 1, 1, 4, 4
      - four scan chains
+
+``dsk_rd_en`` sampled at edge ``R`` puts the read word on ``xbar_out_*`` at
+edge ``R+2``. ``xbar_in_*`` sampled at edge ``E`` reach ``opt_*`` at edge
+``E+2``, and symbols that the slot offset wraps one word later.
 
 Host and optical words
 ----------------------
@@ -304,8 +308,10 @@ every byte by one cycle, and the block has ten nodes, so a frame leaves on
 A node serves a frame whose node field is its own and whose operation is a read
 or a write, and sets the response. A read replaces bytes 2 to 5 with the
 register. A write that is refused, or that names a read-only or unused address,
-changes nothing. Bits that a register does not define read as 0 and ignore
-writes. A frame that reaches a node other than its own passes unchanged.
+changes nothing. A write to a read-only register answers 3, and a read of
+``CONTROL`` answers 1 with data 0. Bits that a register does not define read as
+0 and ignore writes. A frame that reaches a node other than its own passes
+unchanged.
 
 Global node (0)
 ~~~~~~~~~~~~~~~
@@ -332,7 +338,7 @@ Global node (0)
      - ``STATUS``
      - RO
      - 0
-     - ``[0]`` commit pending, ``[1]`` last commit applied, ``[2]`` last commit withdrawn, ``[3]`` core holds the current snapshot, ``[4]`` reading (some slice aligned), ``[5]`` every slice named by the active map is aligned, ``[6]`` the status snapshot is current
+     - ``[0]`` commit pending, ``[1]`` last commit applied, ``[2]`` last commit withdrawn (both keep the outcome of the last resolved commit while a new one is pending, and read 0 before the first), ``[3]`` core holds the current snapshot, ``[4]`` reading (some slice aligned), ``[5]`` every slice named by the active map is aligned, ``[6]`` the status snapshot is current
    * - ``0x0c``
      - ``AM_PERIOD``
      - RW
@@ -354,8 +360,11 @@ Global node (0)
      - 0
      - sticky: ``[0]`` overflow, ``[1]`` underflow, ``[2]`` gap drop, ``[3]`` parity error, ``[4]`` position error, ``[5]`` lock loss, ``[6]`` latency recovery, ``[7]`` core reset seen
 
-``EVENTS[7]`` is set when the ring sees the core leave reset. The others are set
-when a status snapshot shows their count changed. ``status_error`` is the OR of
+``EVENTS[7]`` is set by the first status snapshot after each core reset,
+whichever reset ends first. The others are set when a status snapshot reports
+their event since the last one, so a core reset that clears the counts sets
+none of them. Bits 0 to 5 follow the increments of their counts, so an event
+that finds its count saturated sets no bit. ``status_error`` is the OR of
 ``EVENTS[5:0]``.
 
 Lane-map node (1)
@@ -406,7 +415,7 @@ drives optical lane ``h``.
      - ``SLOT_OFFSET``
      - RW
      - 0
-     - ``[4:0]`` slot offset of optical lane ``h``; a write above 19 is refused
+     - ``[4:0]`` slot offset of optical lane ``h``; a write above 19 is refused. A change while the lane is valid leaves the content of the next two optical words free
    * - ``0x08``
      - ``LOCK``
      - RO
@@ -453,6 +462,8 @@ Requests that meet
      - Refused, response 2, ``GLOBAL.REFUSED`` counts it. The shadow is unchanged.
    * - A second commit while one is pending
      - Refused, response 2, counted in ``GLOBAL.REFUSED``. The pending commit goes on.
+   * - ``CONTROL`` with both bits set
+     - A commit, refused as a second commit while one is pending.
    * - A withdraw with no commit pending
      - Done, no effect.
    * - A withdraw that meets the switching AM word
@@ -470,4 +481,4 @@ Requests that meet
    * - Two slices join at one read-side AM
      - Both join in the same cycle.
    * - A frame to a node that is in ring reset
-     - The synchronizer output falls at the second ``ring_clk`` edge after ``ring_rst_n`` falls, and the ring registers take the reset at the third. A byte presented before the third edge may be taken and is then cleared by the reset, with no response. From the third edge until the second edge after the pin rises the ring port accepts no bytes and ``ring_out_valid`` is low.
+     - The synchronizer output falls at the second ``ring_clk`` edge after ``ring_rst_n`` falls, and the ring registers take the reset at the third. A byte presented before the third edge may be taken and is then cleared by the reset, with no response. From the third edge until the second edge after the pin rises, that edge included, the ring port accepts no bytes and ``ring_out_valid`` is low. The first byte is taken at the third edge after the pin rises.

@@ -153,6 +153,13 @@ Setup at SS has 3.7 ps and FF hold 3.3 ps; the worst slew pin reads 79.0 ps of t
 80 ps limit. ``runs/signoff.csv`` now holds lane-28's figures in place of lane-10's.
 Not run on lane-28: a top run with it as the partition.
 
+At SS and FF the pass is an estimate. The SRAM has one typical view (0.7 V,
+25 C), which sign-off reads at every corner with 15% late and 10% early derate
+in place of the slow and fast views that it lacks (the late side with 5%
+aging). The worst setup and hold paths above do not pass through the SRAMs,
+but the slack of every path that does, at SS and FF, rests on that view, in
+lane-26's and lane-30's sign-offs as well.
+
 
 Lane-29 and lane-30: the clock pin's drawn shape
 ------------------------------------------------
@@ -190,7 +197,8 @@ lane-30, after ``make handoff``'s partition views were copied to ``views/``:
     PASS  lvs         0 shorts, 0 of 23219 nets open, 0 of 1005 ports unlabelled
     SIGNOFF PASS ifm_lane: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-Every figure equals lane-28's, and ``runs/signoff.csv`` did not change. The DRC
-drew the same 36 windows as lane-28's, again none over the clock pin, so the
-partition's own sign-off has not judged the new pin shape: the top's DRC, whose
-windows fell on the clock pins of columns 1 and 3 in top-21, is where it shows.
+Every figure equals lane-28's, and ``runs/signoff.csv`` did not change. The
+pass at SS and FF is an estimate, as for lane-28. The DRC drew the same 36
+windows as lane-28's, again none over the clock pin, so the partition's own
+sign-off has not judged the new pin shape: the top's DRC, whose windows fell on
+the clock pins of columns 1 and 3 in top-21, is where it shows.

@@ -25,6 +25,12 @@ Every check passed, and the release flag added the ``record`` comparison with
 ``runs/signoff.csv`` (16 figures, all within the record tolerance). Nothing is
 open at the partition under the release bars.
 
+The pass at SS and FF is an estimate. The SRAM has one typical view (0.7 V,
+25 C), which every corner reads with 15% late and 10% early derate in place of
+the slow and fast views that it lacks (the late side with 5% aging). The setup
+and hold figures below come from paths that do not pass through the SRAMs, but
+the slack of every path that does, at SS and FF, rests on that view.
+
 .. list-table::
    :header-rows: 1
 
