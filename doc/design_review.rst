@@ -7,7 +7,8 @@ corners, the clock and power plans, and the design's own hazards. A second
 reading of the plan added rows 14 to 19, and row 20 came later from bench runs
 on seeds other than the sign-off ones. Rows 21 to 25 come from the same kind of
 review of the change to a lower partition and to port pins within the spine's
-height, and rows 26 to 36 from flow runs of both levels. Every row below was a fault of the
+height, and rows 26 to 36 from flow runs of both levels. Rows 38 to 41 come
+from simulation of the read side of the deskew at the block's ports. Every row below was a fault of the
 plan as written. The fix is in the specification, and the last column names the
 testbench run or flow run that must show it. Runs are those of the top-level
 testbench (see the verification note) unless a flow stage is named.
@@ -24,7 +25,7 @@ testbench (see the verification note) unless a flow stage is named.
    * - 1
      - A valid gap on one host lane stopped the reads of all 32 slices while the other lanes kept writing, so every gap added a word to each FIFO for good, latency grew past 14 cycles and an early lane overran its FIFO silently.
      - serious
-     - A gap holds only its own lane's write pointer. A read is enabled when every aligned, used slice will hold a word, counting the write look-ahead. Overflow and underflow are counted and take the slice out of alignment.
+     - A gap holds only its own lane's write pointer. A read is enabled when every aligned, needed slice will hold a word, counting the write look-ahead. Overflow and underflow are counted and take the slice out of alignment.
      - run ``gaps``: gaps on an early lane, on the latest lane and on two latest lanes, with latency and data checked every cycle
    * - 2
      - With an AM period that is not a multiple of five the AM moves within the slice, so an AM assumed at position 0 never confirmed lock, or the remap wrote the wrong symbol.
@@ -89,7 +90,7 @@ testbench (see the verification note) unless a flow stage is named.
    * - 14
      - One host lane quiet for 1,000 cycles empties its slices, reads stop for all lanes, the other 28 slices overflow and can only rejoin at a read-side AM that the stopped reads never reach.
      - serious
-     - Only aligned, used slices gate reads. When they stop reads while another aligned slice reaches 116 words, the slices holding reads up leave alignment and reading goes on. A candidate rejoins at a later AM. An AM mark serves only the read-side AM it was matched to and is cleared when that AM word is read, so the quiet lane's slices rejoin on a new mark and never on one made before the quiet period, which the one-bit epoch would match again two AMs later.
+     - Only aligned, needed slices gate reads. When they stop reads while another aligned slice reaches 116 words, the slices holding reads up leave alignment and reading goes on. A candidate rejoins at a later AM. An AM mark serves only the read-side AM it was matched to and is cleared when that AM word is read, so the quiet lane's slices rejoin on a new mark and never on one made before the quiet period, which the one-bit epoch would match again two AMs later.
      - run ``faults``: one host lane quiet for 1,000 cycles while the other seven run without loss
    * - 15
      - A relocking slice 20 words later than the read side sees its AM after the top has moved on to the next AM's position, so it lands one symbol off for good.
@@ -104,7 +105,7 @@ testbench (see the verification note) unless a flow stage is named.
    * - 17
      - Read delay only ever grew: after a late lane joined and then came back level, every slice held the extra words until reset, so latency passed 14 cycles and later joins overflowed.
      - serious
-     - Latency recovery: when every aligned slice has marked the coming AM eight or more words before the read side reaches it, the read side skips to that AM word.
+     - Latency recovery: when every aligned, needed slice has marked the coming AM eight or more words before the read side reaches it, the read side skips to that AM word.
      - run ``faults``: the latest lane leaves and latency returns within 14 cycles
    * - 18
      - Nothing said which PCS lane fills which slice, so after a retrain that moved the word boundary by one slot a PCS lane took another lane's slice and its AM was remapped with the other's number.
@@ -119,7 +120,7 @@ testbench (see the verification note) unless a flow stage is named.
    * - 20
      - Recovery acted only eight or more words before the AM word. A join stall that ended without its candidate (a late slice that lost lock during the stall) and a deferred skip whose stall ended at once both left up to seven words that were never given back, so the latest slice stayed at 15 to 20 cycles.
      - serious
-     - Recovery skips as soon as every aligned slice has marked the coming AM and at least one word lies before its AM word. The latest slice then holds what a join leaves it, and any other delay is given back at the next AM. Each slice moves to its own marked word, so its AM stays in the read-side AM word.
+     - Recovery skips as soon as every aligned, needed slice has marked the coming AM and at least one word lies before its AM word. The latest slice then holds what a join leaves it, and any other delay is given back at the next AM. Each slice moves to its own marked word, so its AM stays in the read-side AM word.
      - runs ``gaps`` (a slice late for a few cycles that loses lock in its stall, after gap drops), ``retrain`` and ``faults`` over seeds 1 to 8: latency of the latest slice within 14 cycles in every steady window
    * - 21
      - The top timed each partition pin as a register at the pin (60 ps clock to output, 40 ps setup), so a host wire got 448 ps and an optical wire 473 ps where the partition's constraints left 200. In top-06, 1,738 of 3,264 port wires were too slow by up to 268 ps while the flow read +5.0 ps.
@@ -206,6 +207,27 @@ testbench (see the verification note) unless a flow stage is named.
      - serious
      - Repeaters at most 75 um apart; each turn buffer on a site of its own in the spine's first rows beside the mouth, host buffers east of it and optical ones west; the ECO keeps the chains held, since freed they took about 2,700 small buffers between their stages and read -258.1 ps at SS after the ECO (run top-23). ``host_valid`` stays over its share at the measured 64 ps per 100 um (specification, Port wires and repeaters).
      - the top's routed chains (run top-23: 321 stages over 92 um of wire before the ECO); the ECO with the chains held and sign-off have not run on top-23
+
+   * - 38
+     - A skew of 100 to 110 words inside the range, with the late lanes locking first (P = 1,751, all lanes starting together): while no slice was aligned only a mark made during the stall counted, so the early-marked lanes were left out, the others joined with the timeout's delay, and at every later AM the read side stalled and skipped words (``ALIGNED`` ``ff00f0f0`` for 30 AM periods). A deferred skip's stall also ended on the occupancy counted from the old read point.
+     - serious
+     - While no slice is aligned the broadcast names the coming AM and the first mark moves the read side to that AM word. A join stall ends at 120 words, counted for each slice from the word that it will read at the stall's end (its marked word in a deferred skip).
+     - run ``skew_range``: eight trials of 100 to 110 words with new late groups after core resets
+   * - 39
+     - A host lane that is quiet for good, retrains, or is unused and beyond the skew range kept its slices as candidates without marks, and the read side stalled for them at every AM, so the other seven lanes went dark for 51 to 400 cycles and lost words to the skips that followed.
+     - serious
+     - Only needed slices stall the read side. A candidate stalls only after a mark since it last left alignment or missed a stall, and for at most two missed stalls.
+     - run ``quiet_lane``: retrain, quiet for good, unused and 150 words late
+   * - 40
+     - A loss of signal one or two words after an AM word held that AM's mark in the partition until the lane returned. Two read-side AMs later its one-bit epoch matched again, and the lane joined on the old AM word and sent words from the wrong place as valid.
+     - serious
+     - The top discards a mark when its lane left 100 idle cycles or more before the three words that the mark spans, which keeps the epoch within the 150 words that it can tell apart.
+     - run ``stale_mark``: 675 cycles quiet after the AM word and one more word
+   * - 41
+     - An unused host lane 20 to 50 words later than the used ones set the pace of the read side, so the used lanes' latency rose to 33 to 55 cycles.
+     - moderate
+     - Latency recovery waits only for aligned, needed slices; an aligned slice that is not needed and holds no mark when the read side skips leaves by underflow.
+     - runs ``unused_late`` and ``skew``
 
 The budgets recomputed in the first reading held: the partition area and
 aspect, the 3:2 die with 10 um channels, the crossbar hop (about 730 of 941 ps at

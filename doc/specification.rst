@@ -80,8 +80,9 @@ The prediction of a locked phase always moves on by ``P`` symbols, whether the
 AM matched or missed.
 
 A change of the AM period in the core's configuration returns every phase to
-hunt and takes every slice out of alignment. The read-side schedule then starts
-again with the AM at position 0.
+hunt, without ``stat_lock_loss`` and without a ``LOCK_LOSS`` count, and takes
+every slice out of alignment. The read-side schedule then starts again with
+the AM at position 0.
 
 Slice selection and the ingress rotator
 ---------------------------------------
@@ -102,9 +103,9 @@ for it. At each AM of its phase, a slice that is not aligned takes the AM
 position ``q`` and epoch ``e`` broadcast by the top (``dsk_am_pos``,
 ``dsk_epoch``) and sets ``d`` so that this AM lands at position ``q``. An
 aligned slice holds its offset and its phase. At each AM it checks that the AM
-lands at the broadcast position. If it does not, the slice reports a position
-error (``stat_position_err``) and stops being a candidate, so that the top takes
-it out of alignment.
+lands at the broadcast position. If it does not, the slice still marks that AM,
+reports a position error (``stat_position_err``) and stops being a candidate, so
+that the top takes it out of alignment.
 
 Symbol valid is low in a slice word for every position written with another
 phase or offset than the current ones, so in the AM word where the offset was
@@ -129,7 +130,7 @@ moves on every valid host word, and each slice has its own read pointer.
    * - ``[54:50]``
      - symbol valid of each position
    * - ``[55]``
-     - AM flag: the slice's AM starts in this word
+     - AM flag: the slice's AM starts in this word. It is set for every AM that a locked phase predicts, matched or missed, so the remap also rewrites symbol 0 of a missed AM
    * - ``[58:56]``
      - AM position (0 to 4)
    * - ``[59]``
@@ -155,6 +156,17 @@ those two words with it. From these the top keeps, for each slice,
 its occupancy (words announced from its read point on and not yet read) and
 the number of words announced since its last AM mark.
 
+The top discards a mark when its host lane left 100 idle cycles or more in all
+(cycles without ``dsk_wr_valid``) before the three words that the mark spans,
+which are the AM's word and the two words after it. The mark's epoch is one
+bit, sampled with the AM's word or the word before it, and it names the right
+read-side AM only while the read side moves fewer than ``floor(P / 10)`` words
+between that sampling and the mark's use. That is at least 150 words, since
+``P`` is at least 1,500, and 99 idle cycles with the four words and the few
+cycles of the broadcast and mark registers stay well below it. A discarded mark
+neither joins a slice nor counts for recovery, and the slice tries again at a
+later AM.
+
 Read-side AM schedule
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -171,15 +183,24 @@ the last read-side AM. During the second half it is the coming one. A slice
 whose AM is written up to half a period before or after the read side reads
 the same AM is therefore matched to it. The first half begins with the read of
 the AM word itself, so the broadcast names that AM while the schedule moves on
-and never names the next AM early.
+and never names the next AM early. While no slice is aligned the broadcast
+names the coming AM throughout the period. The schedule then runs free, and a
+lane whose first AM fell in a first half would otherwise be matched to an AM
+already read and taken for a late one, however early it is.
 
 Read enable
 ~~~~~~~~~~~
 
-A slice is used when the active lane map names it. The read side reads a word
-in every cycle in which every aligned, used slice has an occupancy of at least
-one and no join stall is in progress. With no aligned, used slice it reads in
-every cycle. Aligned slices that are not used are read with the others.
+A slice is needed when the active lane map names it or the shadow of a
+pending commit names it, so that the slices a commit waits for can stall the
+read side to join. While neither names a slice, every slice is needed, so that
+the block aligns every lane before its first commit. Only needed slices pace
+the read side. The read side reads
+a word in every cycle in which every aligned, needed slice has an occupancy of
+at least one and no join stall is in progress. With no aligned, needed slice
+it reads in every cycle. Aligned slices that are not needed are read with the
+others, and one that falls behind the read side leaves by underflow (Leaving
+alignment).
 
 Joining
 ~~~~~~~
@@ -190,27 +211,43 @@ reads that word. Let the coming read-side AM be ``k`` with epoch ``e(k)``.
 A mark serves only the read-side AM that it was matched to. The top does not
 keep a mark of an AM that the read side has already read, and the read of an
 AM word clears every mark of that AM, whether its slice joins in that read or
-not. The epoch is one bit, so otherwise a mark two AMs old, such as the last
-mark of a host lane that has been quiet for a period, would pass for a mark of
-AM ``k``. A candidate without a mark of AM ``k``, a quiet one included, is
-therefore late as in the second case below.
+not. The epoch is one bit, so otherwise a mark two AMs old would pass for a
+mark of AM ``k``.
 
-- If the slice holds a mark of epoch ``e(k)``, its AM ``k`` is already
-  announced. If its words since that mark are at most 120, it joins in the read
-  of AM word ``k``: ``dsk_join`` loads its read pointer with the address of the
-  marked word, its occupancy becomes its words since the mark, and it is
-  aligned. With more than 120 it cannot be held. It is counted as an overflow
-  and tries again at the next AM.
-- Otherwise its AM ``k`` is still to come, so the slice is later than every
-  aligned slice. The read side stalls before AM word ``k`` until the slice marks
-  an AM of epoch ``e(k)``, and it joins in the read that ends the stall.
-- Several candidates can join in one read. A stall waits for every late
-  candidate of that AM. It ends without them when they stop being candidates,
-  when an aligned slice reaches an occupancy of 116, or after ``floor(P / 10)``
-  cycles. Those left over stay unaligned and try again at the next AM, and the
-  words that the stall added are given back then (Latency recovery).
-- While no slice is aligned, every candidate is treated as late, so that the
-  first slice to join starts with the smallest occupancy.
+- A candidate that holds a mark of AM ``k`` is on time. If its words since that
+  mark are at most 120 when the read side reads AM word ``k``, it joins in that
+  read: ``dsk_join`` loads its read pointer with the address of the marked
+  word, its occupancy becomes its words since the mark, and it is aligned. With
+  more than 120 it cannot be held. It is counted as an overflow and tries again
+  at the next AM. A slice that is not needed joins only on time and never
+  stalls the read side.
+- A needed candidate without a mark of AM ``k`` is late. Its AM ``k`` is still
+  to come, so it is later than every aligned slice. The read side can stall
+  before AM word ``k`` until the slice marks AM ``k``, and the slice then joins
+  in the read that ends the stall.
+
+A late candidate stalls the read side only if it has marked an AM, any AM,
+since it last left alignment or last missed a stall, and only while it has
+missed fewer than two stalls since it became a candidate. A candidate misses a
+stall when the stall ends without it. The count clears when it joins or stops
+being a candidate. A quiet host lane whose slices stay locked therefore stalls
+no one after its gap drop, and a lane beyond the skew range costs at most two
+stalls, each given back at the next AM.
+
+Several candidates can join in one read, and a join stall waits for every late
+candidate of that AM. It ends when no late candidate is left, when a needed
+slice that will be read at the stall's end reaches 120 words, or after
+``floor(P / 10)`` cycles. For an aligned slice the 120 words are its
+occupancy. For a slice that joins, or an aligned slice that moves to its
+marked word in a deferred skip (Latency recovery), they are its words since
+the mark, which it will hold after the read. Candidates left over stay
+unaligned and try again at the next AM, and the words that the stall added are
+given back at the next AM.
+
+While no needed slice is aligned, the first mark of the coming AM by a
+candidate moves the read side to that AM word at once, so that the first slices
+join with the least delay. This is a skip, but it is not counted as a
+recovery. Late needed candidates then stall as usual.
 
 Leaving alignment
 ~~~~~~~~~~~~~~~~~
@@ -220,26 +257,38 @@ low when:
 
 - it stops being a candidate (lock lost, missing, duplicate or position error);
 - a write would take its occupancy above 120 (overflow, ``LANE.OVERFLOW``);
-- it is read with an occupancy of zero, which only a slice that is not used can
-  see (underflow, ``LANE.DROPS``);
-- reads are stopped by aligned, used slices with an occupancy of zero while
+- it is read with an occupancy of zero, or holds no mark of the coming AM when
+  the read side skips to that AM word, since the read side has then passed its
+  AM word (underflow, ``LANE.DROPS``). Only a slice that is not needed can see
+  either;
+- reads are stopped by aligned, needed slices with an occupancy of zero while
   another aligned slice has reached 116 (gap drop, ``LANE.DROPS``). Every slice
   that holds the reads up leaves, and reading goes on without it.
 
 A slice that leaves joins again as a candidate at a later AM.
 
+A slip between AMs (lost words, or a word boundary moved without a gap drop)
+shows only at the lane's AMs. Its slices stay aligned, so their optical words
+carry the shifted data until lock is lost at the third missed AM.
+
 Latency recovery
 ~~~~~~~~~~~~~~~~
 
 Stalls only ever add delay to the read side, so the read side also gives delay
-back. When no join is in progress, every aligned slice has marked the coming AM
-``k``, and the read side has not yet reached AM word ``k`` (at least one word
-lies before it), the read side skips to AM word ``k``: every aligned slice reads
-its marked word in the next read (``dsk_join``), its occupancy becomes its words
-since the mark, and the words in between are not read. ``GLOBAL.EVENTS[6]``
-records it. When a late candidate is waiting at the same time, the schedule only
-moves to AM word ``k``, the candidate's stall follows, and every aligned slice
-reads its marked word in the read that ends the stall.
+back. When no join is in progress, every aligned, needed slice has marked the
+coming AM ``k``, and the read side has not yet reached AM word ``k`` (at least
+one word lies before it), the read side skips to AM word ``k``. Each aligned
+slice with a mark reads its marked word in the next read (``dsk_join``), its
+occupancy becomes its words since the mark, and the words in between are not
+read. An aligned slice without a mark, which can only be one that is not
+needed, leaves by underflow.
+``GLOBAL.EVENTS[6]`` records a recovery only while a needed slice is aligned.
+
+When a late candidate is waiting at the same time, the skip is deferred. The
+schedule moves to AM word ``k``, the candidate's stall follows, and each
+aligned slice reads its marked word in the read that ends the stall. During
+that stall the aligned slices count from their marked words, both for the
+stall's end and for overflow.
 
 After a skip the latest slice holds what it holds after a join that ends a
 stall: its AM word and the two words that came with its mark. That is the least
@@ -261,13 +310,6 @@ adds delay. Each aligned slice moves to its own marked word in the same read,
 so every slice keeps its AM in the read-side AM word. The occupancy after a skip
 is the words since the mark, never more than before the skip, so a skip stays
 within the limit of 120 words and the FIFO margins (Sizes and margins).
-
-A host lane that is quiet but still locked keeps its slices as candidates
-without marks, since lock counts only valid words. At each AM they are late,
-and the stall runs until an aligned slice reaches 116 words or the timeout. The
-deferred path at the next AM gives those words back, but the stall that follows
-it can add them again. The extra delay therefore lasts until the quiet slices
-lose lock or return with their marks, and each such AM counts as a recovery.
 
 Crossbar and lane map
 ---------------------
@@ -914,12 +956,15 @@ Sizes and margins
   ``k`` at most 120 words before the read side reads it. The broadcast switches
   half a period after each read-side AM, so with at least 150 words a half
   period (1,500 symbols) every such AM is matched to the right read-side AM with
-  30 words for the look-ahead and the join pipeline.
+  30 words for the look-ahead and the join pipeline. A mark's epoch rests on the
+  same 150 words (Deskew).
 - FIFO depth. 128 words less the limit of 120 leaves eight words for reads
   enabled but not yet done when a write is counted. The 116 mark for a gap drop
   leaves four more, so that reads resume before any slice overflows.
-- Skew range. At most 120 words (112.9 ns) between the earliest and the latest
-  slice, less the look-ahead of the latest.
+- Skew range. At most 117 words (110.1 ns) between the earliest and the latest
+  slice, which is the limit of 120 words less the three-word look-ahead of the
+  latest. The range includes the delay that valid gaps put on a lane, and a
+  lane beyond it is out of range (Joining).
 - Partition outline. At about 0.12 um2 a cell, 22,000 cells and four macros
   (1,124 um2) give 7,240 um2 at 52% utilization. The height must put the M6
   tracks (0.064 um pitch) on the top's tracks in both orientations, which holds

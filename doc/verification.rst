@@ -17,13 +17,18 @@ Bench design
   lead in words per host lane. The PCS lanes of one host lane are skewed
   against each other by up to 4 symbols on the latest host lane and up to 19
   on the others. Valid gaps hold the stream; quiet periods and dead lanes drive
-  ``host_valid`` low while the stream moves on, as after a retrain. Words with
-  ``host_valid`` low carry random data. Chosen AMs can carry a wrong symbol 0,
-  either the number of another PCS lane or a pattern that matches no lane.
+  ``host_valid`` low while the stream moves on, as after a retrain. A loss of
+  signal can start a chosen number of words after the word in which a given
+  PCS lane's AM starts. Words with ``host_valid`` low carry random data.
+  Chosen AMs can carry a wrong symbol 0, either the number of another PCS lane
+  or a pattern that matches no lane.
 - ``ifm_checker_pkg``: the cycle checker (rules below) and the figures.
 - ``ifm_tb``: clocks, resets, the host driver, a ring driver that sends six-byte
   frames with one idle cycle between them, a ring monitor that checks every
-  returning frame, register helpers and the twelve runs.
+  returning frame, register helpers and the sixteen runs: twelve that the
+  design's bench lists, and the four deskew runs, which the top's sign-off
+  configuration adds as an extra bench because a bench may list twelve runs at
+  most. They count for mutants and coverage, but not at a release.
 
 Both clocks run from the start: ``core_clk`` at ``+period_ns``, ``ring_clk`` at
 8.0 ns from a phase of 3.3137 ns. Outputs are sampled and inputs driven on the
@@ -94,8 +99,17 @@ Optical side, every cycle from the 32nd cycle of the first reset:
   and ``STATUS[5:4]`` reads 11: no count moved and every slice that the active
   map names stayed aligned.
 - Join stalls. While the lanes of the ``skew`` run come up one after another,
-  the read side stalls, once words flow, for no more than the lead of the first
-  lane to join over the latest one and two cycles a join.
+  and in each trial of the ``skew_range`` run, the read side stalls, once words
+  flow, for no more than the lead of the first lane to join over the latest one
+  and two cycles a join. A lane that joins alone after a commit names it stalls
+  the read side once, for no more than its lateness behind the latest slice
+  and two cycles.
+- Counts. The checker counts, for each optical lane, the cycles with
+  ``opt_valid`` low, and, for a chosen set of lanes, the cycles in which any of
+  them is dark; the stalls (stretches of cycles with no valid lane once words
+  flow); and the skips with the words that they pass over, a skip being a read
+  that jumps forward to an AM word. The runs ``skew``, ``skew_range``,
+  ``quiet_lane`` and ``unused_late`` check them.
 
 Ring side:
 
@@ -199,9 +213,10 @@ Readings of the documents
 
 - A word that is not valid is zero, ``opt_am`` and ``opt_am_slot`` included
   (Egress), with no exception for the first cycles of a core reset.
-- The latency limit is that of the latest slice. Where the latest slices are
-  aligned but not used, no shown lane is latest, and the window is not
-  latency-checked.
+- The latency limit is that of the latest slice. A slice that no map names
+  never paces the read side, so the latest used slice keeps the limit, and
+  every steady window is latency-checked, the ``skew`` run's window with the
+  unused latest lane included.
 - A quiet host lane returns with current data, as after a retrain. Valid gaps
   hold every count and the stream.
 - "Without loss" for the seven running lanes means no lost alignment and no
@@ -269,11 +284,13 @@ with the simulated time beside them.
        window at each
      - 1.0 s (24 us)
    * - ``+test=skew +seed=2``
-     - Lanes starting one AM period apart, with the join stalls bounded; a
-       valid gap on the unused latest lane, whose slices leave by underflow
-       (``DROPS`` 1 each, ``EVENTS[1]`` without ``EVENTS[2]``) and join again;
-       a commit naming that lane; skew steps forward and back in mid-traffic
-     - 0.7 s (19 us)
+     - Lanes starting one AM period apart, with the join stalls bounded. The
+       unused latest lane never stalls the read side, so it stays unaligned
+       (``ALIGNED`` ``f0ffffff``) and the used lanes keep the latency limit; a
+       valid gap on it changes nothing (no drop, no event); a commit naming
+       that lane applies once it has joined, in one stall of at most its
+       lateness and two cycles; skew steps forward and back in mid-traffic
+     - not measured
    * - ``+test=ring +seed=3``
      - Reset values, read-only and unused addresses, nodes no one serves,
        undefined bits; period-first bring-up; two writes in one round trip;
@@ -316,10 +333,54 @@ with the simulated time beside them.
      - Retrain to phases 11, 8, 9, 10 on host lane 2; a commit naming a dead
        lane stays pending, is withdrawn, the shadow accepts writes again
      - 0.6 s (15 us)
+   * - ``+test=skew_range +seed=1``
+     - Skew inside the range: P = 1751, identity map, all eight host lanes
+       starting in one cycle at full rate, four of them 100 to 110 words behind
+       the other four (in the first trial host lanes 0, 2, 4 and 5, 106
+       words). Eight trials, each after the first following a core reset with
+       a new skew and a new group of late lanes. In each: every optical lane in
+       service within six AM periods, no skip, join stalls bounded, then a
+       steady window, ``ALIGNED`` all ones and ``EVENTS[6:0]`` zero
+     - not measured
+   * - ``+test=quiet_lane +seed=1``
+     - P = 1633, identity map, host lane 2 24 words ahead of host lane 5,
+       the latest: quiet for 1,000 cycles and back with its word boundary
+       moved, then quiet for good, then named by no entry and started 150
+       words behind host lane 5. The other seven lanes are dark only in the
+       gap drop's stall (one stall of at most 116 cycles), which one skip, or
+       two one AM apart, give back word for word (``EVENTS`` ``44``); after
+       that no dark cycle, stall or skip while the lane is quiet, returns,
+       loses lock (once on each phase), locks and joins again, stays quiet for
+       ten AM periods with its phases locked, or runs unused for 15 AM periods
+       without aligning; ``ALIGNED``, ``LOCK``, ``DROPS``, ``OVERFLOW`` and
+       the latency limit at each step
+     - not measured
+   * - ``+test=stale_mark +seed=1``
+     - P = 1750, identity map: host lane 1 sends the word in which its four
+       AMs start and one more word, then is quiet for 675 cycles (two AM
+       periods less 25 words) while the line moves on. Optical lane 1 is not
+       valid from the lane's return until its phases lose lock at the third
+       missed AM, and never shows a symbol other than the source's; the lane
+       joins again once locked (``LOCK_LOSS`` and ``DROPS`` 1 each, no
+       overflow)
+     - not measured
+   * - ``+test=unused_late +seed=1``
+     - P = 1507, identity map but optical lane 3 from host lane 4, so host
+       lane 3 is unused, 20 to 50 words behind the latest used lane: latency
+       limit on the used lanes whether host lane 3 aligns or not; a commit
+       naming it applies only with it aligned (optical lane 3 stays in service
+       across the switch), after one stall of at most its lateness and two
+       cycles; a commit leaving it unused while it is the latest: one skip at
+       the next AM, its slices leave by underflow (``DROPS`` 1 each,
+       ``EVENTS`` ``42``: underflow and recovery, no gap drop)
+     - not measured
 
-The twelve runs simulate 274 us and took 9.9 s in all (``rtl_simulation_s``)
-in the run of the table. The time follows the machine's load: an earlier run of
-the same bench, with the load average near ten, took 19.1 s. Plusargs for
+The twelve runs of that sign-off run, with the ``skew`` run as it stood before
+the change for the unused latest lane, simulated 274 us and took 9.9 s in all
+(``rtl_simulation_s``). The four deskew runs simulate 26, 23, 12 and 14 us,
+and took 0.8 to 2.3 s each when run alone outside sign-off; no sign-off run
+has timed them. The time follows the machine's load: an earlier run of the
+same bench, with the load average near ten, took 19.1 s. Plusargs for
 diagnosis: ``+dump`` (registers), ``+trace_from=N +trace_to=M`` (outputs per
 cycle), ``+no_check``.
 
@@ -348,8 +409,10 @@ Mutants and coverage
 These figures come from the configurations ``signoff/ifm_top.toml`` and
 ``signoff/ifm_lane.toml`` on the current RTL, in which the lock and slice state
 sit behind the lock gate and the lane map compares against a register of the
-slices that the shadow names, with the bench described here. Coverage and
-mutants ran in CI's configuration (two cores) on that RTL. The draw of mutants
+slices that the shadow names, with the bench described here as it stood
+before the four deskew runs and the change to ``skew``, which have not been
+through mutants or coverage. Coverage and mutants ran in CI's configuration
+(two cores) on that RTL. The draw of mutants
 follows the source lines, so the change to ``am_lock`` and ``deskew_port`` drew
 a new set.
 
@@ -440,12 +503,33 @@ comes back.
 Open findings
 -------------
 
-With the current RTL all twelve runs pass. The ``faults`` run failed before
+The runs ``skew_range``, ``quiet_lane``, ``stale_mark`` and ``unused_late``,
+and the part of ``skew`` on the unused latest lane, follow the deskew rules of
+the Regulus-IFM specification (Deskew): only needed slices pace the read side
+and stall it, a late candidate stalls only after a mark since it last left
+alignment or missed a stall and for at most two missed stalls, the broadcast
+names the coming AM while no slice is aligned, a stall ends at 120 words, and a
+mark whose lane left 100 idle cycles or more before its three words is
+discarded. With the current RTL all sixteen runs pass (each run alone, outside
+sign-off, and the twelve in ``signoff run signoff/ifm_top.toml --only
+design,bench``).
+
+A checker fault was found while adding the runs and is fixed. A read took a
+commit's old map as confirmed whenever a changed lane was valid on it, even
+when the lane's shown slots held only the symbols of an AM at position 0,
+which both maps show alike; a switch at that AM word was then refused and the
+lane reported wrong. It showed in ``unused_late`` on seeds 2, 3, 4, 6, 7 and 9
+with a partial version of the deskew repair, which switched at such an AM
+word; the current RTL switches at another AM word on those seeds. A read now
+confirms the old map only through slots whose symbols the new map would
+change.
+
+The ``faults`` run failed before
 the fix of stale AM marks: the quiet lane's slices, two AM periods after they
 left by gap drop, joined again on their old AM mark (its epoch matches every
 second AM) and replayed old words as valid. The RTL now also reports
 underflows and gap drops apart, so ``EVENTS[1]`` and ``EVENTS[2]`` are set
-apart, which the runs ``gaps``, ``skew`` and ``faults`` check.
+apart, which the runs ``gaps``, ``faults`` and ``unused_late`` check.
 
 Two bench faults on seeds other than the sign-off ones were in the checker
 and are fixed there. The scoreboard took a commit as pending only once the

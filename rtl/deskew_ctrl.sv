@@ -7,7 +7,7 @@ module deskew_ctrl (
   input  logic [31:0] am_mark,
   input  logic [31:0] mark_epoch,
   input  logic [31:0] candidate,
-  input  logic [31:0] used,
+  input  logic [31:0] needed,
   output logic        rd_en,
   output logic [31:0] join_slice,
   output logic [31:0] drop,
@@ -27,6 +27,7 @@ module deskew_ctrl (
 
   localparam logic [6:0] LIMIT    = 7'd120;
   localparam logic [6:0] GAP_MARK = 7'd116;
+  localparam logic [8:0] QUIET    = 9'd100;
 
   // Period modulo five, folding hex digits since 16 is 1 modulo 5
   function automatic logic [2:0] modulo_five(input logic [15:0] value);
@@ -67,23 +68,57 @@ module deskew_ctrl (
 
   // SLICE STATE
   logic [31:0] candidate_q;
-  logic [31:0] used_q;
+  logic [31:0] needed_q;
   logic [31:0] available;       // occupancy of at least one
   logic [31:0] at_gap_mark;     // occupancy of at least 116
   logic [31:0] at_limit;        // occupancy of at least 120
   logic [31:0] marked;          // marked the coming AM
   logic [31:0] since_ok;        // at most 120 words since the mark
-  logic [31:0] fresh;           // marked the coming AM while the read side waits at its word
+  logic [31:0] since_full;      // at least 120 words since the mark
+  logic [31:0] live;            // marked since it last left alignment or missed a stall
+  logic [31:0] late;            // late candidate that may stall the read side
   logic [6:0]  occupancy [0:31];
   logic [6:0]  since [0:31];
+  logic [1:0]  misses [0:31];   // stalls that ended without it
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       candidate_q <= 32'd0;
-      used_q      <= 32'd0;
+      needed_q    <= 32'd0;
     end else begin
       candidate_q <= candidate;
-      used_q      <= used;
+      needed_q    <= needed;
+    end
+  end
+
+  // STALE MARKS
+  // A mark's epoch is sampled up to three host words before the mark arrives.
+  // It names the right read-side AM only while the read side moves fewer than
+  // floor(P / 10) words, at least 150, in that time, so a mark is dropped when
+  // its lane left 100 or more idle cycles before its last three words.
+  logic [7:0] mark_good;
+
+  for (genvar h = 0; h < 8; h++) begin : g_lane
+    logic [6:0] idle;           // cycles since the lane's last word
+    logic [6:0] idle_one;       // idle cycles before the last word
+    logic [6:0] idle_two;       // idle cycles before the word before it
+    logic [8:0] idle_span;
+
+    assign idle_span    = {2'b00, idle} + {2'b00, idle_one} + {2'b00, idle_two};
+    assign mark_good[h] = idle_span < QUIET;
+
+    always_ff @(posedge clock) begin
+      if (!reset_n) begin
+        idle     <= 7'h7f;
+        idle_one <= 7'h7f;
+        idle_two <= 7'h7f;
+      end else if (wr_valid[h]) begin
+        idle     <= 7'd0;
+        idle_one <= idle;
+        idle_two <= idle_one;
+      end else if (idle != 7'h7f) begin
+        idle     <= idle + 7'd1;
+      end
     end
   end
 
@@ -101,16 +136,21 @@ module deskew_ctrl (
   logic        stall_done;
   logic [17:0] stall_tenfold;   // ten times the stall cycles so far
   logic        stall_timeout;
-  logic        late_any;
-  logic        all_marked;      // every aligned slice has marked the coming AM
+  logic        late_any;        // a late candidate may stall the read side
+  logic        all_marked;      // every aligned, needed slice has marked the coming AM
+  logic        first_mark;      // a candidate has marked the coming AM
 
   // READ DECISION
   logic        any_aligned;
+  logic        any_needed;      // an aligned slice is needed
   logic [31:0] blocked;
   logic        any_blocked;
   logic        full;
+  logic [31:0] moving;          // aligned slices read from their marked words after the stall
+  logic        stall_full;
   logic        stall_start;
   logic        stall_end;
+  logic        stall_finish;
   logic        hold;
   logic        release_gap;
   logic        read;
@@ -122,29 +162,39 @@ module deskew_ctrl (
   logic [31:0] on_time;
 
   assign any_aligned = aligned != 32'd0;
-  assign blocked     = aligned & used_q & ~available;
+  assign late_any    = late != 32'd0;
+  assign any_needed  = (aligned & needed_q) != 32'd0;
+  assign blocked     = aligned & needed_q & ~available;
   assign any_blocked = blocked != 32'd0;
   assign full        = (aligned & at_gap_mark) != 32'd0;
 
-  assign stall_start = am_now && !stall && !stall_done && late_any;
-  assign stall_end   = !late_any || full || stall_timeout;
-  assign hold        = (stall || stall_start) && !stall_end;
+  // A join stall ends before a needed slice that is read at its end would
+  // pass the limit, counted from the word that the slice reads then.
+  assign moving      = aligned & {32{skip_pending}};
+  assign stall_full  = (needed_q & (on_time | (moving & marked)) & since_full) != 32'd0
+                    || (needed_q & aligned & ~moving & at_limit) != 32'd0;
+
+  assign stall_start  = am_now && !stall && !stall_done && late_any;
+  assign stall_end    = !late_any || stall_full || stall_timeout;
+  assign stall_finish = (stall || stall_start) && stall_end;
+  assign hold         = (stall || stall_start) && !stall_end;
   assign release_gap = any_blocked && full;
   assign read        = !restart && !hold && (!any_blocked || release_gap);
 
   // LATENCY RECOVERY
-  // With every aligned slice marked before the read side reaches the AM word,
-  // this read becomes the AM word's read and the words before it are left
-  // unread, however few. A late candidate still needs its stall before that
-  // read, so then the schedule only moves to the AM word.
-  assign skip_ready = !stall && !stall_done && !skip_pending && any_aligned && all_marked && !am_now;
+  // With every aligned, needed slice marked before the read side reaches the
+  // AM word, this read becomes the AM word's read and the words before it are
+  // left unread, however few. A late candidate still needs its stall before
+  // that read, so then the schedule only moves to the AM word. With no needed
+  // slice aligned, the first mark moves the schedule, so that the first slices
+  // join with the least delay.
+  assign skip_ready = !stall && !stall_done && !skip_pending && !am_now && (any_needed ? all_marked : first_mark);
   assign skip       = skip_ready && !late_any;
   assign skip_defer = skip_ready && late_any;
   assign am_word    = am_now || skip;
   assign am_read    = read && am_word;
 
-  // While no slice is aligned, only a mark made at the AM word counts
-  assign on_time = ~aligned & candidate_q & marked & since_ok & ({32{any_aligned}} | fresh);
+  assign on_time = ~aligned & candidate_q & marked & since_ok;
 
   // SLICES
   // Each slice works out its next state both with and without a read, so that
@@ -171,13 +221,16 @@ module deskew_ctrl (
     logic [6:0] occupancy_read;
     logic [6:0] since_next;
     logic       mark_kept;
-    logic       fresh_hold;
+    logic       moved;
+    logic       miss;
+    logic       live_next;
+    logic [1:0] misses_next;
 
     assign write    = wr_valid[s / 4];
-    assign new_mark = write && am_mark[s];
+    assign new_mark = write && am_mark[s] && mark_good[s / 4];
 
     // Without a read
-    assign over_idle = aligned[s] && write && at_limit[s];
+    assign over_idle = aligned[s] && write && (moving[s] && marked[s] ? since_full[s] : at_limit[s]);
     assign drop_idle = aligned[s] && (restart || !candidate_q[s] || over_idle);
 
     always_comb begin
@@ -189,10 +242,13 @@ module deskew_ctrl (
     end
 
     // With a read
-    assign under_read = aligned[s] && !used_q[s] && !available[s];
+    // A slice that moves to its AM word without a mark of it is behind the
+    // read side, which a needed slice can never be.
+    assign moved      = aligned[s] && am_word && (skip || skip_pending);
+    assign under_read = aligned[s] && ((!needed_q[s] && !available[s]) || (moved && !marked[s]));
     assign gap_read   = release_gap && blocked[s];
     assign drop_read  = aligned[s] && (!candidate_q[s] || under_read || gap_read);
-    assign join_read  = am_word && (on_time[s] || (aligned[s] && (skip || skip_pending))) && !drop_read;
+    assign join_read  = am_word && (on_time[s] || moved) && !drop_read;
 
     always_comb begin
       if (join_read) begin
@@ -216,7 +272,6 @@ module deskew_ctrl (
     // A mark comes with the second host word after its AM word
     assign since_next  = new_mark ? 7'd3 : (write && since[s] != 7'h7f) ? since[s] + 7'd1 : since[s];
     assign marked_next[s] = new_mark ? mark_epoch[s] == next_epoch : marked[s];
-    assign fresh_hold  = fresh[s] || (am_now && new_mark && mark_epoch[s] == next_epoch);
 
     // A mark serves only the read-side AM that it was matched to. A mark of an
     // AM already read is not kept, and the read of the AM word clears it. With a
@@ -224,8 +279,18 @@ module deskew_ctrl (
     // period, would otherwise pass for the coming one.
     assign mark_kept = am_read ? new_mark && mark_epoch[s] != next_epoch : marked_next[s];
 
+    // Stall eligibility
+    // A candidate that misses a stall may stall again only after a new mark,
+    // and not after two misses, so a quiet lane or one beyond the skew range
+    // cannot stall the read side at every AM.
+    assign miss        = stall_finish && late[s];
+    assign live_next   = new_mark || (live[s] && !miss && !drop_now[s]);
+    assign misses_next = (join_now[s] || !candidate_q[s]) ? 2'd0 :
+                         (miss && misses[s] != 2'd2) ? misses[s] + 2'd1 : misses[s];
+
     // Late candidates for the stall, exact while reads are held
-    assign late_next[s] = !aligned[s] && candidate[s] && (!marked_next[s] || (!any_aligned && !fresh_hold));
+    assign late_next[s] = !aligned[s] && candidate[s] && needed[s] && live_next && misses_next != 2'd2
+                       && !marked_next[s];
 
     always_ff @(posedge clock) begin
       if (!reset_n) begin
@@ -236,8 +301,11 @@ module deskew_ctrl (
         at_limit[s]     <= 1'b0;
         since[s]        <= 7'd0;
         since_ok[s]     <= 1'b0;
+        since_full[s]   <= 1'b0;
         marked[s]       <= 1'b0;
-        fresh[s]        <= 1'b0;
+        live[s]         <= 1'b0;
+        late[s]         <= 1'b0;
+        misses[s]       <= 2'd0;
       end else begin
         if (read) begin
           aligned[s]     <= !drop_read && (aligned[s] || join_read);
@@ -254,8 +322,11 @@ module deskew_ctrl (
         end
         since[s]        <= since_next;
         since_ok[s]     <= since_next <= LIMIT;
+        since_full[s]   <= since_next >= LIMIT;
         marked[s]       <= !restart && mark_kept;
-        fresh[s]        <= !am_read && !restart && fresh_hold;
+        live[s]         <= !restart && live_next;
+        late[s]         <= !restart && late_next[s];
+        misses[s]       <= restart ? 2'd0 : misses_next;
       end
     end
   end
@@ -295,6 +366,8 @@ module deskew_ctrl (
   // Half period of the broadcast
   // The first half begins at the same edge as the schedule moves on to the
   // next AM, so that the broadcast never names that AM for a cycle too early.
+  // While no slice is aligned the broadcast names the coming AM throughout, so
+  // that the first marks serve it wherever the free-running schedule stands.
   always_ff @(posedge clock) begin
     if (!reset_n || restart) begin
       words_tenfold <= 18'h3ffff;
@@ -319,13 +392,11 @@ module deskew_ctrl (
       stall_done    <= 1'b0;
       stall_tenfold <= 18'd0;
       stall_timeout <= 1'b0;
-      late_any      <= 1'b0;
     end else begin
       stall         <= hold;
       stall_done    <= !am_read && (stall_done || stall_start);
       stall_tenfold <= hold ? stall_tenfold + 18'd10 : 18'd0;
       stall_timeout <= hold && stall_tenfold > {2'b00, period} + 18'd20;
-      late_any      <= late_next != 32'd0;
     end
   end
 
@@ -334,8 +405,10 @@ module deskew_ctrl (
   always_ff @(posedge clock) begin
     if (!reset_n || restart) begin
       all_marked <= 1'b0;
+      first_mark <= 1'b0;
     end else begin
-      all_marked <= !am_read && (aligned & ~marked_next) == 32'd0;
+      all_marked <= !am_read && (aligned & needed & ~marked_next) == 32'd0;
+      first_mark <= !am_read && (~aligned & candidate & marked_next) != 32'd0;
     end
   end
 
@@ -355,12 +428,12 @@ module deskew_ctrl (
       rd_en           <= read;
       join_slice      <= join_now;
       drop            <= drop_now;
-      am_pos          <= first_half ? last_pos : next_pos;
-      epoch           <= first_half ? last_epoch : next_epoch;
+      am_pos          <= first_half && any_aligned ? last_pos : next_pos;
+      epoch           <= first_half && any_aligned ? last_epoch : next_epoch;
       overflow_event  <= over | join_over;
       underflow_event <= under;
       gap_event       <= gap;
-      recovery_event  <= (read && skip) || skip_defer;
+      recovery_event  <= any_needed && ((read && skip) || skip_defer);
     end
   end
 

@@ -75,7 +75,7 @@ module ifm_top (
   logic [287:0] active_map;
   logic [255:0] select_pick;
   logic [159:0] select_lane_num;
-  logic [31:0]  used;
+  logic [31:0]  needed;
   logic         named_aligned;
   logic         commit_resolved;
   logic         commit_applied;
@@ -168,7 +168,7 @@ module ifm_top (
     .am_mark        (dsk_am_mark),
     .mark_epoch     (dsk_mark_epoch),
     .candidate      (dsk_candidate),
-    .used           (used),
+    .needed         (needed),
     .rd_en          (dsk_rd_en),
     .join_slice     (dsk_join),
     .drop           (dsk_drop),
@@ -200,7 +200,7 @@ module ifm_top (
     .active_map       (active_map),
     .select_pick      (select_pick),
     .select_lane_num  (select_lane_num),
-    .used             (used),
+    .needed           (needed),
     .named_aligned    (named_aligned),
     .commit_resolved  (commit_resolved),
     .commit_applied   (commit_applied)

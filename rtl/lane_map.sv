@@ -15,7 +15,7 @@ module lane_map (
   output logic [287:0] active_map,
   output logic [255:0] select_pick,
   output logic [159:0] select_lane_num,
-  output logic [31:0]  used,
+  output logic [31:0]  needed,
   output logic         named_aligned,
   output logic         commit_resolved,
   output logic         commit_applied
@@ -39,6 +39,7 @@ module lane_map (
   endfunction
 
   logic [31:0]  named;
+  logic [31:0]  used;
   logic [31:0]  named_q;
   logic [255:0] shadow_decoded;
   logic         request;
@@ -117,6 +118,10 @@ module lane_map (
   end
 
   assign named_aligned = &(aligned | ~used);
+
+  // Slices that pace the read side: the active map's and the pending commit's,
+  // or every slice while neither names one
+  assign needed = used | (named_q & {32{pending}}) | {32{used == '0 && !pending}};
 
   // The picks hold between switches instead of decoding the active map again,
   // since the active map changes only when they load. This keeps the decode

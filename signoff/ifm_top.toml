@@ -19,6 +19,13 @@ sdc = ["constraints/ifm_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/ifm_top.shift.sdc"]
 
+# The deskew runs beyond the twelve that the design's bench may list: the same top-level
+# testbench, so they count for mutants and coverage, but not at a release.
+[[extra_bench]]
+top = "ifm_tb"
+files = ["model/ifm_model.sv", "tb/ifm_stimulus.sv", "tb/ifm_checker.sv", "tb/ifm_tb.sv"]
+plusargs = ["+test=skew_range +seed=1", "+test=quiet_lane +seed=1", "+test=stale_mark +seed=1", "+test=unused_late +seed=1"]
+
 [[macro]]
 name = "ifm_lane"
 lef = "$build/ifm_lane/ifm_lane.lef"

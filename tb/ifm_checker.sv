@@ -61,11 +61,18 @@ package ifm_checker_pkg;
     longint blanks;
     longint first_blanks;    // blank cycles before the first valid word
     longint skips;
+    longint skipped;     // words that the skips passed over
+    longint skip_cycle;  // cycle of the last skip
+    longint stalls;      // stretches of blank cycles once words flow
+    bit     was_blank;
     longint resyncs;
     longint entries;
     longint losses;
     longint fault_symbols;
     longint uncaptured;
+    longint dark [LANES];      // cycles with opt_valid low, per optical lane
+    logic [7:0] watched;       // optical lanes whose dark cycles count together
+    longint watch_dark;        // cycles in which some watched lane is dark
     int     errors;
     int     shown;
     longint now_cycle;
@@ -110,11 +117,17 @@ package ifm_checker_pkg;
       blanks = 0;
       first_blanks = -1;
       skips = 0;
+      skipped = 0;
+      skip_cycle = -1;
+      stalls = 0;
+      was_blank = 0;
       resyncs = 0;
       entries = 0;
       losses = 0;
       fault_symbols = 0;
       uncaptured = 0;
+      watched = '0;
+      watch_dark = 0;
       errors = 0;
       shown = 0;
       now_cycle = 0;
@@ -124,6 +137,7 @@ package ifm_checker_pkg;
         in_service[o] = 0;
         entry_read[o] = -1;
         host_gaps[o] = 0;
+        dark[o] = 0;
         for (int s = 0; s < SLOTS; s++) begin
           slot_lane[o][s] = 0;
           slot_index[o][s] = 0;
@@ -284,6 +298,22 @@ package ifm_checker_pkg;
         end
       end
       return 0;
+    endfunction
+
+    // Latest read word of this cycle's pair that optical lane o, valid on the
+    // old map, shows with other symbols than the new map would: in an AM word
+    // at position 0 the slots that show only AM symbols are the same on both
+    function longint old_shown(int o, logic [1599:0] data);
+      longint shown;
+      shown = -1;
+      model.predict(o, current, previous, map_pending, map_pending);
+      if (!model.word_used) return current;
+      for (int s = 0; s < SLOTS; s++)
+        if (data[200 * o + 10 * s +: 10] != model.word_data[10 * s +: 10]) begin
+          if (s >= model.slot_offset[o]) return current;
+          shown = previous;
+        end
+      return shown;
     endfunction
 
     // Latency recovery: the next read is an AM word further on
@@ -506,10 +536,15 @@ package ifm_checker_pkg;
         measure_cycles++;
         measure_words += $countones(valid);
       end
+      for (int o = 0; o < LANES; o++) if (!valid[o]) dark[o]++;
+      if ((~valid & watched) != '0) watch_dark++;
       if (valid == '0) begin
+        if (!was_blank && reads > 0) stalls++;
+        was_blank = 1;
         blanks++;
         return;
       end
+      was_blank = 0;
       if (quiet) fail("an optical word is valid while the core is in reset");
 
       // Read word of this cycle
@@ -547,6 +582,8 @@ package ifm_checker_pkg;
       end
       if (kind == 2) begin
         skips++;
+        skipped += (current - last_read) / 5 - 1;
+        skip_cycle = cycle;
         if (!skip_allowed && !free)
           fail($sformatf("read side skipped %0d words to an AM word outside a recovery",
                          (current - last_read) / 5 - 1));
@@ -581,7 +618,8 @@ package ifm_checker_pkg;
 
       if (commit_pending)
         for (int o = 0; o < LANES; o++)
-          if (valid[o] && map_current[o] != map_pending[o]) old_confirmed = current;
+          if (valid[o] && map_current[o] != map_pending[o] && old_shown(o, data) > old_confirmed)
+            old_confirmed = old_shown(o, data);
       measure_latency(cycle, valid);
       last_read = current;
       known = 1;

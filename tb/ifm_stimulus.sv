@@ -38,6 +38,16 @@ package ifm_stimulus_pkg;
     // number, or a pattern that matches no lane
     int am_error [longint];
 
+    // LOSS OF SIGNAL AFTER AN AM WORD
+    // Once host lane h has sent the word in which an AM of PCS lane
+    // cut_lane[h] starts, and cut_words[h] valid words after it, valid goes
+    // low for cut_cycles[h] cycles while the stream moves on
+    int     cut_lane   [LANES];   // -1 for none
+    int     cut_words  [LANES];
+    int     cut_cycles [LANES];
+    int     cut_left   [LANES];
+    longint cut_cycle  [LANES];   // cycle of that AM word, -1 before it
+
     // COUNTS
     longint gaps [LANES];
     longint sent [LANES];
@@ -61,6 +71,11 @@ package ifm_stimulus_pkg;
         sent_last[h]    = 0;
         am_gap_last[h]  = -1;
         am_gapped[h]    = 0;
+        cut_lane[h]     = -1;
+        cut_words[h]    = 0;
+        cut_cycles[h]   = 0;
+        cut_left[h]     = 0;
+        cut_cycle[h]    = -1;
         gaps[h]         = 0;
         sent[h]         = 0;
         for (int g = 0; g < SLICES; g++) begin
@@ -73,6 +88,7 @@ package ifm_stimulus_pkg;
     // Host words for the rising edge numbered cycle
     function void next(longint cycle, output logic [1599:0] data, output logic [7:0] valid);
       bit     v;
+      bit     cut_am;
       longint u;
       int     g;
       longint j;
@@ -102,6 +118,7 @@ package ifm_stimulus_pkg;
         end
 
         if (v) begin
+          cut_am = 0;
           for (int s = 0; s < SLOTS; s++) begin
             u = 20 * word[h] + s + boundary[h];
             g = int'(u % 4);
@@ -110,6 +127,21 @@ package ifm_stimulus_pkg;
             if (am_error.size() != 0 && am_error.exists(error_key(lane[h][g], j)))
               data[200 * h + 10 * s +: 10] = broken_am(lane[h][g], am_error[error_key(lane[h][g], j)]);
             model.note_capture(lane[h][g], j, cycle, gaps[h], h);
+            if (lane[h][g] == cut_lane[h] && model.am_symbol(j) == 0) cut_am = 1;
+          end
+          if (cut_lane[h] >= 0) begin
+            if (cut_cycle[h] < 0) begin
+              if (cut_am) begin
+                cut_cycle[h] = cycle;
+                cut_left[h]  = cut_words[h];
+              end
+            end else begin
+              cut_left[h]--;
+            end
+            if (cut_cycle[h] >= 0 && cut_left[h] == 0) begin
+              quiet[h]    = cut_cycles[h];
+              cut_lane[h] = -1;
+            end
           end
           am_gap_due[h] = am_gap_after[h] && am >= 0;
           if (am >= 0 && am != am_gap_last[h]) begin
@@ -198,6 +230,16 @@ package ifm_stimulus_pkg;
       quiet[h]    = cycles;
       boundary[h] = new_boundary;
       word[h]     = word[h] + word_shift;
+    endfunction
+
+    // Loss of signal for cycles, words valid words after the next word in
+    // which an AM of PCS lane n starts
+    function void cut_after_am(int h, int n, int words, int cycles);
+      cut_lane[h]   = n;
+      cut_words[h]  = words;
+      cut_cycles[h] = cycles;
+      cut_left[h]   = 0;
+      cut_cycle[h]  = -1;
     endfunction
 
     // Skew step in mid-traffic, valid staying high

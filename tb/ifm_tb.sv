@@ -658,6 +658,59 @@ module ifm_tb;
     end
   endfunction
 
+  // Identity crossbar: every slice of optical lane o from host lane o, with
+  // shuffled optical-side numbers
+  function automatic void plan_identity();
+    int number [PCS_LANES];
+    int t;
+    int k;
+    for (int n = 0; n < PCS_LANES; n++) number[n] = n;
+    for (int n = PCS_LANES - 1; n > 0; n--) begin
+      k = random.below(n + 1);
+      t = number[n];
+      number[n] = number[k];
+      number[k] = t;
+    end
+    shadow = '0;
+    for (int o = 0; o < LANES; o++)
+      for (int p = 0; p < SLICES; p++) begin
+        shadow[o][p].source = 3'(o);
+        shadow[o][p].used   = 1'b1;
+        shadow[o][p].number = 5'(number[4 * o + p]);
+      end
+  endfunction
+
+  // Stream index of the PCS lane at interleave position g of host lane h in
+  // the coming word; valid for comparing lanes whose words move on together
+  function automatic longint lane_index(int h, int g);
+    longint u;
+    for (int s = 0; s < SLICES; s++) begin
+      u = 20 * stimulus.word[h] + s + stimulus.boundary[h];
+      if (u % 4 == g) return u / 4 - stimulus.delay[h][g];
+    end
+    return 0;
+  endfunction
+
+  // Stream index of the latest (latest = 1) or the earliest PCS lane of the hosts
+  function automatic longint hosts_index(logic [7:0] hosts, bit latest);
+    longint best;
+    bit     any;
+    best = 0;
+    any  = 0;
+    for (int h = 0; h < LANES; h++)
+      for (int g = 0; g < SLICES; g++)
+        if (hosts[h] && (!any || (latest ? lane_index(h, g) < best : lane_index(h, g) > best))) begin
+          best = lane_index(h, g);
+          any  = 1;
+        end
+    return best;
+  endfunction
+
+  // Words from a stream index back to a later one, rounded up
+  function automatic int words_apart(longint ahead, longint behind);
+    return int'((ahead - behind + 4) / 5);
+  endfunction
+
   function automatic void plan_offsets(bit randomize);
     for (int o = 0; o < LANES; o++) slot_offset[o] = randomize ? random.below(20) : 0;
   endfunction
@@ -767,7 +820,7 @@ module ifm_tb;
   endtask
 
   // Checked steady window: no skip, latency limit, every lane of serving in service
-  task automatic steady(int cycles, logic [7:0] serving, string name, bit latency = 1);
+  task automatic steady(int cycles, logic [7:0] serving, string name, bit latency = 1, bit named_aligned = 1);
     longint      reads;
     longint      blanks;
     longint      gaps;
@@ -791,8 +844,9 @@ module ifm_tb;
     $display("STEADY %s: %0d cycles, %0d reads, %0d blank cycles, latest-slice latency %0d",
              name, cycles, scoreboard.reads - reads, scoreboard.blanks - blanks, scoreboard.latency_now);
     // No count moves, and every slice that the active map names stays aligned
+    // (or, with named_aligned low, some stays out)
     expect_register(NODE_GLOBAL, REG_EVENTS, events, $sformatf("%s: EVENTS", name), 32'h3f);
-    expect_register(NODE_GLOBAL, REG_STATUS, 32'h30, $sformatf("%s: STATUS", name), 32'h30);
+    expect_register(NODE_GLOBAL, REG_STATUS, named_aligned ? 32'h30 : 32'h10, $sformatf("%s: STATUS", name), 32'h30);
     scoreboard.latency_check = 0;
     scoreboard.skip_allowed  = 1;
   endtask
@@ -1186,6 +1240,8 @@ module ifm_tb;
     int order [LANES];
     int step;
     int stall;
+    longint stalls;
+    longint blanks;
     period = 1500;
     plan_lanes(0);
     plan_skew(6, 10, 40);
@@ -1201,7 +1257,7 @@ module ifm_tb;
       for (int h = 0; h < LANES; h++) if (order[h] == k) stimulus.dead[h] = 0;
       core_cycles(am_cycles());
     end
-    wait_aligned(32'hffff_ffff);
+    wait_aligned(32'hf0ff_ffff);
     core_cycles(2 * am_cycles());
     // Once words flow, the read side stalls only for late slices, each time
     // until they mark their AM. In all that comes to the lead of the first
@@ -1214,22 +1270,24 @@ module ifm_tb;
     if (scoreboard.blanks - scoreboard.first_blanks > stall)
       bench_fail($sformatf("the read side stalled %0d cycles while lanes joined, more than %0d",
                            scoreboard.blanks - scoreboard.first_blanks, stall));
-    // The latest slices are unused, so the limit is not visible on any lane
-    steady(600, 8'hbf, "host lane 6 aligned and unused", 0);
+    // The latest host lane is unused, so it never stalls the read side: it
+    // stays unaligned, and the used lanes keep the latency limit
+    expect_register(NODE_GLOBAL, REG_ALIGNED, 32'hf0ff_ffff, "ALIGNED with host lane 6 unused");
+    steady(600, 8'hbf, "host lane 6 unaligned and unused");
 
-    // A valid gap on the unused latest lane: reads go on and empty its slices,
-    // which leave by underflow and join again late
+    // A valid gap on the unused latest lane changes nothing
     clear_events();
     stimulus.hold[6] = 8;
-    wait_counts(6, REG_DROPS, 1);
-    wait_aligned(32'hffff_ffff);
     core_cycles(am_cycles());
-    expect_register(NODE_LANE + 6, REG_DROPS, 32'h0101_0101, "LANE[6].DROPS after underflows");
-    expect_register(NODE_LANE + 6, REG_OVERFLOW, 32'h0, "LANE[6].OVERFLOW after underflows");
-    expect_register(NODE_GLOBAL, REG_EVENTS, 32'h02, "EVENTS after underflows", 32'h3f);
-    steady(300, 8'hbf, "host lane 6 joined again", 0);
+    expect_register(NODE_GLOBAL, REG_ALIGNED, 32'hf0ff_ffff, "ALIGNED after a valid gap on host lane 6");
+    expect_register(NODE_LANE + 6, REG_DROPS, 32'h0, "LANE[6].DROPS after a valid gap");
+    expect_register(NODE_LANE + 6, REG_OVERFLOW, 32'h0, "LANE[6].OVERFLOW after a valid gap");
+    expect_register(NODE_GLOBAL, REG_EVENTS, 32'h00, "EVENTS after a valid gap on host lane 6", 32'h7f);
+    steady(300, 8'hbf, "after a valid gap on host lane 6");
 
-    // A commit that names host lane 6
+    // A commit that names host lane 6: it joins before the commit applies,
+    // which stalls the read side once, for its lateness behind the latest
+    // used lane and two cycles
     for (int p = 0; p < SLICES; p++) begin
       shadow[6][p].source = 3'd6;
       shadow[6][p].used   = 1'b1;
@@ -1239,8 +1297,18 @@ module ifm_tb;
     write_shadow_entry(6, 1);
     write_shadow_entry(6, 2);
     write_shadow_entry(6, 3);
+    stall  = words_apart(hosts_index(8'hbf, 1), hosts_index(8'h40, 1)) + 2;
+    stalls = scoreboard.stalls;
+    blanks = scoreboard.blanks;
     commit();
     wait_resolved(1);
+    $display("STALLS while host lane 6 joined: %0d stalls of %0d cycles in all, at most one of %0d",
+             scoreboard.stalls - stalls, scoreboard.blanks - blanks, stall);
+    if (scoreboard.stalls - stalls != 1)
+      bench_fail($sformatf("the read side stalled %0d times while host lane 6 joined, not once", scoreboard.stalls - stalls));
+    if (scoreboard.blanks - blanks > stall)
+      bench_fail($sformatf("the read side stalled %0d cycles while host lane 6 joined, more than %0d",
+                           scoreboard.blanks - blanks, stall));
     core_cycles(am_cycles());
     steady(600, 8'hff, "host lane 6 in use");
     expect_active_map();
@@ -2037,6 +2105,402 @@ module ifm_tb;
     expect_status_pins();
   endtask
 
+  // Skew inside the stated range: the eight host lanes start together at full
+  // rate, four of them 100 to 110 words behind the other four. Each trial
+  // after the first follows a core reset, with a new skew and a new group of
+  // late lanes. Every slice must align within six AM periods, whichever lanes
+  // lock first, with no skip; then a word every cycle.
+  task automatic test_skew_range();
+    int          trials;
+    int          skew;
+    int          words;
+    int          stall;
+    int          took;
+    logic [7:0]  late;
+    longint      base;
+    longint      start;
+    longint      reads;
+    longint      blanks;
+    longint      skips;
+    longint      skipped;
+    logic [31:0] aligned;
+    bit          all;
+    if (!$value$plusargs("trials=%d", trials)) trials = 8;
+    period = 1751;
+    plan_lanes(0);
+    plan_identity();
+    plan_offsets(1);
+    for (int h = 0; h < LANES; h++) stimulus.dead[h] = 1;
+    power_up();
+    configure(0);
+    for (int trial = 0; trial < trials; trial++) begin
+      if (trial > 0) begin
+        for (int h = 0; h < LANES; h++) stimulus.dead[h] = 1;
+        core_reset(CORE_RESET_MIN, 0.2 + 0.07 * trial);
+        commit();
+        wait_resolved(1);
+      end
+      // The first trial is the reported case: host lanes 0, 2, 4 and 5 106
+      // words behind lanes 1, 3, 6 and 7
+      if (trial == 0) begin
+        skew = 106;
+        late = 8'b0011_0101;
+      end else begin
+        skew = random.between(100, 110);
+        late = '0;
+        while ($countones(late) < 4) late[random.below(LANES)] = 1'b1;
+      end
+      base = 0;
+      for (int h = 0; h < LANES; h++) if (stimulus.word[h] > base) base = stimulus.word[h];
+      base += random.below(am_cycles());
+      for (int h = 0; h < LANES; h++) begin
+        lead[h] = late[h] ? 0 : skew;
+        stimulus.word[h]     = base + lead[h];
+        stimulus.boundary[h] = random.below(20);
+        for (int g = 0; g < SLICES; g++) stimulus.delay[h][g] = random.below(5);
+      end
+      words = words_apart(hosts_index(8'hff, 0), hosts_index(8'hff, 1));
+      if (words > 117) bench_fail($sformatf("trial %0d: the plan puts %0d words between the PCS lanes", trial, words));
+      scoreboard.free = 0;
+      clear_events();
+      skips   = scoreboard.skips;
+      skipped = scoreboard.skipped;
+      scoreboard.skip_allowed = 0;
+
+      // All eight start in the same cycle
+      reads  = scoreboard.reads;
+      blanks = -1;
+      for (int h = 0; h < LANES; h++) stimulus.dead[h] = 0;
+      start = core_cycle;
+      note($sformatf("trial %0d: host lanes %08b start %0d words behind the others", trial, late, skew));
+      all = 0;
+      while (!all && core_cycle - start < 6 * am_cycles()) begin
+        @(posedge core_clk);
+        if (blanks < 0 && scoreboard.reads != reads) blanks = scoreboard.blanks;
+        all = 1;
+        for (int o = 0; o < LANES; o++) if (!scoreboard.in_service[o]) all = 0;
+      end
+      took = int'(core_cycle - start);
+      if (all) begin
+        // Once words flow, the read side stalls only for late slices, for no
+        // more than the skew and two cycles a join
+        stall = words + 2 * LANES;
+        $display("TRIAL %0d: host lanes %08b %0d words behind the others, %0d words from the latest PCS lane to the earliest; every lane in service after %0d cycles (%0d.%0d AM periods), %0d stall cycles, at most %0d",
+                 trial, late, skew, words, took, took / am_cycles(), 10 * (took % am_cycles()) / am_cycles(),
+                 scoreboard.blanks - blanks, stall);
+        if (scoreboard.blanks - blanks > stall)
+          bench_fail($sformatf("trial %0d: the read side stalled %0d cycles while lanes joined, more than %0d",
+                               trial, scoreboard.blanks - blanks, stall));
+        steady(2 * am_cycles(), 8'hff, $sformatf("trial %0d", trial));
+        expect_register(NODE_GLOBAL, REG_ALIGNED, 32'hffff_ffff, $sformatf("trial %0d: ALIGNED", trial));
+      end else begin
+        ring_read(NODE_GLOBAL, REG_ALIGNED, aligned);
+        bench_fail($sformatf("trial %0d: ALIGNED %08h six AM periods after the host lanes started, host lanes %08b %0d words behind the others (%0d words from the latest PCS lane to the earliest); %0d skips passed over %0d words",
+                             trial, aligned, late, skew, words, scoreboard.skips - skips,
+                             scoreboard.skipped - skipped));
+      end
+      $display("TRIAL %0d: %0d skips over %0d words", trial, scoreboard.skips - skips, scoreboard.skipped - skipped);
+      // Nothing overflowed, underflowed, dropped, lost lock or recovered
+      expect_register(NODE_GLOBAL, REG_EVENTS, 32'h0, $sformatf("trial %0d: EVENTS", trial), 32'h7f);
+      ring_drain();
+      scoreboard.skip_allowed = 1;
+    end
+  endtask
+
+  // Host lane q quiet: once its slices have left by one gap drop, the delay
+  // of that stall goes back by latency recovery. Until then the lanes that
+  // do not use host lane q are dark only in that one stall, which ends when a
+  // slice reaches 116 words. The recovery waits for the gap drop, so the
+  // cycles of the stall after the last mark of the coming AM go back at the
+  // AM after it: one skip, or two one AM apart, pass over as many words as
+  // the stall lasted. Returns one AM period after the first skip.
+  task automatic gap_drop_recovery(string name, longint dark, longint stalls, longint skips, longint skipped);
+    longint limit;
+    longint stall;
+    limit = core_cycle + 3 * am_cycles();
+    while (scoreboard.skips == skips && core_cycle < limit) @(posedge core_clk);
+    stall = scoreboard.watch_dark - dark;
+    if (scoreboard.skips == skips) begin
+      bench_fail($sformatf("%s: no latency recovery within three AM periods", name));
+    end else begin
+      limit = scoreboard.skip_cycle + am_cycles() + 20;
+      while (core_cycle < limit) @(posedge core_clk);
+    end
+    $display("QUIET %s: the other lanes dark in %0d cycles in %0d stalls, then %0d skips over %0d words", name,
+             stall, scoreboard.stalls - stalls, scoreboard.skips - skips, scoreboard.skipped - skipped);
+    if (scoreboard.stalls - stalls != 1)
+      bench_fail($sformatf("%s: %0d stalls before the recovery, not the one of the gap drop", name,
+                           scoreboard.stalls - stalls));
+    if (stall > 116)
+      bench_fail($sformatf("%s: the other lanes dark in %0d cycles before the recovery, more than 116", name, stall));
+    if (scoreboard.watch_dark - dark != stall)
+      bench_fail($sformatf("%s: the other lanes dark in %0d cycles after the recovery", name,
+                           scoreboard.watch_dark - dark - stall));
+    if (scoreboard.skips - skips > 2 || scoreboard.skipped - skipped != stall)
+      bench_fail($sformatf("%s: %0d skips over %0d words gave back a stall of %0d cycles", name,
+                           scoreboard.skips - skips, scoreboard.skipped - skipped, stall));
+  endtask
+
+  // A quiet host lane, a retrained one and an unused one beyond the skew range
+  // never stall the read side after the gap drop: the other lanes deliver a
+  // word every cycle and lose none
+  task automatic test_quiet_lane();
+    int          q;
+    logic [7:0]  others;
+    longint      start;
+    longint      dark;
+    longint      stalls;
+    longint      skips;
+    longint      skipped;
+    period = 1633;
+    q = 2;
+    plan_lanes(0);
+    plan_skew(5, 8, 40);
+    lead[q] = 24;
+    stimulus.word[q] = BASE_WORD + 24;
+    plan_identity();
+    plan_offsets(1);
+    power_up();
+    bring_up(8'hff, 0);
+    steady(600, 8'hff, "before the quiet lane");
+    others = ~(8'h1 << q);
+    scoreboard.watched = others;
+
+    // Retrain: quiet for 1,000 cycles while the line moves on, back at its
+    // place with its word boundary moved. Its phases miss three AMs, lock
+    // again, and its slices join on time.
+    clear_events();
+    allow_fault(q, 0, 1);
+    dark    = scoreboard.watch_dark;
+    stalls  = scoreboard.stalls;
+    skips   = scoreboard.skips;
+    skipped = scoreboard.skipped;
+    start   = core_cycle;
+    stimulus.retrain(q, 1000, (stimulus.boundary[q] + random.between(1, 19)) % 20, 0);
+    note($sformatf("host lane %0d quiet for 1000 cycles, then at word boundary %0d", q, stimulus.boundary[q]));
+    gap_drop_recovery("retrain", dark, stalls, skips, skipped);
+    dark    = scoreboard.watch_dark;
+    skips   = scoreboard.skips;
+    core_cycles(200);
+    expect_register(NODE_GLOBAL, REG_EVENTS, 32'h44, "retrain: EVENTS after the gap drop and recovery", 32'h7f);
+    clear_events();
+    while (core_cycle < start + 1000) @(posedge core_clk);
+    wait_counts(q, REG_LOCK_LOSS, 1);
+    wait_aligned(32'hffff_ffff);
+    core_cycles(2 * am_cycles());
+    $display("QUIET retrain: the other lanes dark in %0d cycles, %0d skips, from the recovery until host lane %0d joined again",
+             scoreboard.watch_dark - dark, scoreboard.skips - skips, q);
+    if (scoreboard.watch_dark - dark != 0 || scoreboard.skips != skips)
+      bench_fail($sformatf("retrain: the other lanes dark in %0d cycles and %0d skips after the recovery",
+                           scoreboard.watch_dark - dark, scoreboard.skips - skips));
+    expect_register(NODE_GLOBAL, REG_EVENTS, 32'h20, "retrain: EVENTS after the lane joined again", 32'h7f);
+    expect_register(NODE_LANE + q, REG_LOCK_LOSS, 32'h0101_0101, $sformatf("LANE[%0d].LOCK_LOSS after the retrain", q));
+    for (int h = 0; h < LANES; h++) begin
+      expect_register(NODE_LANE + h, REG_DROPS, (h == q) ? 32'h0101_0101 : 32'h0,
+                      $sformatf("LANE[%0d].DROPS after the retrain", h));
+      expect_register(NODE_LANE + h, REG_OVERFLOW, 32'h0, $sformatf("LANE[%0d].OVERFLOW after the retrain", h));
+    end
+    clear_faults();
+    steady(600, 8'hff, "after the retrained lane joined again");
+    expect_locked(8'hff);
+
+    // Quiet for good, its phases still locked: ten AM periods from the start
+    clear_events();
+    allow_fault(q, 0, 1);
+    dark    = scoreboard.watch_dark;
+    stalls  = scoreboard.stalls;
+    skips   = scoreboard.skips;
+    skipped = scoreboard.skipped;
+    start   = core_cycle;
+    stimulus.dead[q] = 1;
+    note($sformatf("host lane %0d quiet for good", q));
+    gap_drop_recovery("quiet", dark, stalls, skips, skipped);
+    dark    = scoreboard.watch_dark;
+    skips   = scoreboard.skips;
+    core_cycles(200);
+    expect_register(NODE_GLOBAL, REG_EVENTS, 32'h44, "quiet: EVENTS after the gap drop and recovery", 32'h7f);
+    clear_events();
+    steady(int'(start + 10 * am_cycles() - core_cycle), others, $sformatf("host lane %0d quiet", q), 1, 0);
+    $display("QUIET quiet: the other lanes dark in %0d cycles, %0d skips, from the recovery to ten AM periods",
+             scoreboard.watch_dark - dark, scoreboard.skips - skips);
+    if (scoreboard.watch_dark - dark != 0 || scoreboard.skips != skips)
+      bench_fail($sformatf("quiet: the other lanes dark in %0d cycles and %0d skips after the recovery",
+                           scoreboard.watch_dark - dark, scoreboard.skips - skips));
+    expect_register(NODE_GLOBAL, REG_EVENTS, 32'h00, "quiet: EVENTS after the recovery", 32'h7f);
+    expect_register(NODE_GLOBAL, REG_ALIGNED, ~(32'hf << (4 * q)), "quiet: ALIGNED");
+    expect_register(NODE_LANE + q, REG_LOCK, 32'h0000_000f, $sformatf("LANE[%0d].LOCK while quiet", q));
+    expect_register(NODE_LANE + q, REG_DROPS, 32'h0202_0202, $sformatf("LANE[%0d].DROPS while quiet", q));
+
+    // The map names host lane q no more; then it starts 150 words behind
+    // the others, beyond the skew range, and never joins
+    for (int p = 0; p < SLICES; p++) begin
+      shadow[q][p] = '0;
+      write_shadow_entry(q, p);
+    end
+    commit();
+    wait_resolved(1);
+    clear_faults();
+    clear_events();
+    dark   = scoreboard.watch_dark;
+    stalls = scoreboard.stalls;
+    skips  = scoreboard.skips;
+    stimulus.step(q, -(lead[q] + 150));
+    stimulus.dead[q] = 0;
+    note($sformatf("host lane %0d unused, 150 words behind host lane 5", q));
+    // Its phases miss their AMs and lock again within seven AM periods
+    core_cycles(7 * am_cycles());
+    expect_register(NODE_LANE + q, REG_LOCK, 32'h0000_000f, $sformatf("LANE[%0d].LOCK, locked again", q));
+    clear_events();
+    steady(8 * am_cycles(), others, $sformatf("host lane %0d unused and beyond the skew range", q));
+    $display("QUIET unused: the other lanes dark in %0d cycles, %0d stalls, %0d skips over 15 AM periods",
+             scoreboard.watch_dark - dark, scoreboard.stalls - stalls, scoreboard.skips - skips);
+    if (scoreboard.watch_dark - dark != 0 || scoreboard.stalls != stalls || scoreboard.skips != skips)
+      bench_fail($sformatf("unused: the other lanes dark in %0d cycles, %0d stalls and %0d skips",
+                           scoreboard.watch_dark - dark, scoreboard.stalls - stalls, scoreboard.skips - skips));
+    expect_register(NODE_GLOBAL, REG_EVENTS, 32'h00, "unused: EVENTS", 32'h7f);
+    expect_register(NODE_GLOBAL, REG_ALIGNED, ~(32'hf << (4 * q)), "unused: ALIGNED");
+    expect_register(NODE_LANE + q, REG_OVERFLOW, 32'h0, $sformatf("LANE[%0d].OVERFLOW, unused", q));
+    expect_register(NODE_LANE + q, REG_DROPS, 32'h0202_0202, $sformatf("LANE[%0d].DROPS, unused", q));
+    expect_status_pins();
+  endtask
+
+  // Loss of signal on host lane 1 one word after the word in which the AM of
+  // its slice-0 PCS lane starts, for two AM periods less 25 words. The mark
+  // of that AM spans the loss, and the lane must not join on it: it stays out
+  // until its phases have missed three AMs, and joins again once locked.
+  task automatic test_stale_mark();
+    int          loss;
+    longint      back;
+    longint      shown;
+    period = 1750;
+    plan_lanes(0);
+    plan_skew(4, 8, 40);
+    // The four AMs of host lane 1 start in one word
+    stimulus.boundary[1] = 0;
+    for (int g = 0; g < SLICES; g++) stimulus.delay[1][g] = 0;
+    plan_identity();
+    plan_offsets(1);
+    power_up();
+    bring_up(8'hff, 0);
+    steady(600, 8'hff, "before the loss of signal");
+    clear_events();
+    allow_fault(1, 0, 1);
+    loss = 2 * am_cycles() - 25;
+    stimulus.cut_after_am(1, slice_lanes[1][0], 1, loss);
+    while (stimulus.cut_cycle[1] < 0) @(posedge core_clk);
+    back = stimulus.cut_cycle[1] + 2 + loss;
+    note($sformatf("host lane 1 sent its AM word at cycle %0d and is quiet from %0d to %0d", stimulus.cut_cycle[1],
+                   stimulus.cut_cycle[1] + 2, back - 1));
+    while (core_cycle < back) @(posedge core_clk);
+    shown = scoreboard.cycles_checked - scoreboard.dark[1];
+    wait_counts(1, REG_LOCK_LOSS, 1);
+    shown = scoreboard.cycles_checked - scoreboard.dark[1] - shown;
+    $display("STALE optical lane 1 valid in %0d cycles from the return of host lane 1 until its phases lost lock", shown);
+    if (shown != 0)
+      bench_fail($sformatf("optical lane 1 valid in %0d cycles after host lane 1 returned, before its phases lost lock",
+                           shown));
+    expect_register(NODE_GLOBAL, REG_ALIGNED, 32'h0, "ALIGNED, host lane 1 at its lock loss", 32'hf0);
+    wait_aligned(32'hffff_ffff);
+    core_cycles(2 * am_cycles());
+    clear_faults();
+    steady(600, 8'hff, "after host lane 1 joined again");
+    expect_register(NODE_LANE + 1, REG_LOCK_LOSS, 32'h0101_0101, "LANE[1].LOCK_LOSS after the loss of signal");
+    for (int h = 0; h < LANES; h++) begin
+      expect_register(NODE_LANE + h, REG_DROPS, (h == 1) ? 32'h0101_0101 : 32'h0,
+                      $sformatf("LANE[%0d].DROPS after the loss of signal", h));
+      expect_register(NODE_LANE + h, REG_OVERFLOW, 32'h0, $sformatf("LANE[%0d].OVERFLOW after the loss of signal", h));
+    end
+    expect_register(NODE_GLOBAL, REG_EVENTS, 32'h24, "EVENTS after the loss of signal", 32'h3f);
+    expect_locked(8'hff);
+  endtask
+
+  // Host lane q, 20 to 50 words behind the others, unused: optical lane q
+  // takes host lane q + 1. The used lanes keep the latency limit. A commit
+  // that names host lane q applies only once it has joined, and a commit
+  // that leaves it unused again gives its lateness back at the next AM,
+  // where its slices leave by underflow.
+  task automatic test_unused_late();
+    int          q;
+    int          behind;
+    int          stall;
+    logic [31:0] aligned;
+    longint      stalls;
+    longint      blanks;
+    longint      skips;
+    longint      skipped;
+    longint      limit;
+    logic [31:0] drops;
+    q = 3;
+    period = 1507;
+    plan_lanes(0);
+    plan_skew(6, 4, 40);
+    behind = random.between(20, 50);
+    lead[q] = -behind;
+    stimulus.word[q] = BASE_WORD - behind;
+    for (int g = 0; g < SLICES; g++) stimulus.delay[q][g] = random.below(5);
+    plan_identity();
+    for (int p = 0; p < SLICES; p++) shadow[q][p].source = 3'(q + 1);
+    plan_offsets(1);
+    stall = words_apart(hosts_index(~(8'h1 << q), 1), hosts_index(8'h1 << q, 1)) + 2;
+    power_up();
+    bring_up(~(8'h1 << q), 0);
+    ring_read(NODE_GLOBAL, REG_ALIGNED, aligned);
+    $display("UNUSED host lane %0d, %0d words behind host lane 6: ALIGNED %08h", q, behind, aligned);
+    scoreboard.latency_worst = 0;
+    steady(3 * am_cycles(), 8'hff, $sformatf("host lane %0d unused and late", q));
+    $display("UNUSED latest-slice latency at most %0d cycles with host lane %0d unused", scoreboard.latency_worst, q);
+
+    // The commit that names host lane q: optical lane q stays in service
+    // across the switch, which needs host lane q aligned first
+    ring_read(NODE_GLOBAL, REG_ALIGNED, aligned);
+    for (int p = 0; p < SLICES; p++) begin
+      shadow[q][p].source = 3'(q);
+      write_shadow_entry(q, p);
+    end
+    stalls = scoreboard.stalls;
+    blanks = scoreboard.blanks;
+    commit();
+    wait_resolved(1);
+    expect_register(NODE_GLOBAL, REG_ALIGNED, 32'hffff_ffff, $sformatf("ALIGNED with host lane %0d in use", q));
+    if (!scoreboard.in_service[q] || scoreboard.entry_read[q] >= scoreboard.switch_index)
+      bench_fail($sformatf("optical lane %0d left service at the commit that named host lane %0d", q, q));
+    // Unaligned, the lane joins in one stall of at most its lateness and two cycles
+    $display("STALLS while host lane %0d joined: %0d stalls of %0d cycles in all, at most %0d of %0d",
+             q, scoreboard.stalls - stalls, scoreboard.blanks - blanks, aligned[4 * q +: 4] == 4'hf ? 0 : 1, stall);
+    if (scoreboard.stalls - stalls != (aligned[4 * q +: 4] == 4'hf ? 0 : 1))
+      bench_fail($sformatf("the read side stalled %0d times while host lane %0d joined", scoreboard.stalls - stalls, q));
+    if (scoreboard.blanks - blanks > stall)
+      bench_fail($sformatf("the read side stalled %0d cycles while host lane %0d joined, more than %0d",
+                           scoreboard.blanks - blanks, q, stall));
+    core_cycles(am_cycles());
+    steady(600, 8'hff, $sformatf("host lane %0d in use", q));
+
+    // Unused again while it is the latest: one recovery at the next AM, and
+    // its slices, which hold no mark of that AM, leave by underflow
+    for (int p = 0; p < SLICES; p++) begin
+      shadow[q][p].source = 3'(q + 1);
+      write_shadow_entry(q, p);
+    end
+    ring_read(NODE_LANE + q, REG_DROPS, drops);
+    clear_events();
+    skips   = scoreboard.skips;
+    skipped = scoreboard.skipped;
+    commit();
+    wait_resolved(1);
+    limit = core_cycle + 2 * am_cycles();
+    while (scoreboard.skips == skips && core_cycle < limit) @(posedge core_clk);
+    core_cycles(200);
+    $display("UNUSED again: %0d skips over %0d words", scoreboard.skips - skips, scoreboard.skipped - skipped);
+    if (scoreboard.skips - skips != 1)
+      bench_fail($sformatf("%0d recoveries after host lane %0d became unused, not one", scoreboard.skips - skips, q));
+    expect_register(NODE_GLOBAL, REG_EVENTS, 32'h42, "EVENTS after the recovery past the unused lane", 32'h7f);
+    expect_register(NODE_LANE + q, REG_DROPS, drops + 32'h0101_0101, $sformatf("LANE[%0d].DROPS after the recovery", q));
+    expect_register(NODE_LANE + q, REG_OVERFLOW, 32'h0, $sformatf("LANE[%0d].OVERFLOW after the recovery", q));
+    expect_register(NODE_GLOBAL, REG_ALIGNED, ~(32'hf << (4 * q)), $sformatf("ALIGNED with host lane %0d unused again", q));
+    steady(600, 8'hff, $sformatf("host lane %0d unused again", q));
+    expect_active_map();
+  endtask
+
   // RUN
   initial begin : run
     realtime started;
@@ -2113,6 +2577,10 @@ module ifm_tb;
       "reset_sweep": test_reset_sweep();
       "faults":      test_faults();
       "retrain":     test_retrain();
+      "skew_range":  test_skew_range();
+      "quiet_lane":  test_quiet_lane();
+      "stale_mark":  test_stale_mark();
+      "unused_late": test_unused_late();
       default:       bench_fail($sformatf("unknown test %s", test_name));
     endcase
     ring_drain();
