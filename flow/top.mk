@@ -208,10 +208,12 @@ $(TOP)/7_2_route.odb: $(TOP_STAMPS)/route
 # from the global route.
 .PHONY: top_eco
 top_eco: $(TOP)/7_3_eco.odb
+TOP_ECO_HOLD_MARGIN_PS ?= 8
+export TOP_ECO_HOLD_MARGIN_PS
 
 $(TOP_STAMPS)/eco: $(TOP)/7_2_route.odb FORCE
 	$(call stamp,$< $(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_state.tcl $(TOP_DIR)/long_wires.tcl $(TOP_DIR)/partition_tracks.tcl $(COMMON_DIR)/trunk_guides.tcl $(TOP_TREE_VIEWS) \
-	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_GROUTE_ITERATIONS TOP_LONG_WIRE_UM TOP_LONG_WIRE_SLACK_PS)
+	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_GROUTE_ITERATIONS TOP_LONG_WIRE_UM TOP_LONG_WIRE_SLACK_PS TOP_ECO_HOLD_MARGIN_PS)
 
 $(TOP)/7_3_eco_groute.odb: $(TOP_STAMPS)/eco
 	$(call run,env $(top_tree_env) ECO_INPUT=7_2_route ECO_OUTPUT=7_3_eco openroad -no_init -exit $(TOP_DIR)/eco.tcl,$(TOP_LOGS)/7_3_eco.log)

@@ -43,12 +43,9 @@ report_state $reports/${output}_before.rpt
 # Fillers leave first, so that new and resized cells find room, and the scan enables are freed as
 # in the tree's stage so that hold repair sees the shift paths. Slew first: 6,848 pins read over
 # the 80 ps limit at SS on the route without repair (run top-19). Then setup at SS and hold at both
-# corners. New nets have no extracted wires, and repair sizes their drivers for bare pins
-# (EST-0027). Left so, the 8,448 buffers of the first pass stayed BUFx2 and BUFx3 on long
-# wires, and sign-off read setup at -297.8 ps on the crossbar hop and 11,927 slew pins at SS (run
-# top-20), as the placement estimate had foretold (-291.3 ps on top-19's database). A second
-# electrical pass and setup repair on the placement estimate therefore size them for their wire,
-# as in the partition's ECO, before hold repair.
+# corners, every pass on the extracted wires. A round on the placement estimate after the first
+# pass, which sized the new nets' drivers for a wire, sent 8,726 endpoints to hold repair where 45
+# had missed on the routed wires, and its buffers cost 33 ps of routed setup (run top-28).
 remove_fillers
 
 set before [dict create]
@@ -159,13 +156,8 @@ unset_case_analysis $test_ports
 # it had read -96.2 ps before the ECO (run top-23); at 75 um the stages are short enough as planned.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-estimate_parasitics -placement
-repair_design -slew_margin 25 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-# Hold is repaired on the placement estimate, which misjudges the clock's branches: top-20's ECO
-# left hold at +5.0 ps there and sign-off read -21.7 ps at FF on the routed result, on ring clock
-# paths whose capture branch ran through a twin of the ECO. The margin covers that error.
-repair_timing -hold -hold_margin 20
+# The routed hold of top-28 missed by 9.5 ps at worst, so the margin is set just below that miss.
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN_PS)
 set_case_analysis 0 $test_ports
 report_state $reports/${output}_repaired.rpt
 
