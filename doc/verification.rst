@@ -356,13 +356,14 @@ with the simulated time beside them.
        the latency limit at each step
      - not measured
    * - ``+test=stale_mark +seed=1``
-     - P = 1750, identity map: host lane 1 sends the word in which its four
-       AMs start and one more word, then is quiet for 675 cycles (two AM
-       periods less 25 words) while the line moves on. Optical lane 1 is not
-       valid from the lane's return until its phases lose lock at the third
-       missed AM, and never shows a symbol other than the source's; the lane
-       joins again once locked (``LOCK_LOSS`` and ``DROPS`` 1 each, no
-       overflow)
+     - P = 1750, identity map, each host lane in turn (1 to 7, then 0): the
+       lane sends the word in which its four AMs start and one more word,
+       then is quiet for 675 cycles (two AM periods less 25 words) while the
+       line moves on. Its optical lane is not valid from the lane's return
+       until its phases lose lock at the third missed AM, and never shows a
+       symbol other than the source's; the lane joins again once locked
+       (``LOCK_LOSS`` and ``DROPS`` 1 each, no overflow). Each lane has its
+       own quiet count in the top, so each is cut once
      - not measured
    * - ``+test=unused_late +seed=1``
      - P = 1507, identity map but optical lane 3 from host lane 4, so host
@@ -550,6 +551,15 @@ second fix delays each AM mark by two words, which raised the latency of the
 latest slice from 12 to 14 cycles.
 
 Weak spots that stay:
+
+- The partition's mutants are caught 23 of 30 (bar 85%; lane-30's run of the
+  earlier RTL caught 26). Six survivors are in ``deskew_port``'s candidacy and
+  offset-set logic, whose faults showed at the pins only through the stalls
+  that a candidate without a mark used to cause. Since only a candidate that
+  has marked an AM since it last left alignment stalls the read side, a wrong
+  candidacy shows only once the slice marks, and no run provokes that yet.
+  The seventh needs a parity error (below). The miss is listed in the pending
+  list.
 
 - Position errors cannot be made from the pins, so ``ERRORS[7:4]``, the
   position-error event and their logic are seen only at their reset value.

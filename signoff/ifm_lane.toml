@@ -18,6 +18,16 @@ sdc = ["constraints/ifm_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/ifm_lane.shift.sdc"]
 
+# The deskew runs of the top-level testbench beyond the twelve that a bench may list; they
+# count for mutants and coverage, but not at a release.
+[[extra_bench]]
+top = "ifm_tb"
+files = ["rtl/sync_bit.sv", "rtl/sync_reset.sv", "rtl/deskew_ctrl.sv", "rtl/event_counter.sv", "rtl/ring_pipeline.sv",
+  "rtl/global_node.sv", "rtl/lane_map_node.sv", "rtl/lane_node.sv", "rtl/config_snapshot.sv", "rtl/status_snapshot.sv",
+  "rtl/reg_ring.sv", "rtl/lane_map.sv", "rtl/xbar.sv", "rtl/ifm_top.sv", "model/ifm_model.sv", "tb/ifm_stimulus.sv",
+  "tb/ifm_checker.sv", "tb/ifm_tb.sv"]
+plusargs = ["+test=skew_range +seed=1", "+test=quiet_lane +seed=1", "+test=stale_mark +seed=1", "+test=unused_late +seed=1"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]

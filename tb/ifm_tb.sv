@@ -2372,45 +2372,60 @@ module ifm_tb;
     int          loss;
     longint      back;
     longint      shown;
+    logic [31:0] lost;
     period = 1750;
     plan_lanes(0);
     plan_skew(4, 8, 40);
-    // The four AMs of host lane 1 start in one word
-    stimulus.boundary[1] = 0;
-    for (int g = 0; g < SLICES; g++) stimulus.delay[1][g] = 0;
+    // The four AMs of each host lane start in one word
+    for (int h = 0; h < LANES; h++) begin
+      stimulus.boundary[h] = 0;
+      for (int g = 0; g < SLICES; g++) stimulus.delay[h][g] = 0;
+    end
     plan_identity();
     plan_offsets(1);
     power_up();
     bring_up(8'hff, 0);
     steady(600, 8'hff, "before the loss of signal");
-    clear_events();
-    allow_fault(1, 0, 1);
     loss = 2 * am_cycles() - 25;
-    stimulus.cut_after_am(1, slice_lanes[1][0], 1, loss);
-    while (stimulus.cut_cycle[1] < 0) @(posedge core_clk);
-    back = stimulus.cut_cycle[1] + 2 + loss;
-    note($sformatf("host lane 1 sent its AM word at cycle %0d and is quiet from %0d to %0d", stimulus.cut_cycle[1],
-                   stimulus.cut_cycle[1] + 2, back - 1));
-    while (core_cycle < back) @(posedge core_clk);
-    shown = scoreboard.cycles_checked - scoreboard.dark[1];
-    wait_counts(1, REG_LOCK_LOSS, 1);
-    shown = scoreboard.cycles_checked - scoreboard.dark[1] - shown;
-    $display("STALE optical lane 1 valid in %0d cycles from the return of host lane 1 until its phases lost lock", shown);
-    if (shown != 0)
-      bench_fail($sformatf("optical lane 1 valid in %0d cycles after host lane 1 returned, before its phases lost lock",
-                           shown));
-    expect_register(NODE_GLOBAL, REG_ALIGNED, 32'h0, "ALIGNED, host lane 1 at its lock loss", 32'hf0);
-    wait_aligned(32'hffff_ffff);
-    core_cycles(2 * am_cycles());
-    clear_faults();
-    steady(600, 8'hff, "after host lane 1 joined again");
-    expect_register(NODE_LANE + 1, REG_LOCK_LOSS, 32'h0101_0101, "LANE[1].LOCK_LOSS after the loss of signal");
-    for (int h = 0; h < LANES; h++) begin
-      expect_register(NODE_LANE + h, REG_DROPS, (h == 1) ? 32'h0101_0101 : 32'h0,
-                      $sformatf("LANE[%0d].DROPS after the loss of signal", h));
-      expect_register(NODE_LANE + h, REG_OVERFLOW, 32'h0, $sformatf("LANE[%0d].OVERFLOW after the loss of signal", h));
+
+    // Each host lane in turn, since each has its own quiet count
+    lost = '0;
+    for (int h = 1; h <= LANES; h++) begin
+      automatic int q = h % LANES;
+      clear_events();
+      allow_fault(q, 0, 1);
+      stimulus.cut_after_am(q, slice_lanes[q][0], 1, loss);
+      while (stimulus.cut_cycle[q] < 0) @(posedge core_clk);
+      back = stimulus.cut_cycle[q] + 2 + loss;
+      note($sformatf("host lane %0d sent its AM word at cycle %0d and is quiet from %0d to %0d", q,
+                     stimulus.cut_cycle[q], stimulus.cut_cycle[q] + 2, back - 1));
+      while (core_cycle < back) @(posedge core_clk);
+      shown = scoreboard.cycles_checked - scoreboard.dark[q];
+      wait_counts(q, REG_LOCK_LOSS, 1);
+      shown = scoreboard.cycles_checked - scoreboard.dark[q] - shown;
+      $display("STALE optical lane %0d valid in %0d cycles from the return of host lane %0d until its phases lost lock",
+               q, shown, q);
+      if (shown != 0)
+        bench_fail($sformatf("optical lane %0d valid in %0d cycles after host lane %0d returned, before its phases lost lock",
+                             q, shown, q));
+      expect_register(NODE_GLOBAL, REG_ALIGNED, 32'h0, $sformatf("ALIGNED, host lane %0d at its lock loss", q),
+                      32'hf << (4 * q));
+      wait_aligned(32'hffff_ffff);
+      core_cycles(2 * am_cycles());
+      clear_faults();
+      steady(600, 8'hff, $sformatf("after host lane %0d joined again", q));
+      lost[q] = 1'b1;
+      expect_register(NODE_LANE + q, REG_LOCK_LOSS, 32'h0101_0101,
+                      $sformatf("LANE[%0d].LOCK_LOSS after the loss of signal", q));
+      for (int l = 0; l < LANES; l++) begin
+        expect_register(NODE_LANE + l, REG_DROPS, lost[l] ? 32'h0101_0101 : 32'h0,
+                        $sformatf("LANE[%0d].DROPS after the loss of signal on host lane %0d", l, q));
+        expect_register(NODE_LANE + l, REG_OVERFLOW, 32'h0,
+                        $sformatf("LANE[%0d].OVERFLOW after the loss of signal on host lane %0d", l, q));
+      end
+      expect_register(NODE_GLOBAL, REG_EVENTS, 32'h24, $sformatf("EVENTS after the loss of signal on host lane %0d", q),
+                      32'h3f);
     end
-    expect_register(NODE_GLOBAL, REG_EVENTS, 32'h24, "EVENTS after the loss of signal", 32'h3f);
     expect_locked(8'hff);
   endtask
 
