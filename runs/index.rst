@@ -639,3 +639,13 @@ and routing. The commit is the one whose files made the run.
      - router 1 violation (M2 spacing at lane 1's west edge), ECO router 1 (M3 spacing)
      - 133,278 die
      - the top flow of this record's commit, lane-30's views and layout (build t16)
+   * - `top-29 <top-29-deskew-repair.rst>`_
+     - ifm_top
+     - the repaired deskew (6ab8fdd) at 12 threads, synthesis to the global route; detailed route not finished
+     - -6.2 at placement, -30.0 after the tree, -114.7 on the global route (host_valid[3] and host_valid[7])
+     - -6 / -30 / -3,385
+     - +4.9 after the tree, -44.3 FF on the global route
+     - 548 after the tree
+     - not run
+     - 133,278 die
+     - the top flow of eb57764, the partition rebuilt from the committed flow (lane-30's figures)
