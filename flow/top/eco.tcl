@@ -172,6 +172,17 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cells held in place: [llength $held] of [llength [$block getInsts]]"
+
+# A resized register of a destination band leaves its band's group, so that it may settle just
+# outside a band that the new hold buffers have filled: legalisation stopped on a resized
+# register of lane 5's band (DPL-0017, run top-29).
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] eq "NULL"} continue
+  [$inst getGroup] removeInst $inst
+  incr released
+}
+puts "resized cells released from their placement groups: $released"
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED

@@ -67,6 +67,13 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] eq "NULL"} continue
+  [$inst getGroup] removeInst $inst
+  incr released
+}
+puts "resized cells released from their placement groups: $released"
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
