@@ -18,16 +18,17 @@ Bench design
   against each other by up to 4 symbols on the latest host lane and up to 19
   on the others. Valid gaps hold the stream; quiet periods and dead lanes drive
   ``host_valid`` low while the stream moves on, as after a retrain. A loss of
-  signal can start a chosen number of words after the word in which a given
-  PCS lane's AM starts. Words with ``host_valid`` low carry random data.
+  signal, or a valid gap, can start a chosen number of words after the word in
+  which a given PCS lane's AM starts. Words with ``host_valid`` low carry
+  random data.
   Chosen AMs can carry a wrong symbol 0, either the number of another PCS lane
   or a pattern that matches no lane.
 - ``ifm_checker_pkg``: the cycle checker (rules below) and the figures.
 - ``ifm_tb``: clocks, resets, the host driver, a ring driver that sends six-byte
   frames with one idle cycle between them, a ring monitor that checks every
-  returning frame, register helpers and the sixteen runs: twelve that the
-  design's bench lists, and the four deskew runs, which the top's sign-off
-  configuration adds as an extra bench because a bench may list twelve runs at
+  returning frame, register helpers and the seventeen runs: twelve that the
+  design's bench lists, and the five deskew runs, which both sign-off
+  configurations add as an extra bench because a bench may list twelve runs at
   most. They count for mutants and coverage, but not at a release.
 
 Both clocks run from the start: ``core_clk`` at ``+period_ns``, ``ring_clk`` at
@@ -104,12 +105,18 @@ Optical side, every cycle from the 32nd cycle of the first reset:
   and two cycles a join. A lane that joins alone after a commit names it stalls
   the read side once, for no more than its lateness behind the latest slice
   and two cycles.
+- Missed AMs of late slices (``rejoin``). A stall at an AM that the late
+  slices miss lasts no more than their lateness and two cycles. From an AM
+  that they miss again, with their host lane held in the middle of its
+  compare, to the next AM, the read side neither stalls nor skips. They join at
+  a later AM in one stall of no more than their lateness and two cycles.
 - Counts. The checker counts, for each optical lane, the cycles with
   ``opt_valid`` low, and, for a chosen set of lanes, the cycles in which any of
   them is dark; the stalls (stretches of cycles with no valid lane once words
-  flow); and the skips with the words that they pass over, a skip being a read
-  that jumps forward to an AM word. The runs ``skew``, ``skew_range``,
-  ``quiet_lane`` and ``unused_late`` check them.
+  flow) and the longest of them; and the skips with the words that they pass
+  over, a skip being a read that jumps forward to an AM word. The runs
+  ``skew``, ``skew_range``, ``quiet_lane``, ``unused_late`` and ``rejoin``
+  check them.
 
 Ring side:
 
@@ -249,6 +256,16 @@ Readings of the documents
   AM flag of that slice word still marks it and the remap writes symbol 0 on
   the optical side. The optical word is then the same as with a good AM. A
   slice that leaves by losing lock counts in ``LOCK_LOSS``, not in ``DROPS``.
+- A slice is a candidate only once the compare of the AM that set its offset
+  has matched, which is known with the mark two host words after the AM word.
+  A slice whose offset was set at an AM that missed is no candidate. It
+  stalls nothing, even while its host lane holds in the middle of that
+  compare, and it takes its offset again at the next AM.
+- A slice whose ``SLICE_LANES`` field moves to the PCS lane of another locked
+  phase is no candidate until an AM of that phase has set its offset. It
+  leaves alignment at once, without a count, and joins again at that AM. The
+  words already in its FIFO still carry the old PCS lane, so the model takes
+  the new one once the optical lane has gone dark.
 
 Runs
 ----
@@ -375,13 +392,31 @@ with the simulated time beside them.
        the next AM, its slices leave by underflow (``DROPS`` 1 each,
        ``EVENTS`` ``42``: underflow and recovery, no gap drop)
      - not measured
+   * - ``+test=rejoin +seed=1``
+     - P = 1504, identity map but slices 0 and 2 of optical lane 0 from host
+       lane 1. Host lane 3, 30 words early with its PCS lanes 2, 9, 15 and 5
+       symbols late, moves its PCS lanes round its four slices four times,
+       each move some 100 words after an AM: optical lane 3 dark until the
+       first AM after the move, then the new PCS lanes, with no blank cycle
+       or skip, ``ERRORS``, ``DROPS`` and ``LOCK_LOSS`` 0. Then twice: slices
+       1 and 3 of host lane 0, 4 (then 14) words behind host lane 5, leave by
+       a missing lane number (one recovery) and come back to mark an AM too
+       late; the next AM (position 0) misses, and its stall lasts at most
+       their lateness and two cycles; a valid gap of 20 cycles on host lane 5
+       puts them ahead of the read side, and the AM after misses too while
+       host lane 0 holds 30 cycles in the middle of its compare: no blank
+       cycle or skip up to the next AM; they join in one stall of at most
+       their lateness and two cycles. ``LOCK_LOSS`` 0, ``DROPS`` 0 on slices
+       1 and 3
+     - not measured
 
 The twelve runs of that sign-off run, with the ``skew`` run as it stood before
 the change for the unused latest lane, simulated 274 us and took 9.9 s in all
-(``rtl_simulation_s``). The four deskew runs simulate 26, 23, 12 and 14 us,
-and took 0.8 to 2.3 s each when run alone outside sign-off; no sign-off run
-has timed them. The time follows the machine's load: an earlier run of the
-same bench, with the load average near ten, took 19.1 s. Plusargs for
+(``rtl_simulation_s``). The five deskew runs simulate 24, 22, 48, 13 and 19
+us, and took 0.8 to 4.3 s each when run alone outside sign-off with the load
+average near eight; no sign-off run has timed them. All seventeen runs took
+32.6 s one after another at that load. The time follows the machine's load:
+an earlier run of the twelve, with the load average near ten, took 19.1 s. Plusargs for
 diagnosis: ``+dump`` (registers), ``+trace_from=N +trace_to=M`` (outputs per
 cycle), ``+no_check``.
 
@@ -410,10 +445,10 @@ Mutants and coverage
 These figures come from the configurations ``signoff/ifm_top.toml`` and
 ``signoff/ifm_lane.toml`` on the current RTL, in which the lock and slice state
 sit behind the lock gate and the lane map compares against a register of the
-slices that the shadow names, with the bench described here as it stood
-before the four deskew runs and the change to ``skew``, which have not been
-through mutants or coverage. Coverage and mutants ran in CI's configuration
-(two cores) on that RTL. The draw of mutants
+slices that the shadow names. The partition's mutants ran with all seventeen
+runs. The top's mutants and both coverage figures ran in CI's configuration
+(two cores) with the bench as it stood before the five deskew runs and the
+change to ``skew``, which have not been through them. The draw of mutants
 follows the source lines, so the change to ``am_lock`` and ``deskew_port`` drew
 a new set.
 
@@ -431,7 +466,8 @@ a new set.
      - 30 of 30 caught over all modules (two of them by a hung run), 18 of 20 in control logic
    * - Mutants, partition
      - ``signoff run signoff/ifm_lane.toml --only mutants``
-     - 26 of 30 caught over all modules, 16 of 20 in control logic
+     - 26 of 30 caught over all modules (23 by the twelve runs of the design's
+       bench alone), 16 of 20 in control logic
    * - Coverage, top
      - ``signoff run signoff/ifm_top.toml --only coverage``
      - lines and branches 100%
@@ -439,17 +475,43 @@ a new set.
      - ``signoff run signoff/ifm_lane.toml --only coverage``
      - lines and branches 100%
 
-The partition's mutants sit in ``dut.u_lane0`` of the top's bench. A mutant
-that hangs a run counts as caught. No coverage exclusion is used.
+A partition mutant is built into the partition's module, so all eight
+partitions of the top's bench carry it. A mutant that hangs a run counts as
+caught. No coverage exclusion is used.
 
-Mutants that survive. The ``faults`` run now catches the four that the
-previous draw left open (top mutants 23, 102, 106 and 107). Every PCS lane of
-host lanes 1 to 7 misses two AMs in a row, one of them with another lane's
-number, and must keep lock, its phase's lane number and alignment. Then each
-slice of host lanes 1 to 7 loses lock by three missed AMs and must join again
-at the first AM after its phase locks again, once with that AM at position 4
-and once at position 1, while the entry check watches each optical lane that
-comes back.
+The ``faults`` run catches the four top mutants that an earlier draw left open
+(23, 102, 106 and 107). Every PCS lane of host lanes 1 to 7 misses two AMs in
+a row, one of them with another lane's number, and must keep lock, its
+phase's lane number and alignment. Then each slice of host lanes 1 to 7 loses
+lock by three missed AMs and must join again at the first AM after its phase
+locks again, once with that AM at position 4 and once at position 1, while
+the entry check watches each optical lane that comes back.
+
+The ``rejoin`` run catches three partition mutants in the candidacy and
+offset-set logic of ``deskew_port``, which no run of the design's bench
+reaches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - How ``rejoin`` fails
+   * - 9: the stage-1 term of ``revoke`` lost, slice 3
+     - Slice 3 stays a candidate after the missed AM 2 set its offset, so the
+       stall runs until a slice reaches 120 words: 78 cycles where at most 6
+       are allowed, and a skip gives them back before AM 4.
+   * - 13: ``set_now`` stuck at 1 in ``offset_set_next``, slice 1
+     - Slice 1 of host lane 3 keeps its offset and stays aligned when its PCS
+       lane moves to another phase, and optical lane 3 shows the new PCS lane
+       at the old offset. At host lane 0 the slice is a candidate again in the
+       word after each revoke, and stalls the read side at AM 3.
+   * - 15: the stage-1 term of ``unverified_next`` lost, slice 1
+     - Slice 1 is a candidate from the word after AM 3 set its offset, and
+       stays one while host lane 0 holds before the compare is known. The read
+       side stalls 16 cycles (26 in the second trial) and skips them back.
+
+The mutants that survive are 0, 10, 20 and 29 of the partition's draw over
+all modules, 90, 92, 95 and 98 of its control draw, and 95 and 104 at the top:
 
 .. list-table::
    :header-rows: 1
@@ -476,11 +538,9 @@ comes back.
        slice's number. The slice is then a duplicate, not selected and not
        valid, and it sets its phase again before it can join.
    * - partition
-     - 15: the stage-1 term of ``unverified_next`` lost, slice 1
-     - The slice becomes a candidate one host word before the compare of the
-       AM that set its offset is known. It shows only if a read-side AM word
-       falls in that word and the compare then fails, and no run lines the two
-       up.
+     - 20: the reset value of ``s2_set`` inverted, slice 0
+     - ``s2_set`` is used only with ``s2_valid``, which the same reset clears
+       and which always loads with it, so the reset value is never used.
    * - partition
      - 29: ``parity_err[0]`` stuck at 0
      - A parity error needs a corrupted SRAM word, and no input corrupts one.
@@ -511,9 +571,9 @@ and stall it, a late candidate stalls only after a mark since it last left
 alignment or missed a stall and for at most two missed stalls, the broadcast
 names the coming AM while no slice is aligned, a stall ends at 120 words, and a
 mark whose lane left 100 idle cycles or more before its three words is
-discarded. With the current RTL all sixteen runs pass (each run alone, outside
-sign-off, and the twelve in ``signoff run signoff/ifm_top.toml --only
-design,bench``).
+discarded. With the current RTL all seventeen runs pass (each run alone,
+outside sign-off, and the twelve in ``signoff run signoff/ifm_top.toml --only
+design,bench``). The ``rejoin`` run also passes on seeds 1 to 12.
 
 A checker fault was found while adding the runs and is fixed. A read took a
 commit's old map as confirmed whenever a changed lane was valid on it, even
@@ -552,14 +612,12 @@ latest slice from 12 to 14 cycles.
 
 Weak spots that stay:
 
-- The partition's mutants are caught 23 of 30 (bar 85%; lane-30's run of the
-  earlier RTL caught 26). Six survivors are in ``deskew_port``'s candidacy and
-  offset-set logic, whose faults showed at the pins only through the stalls
-  that a candidate without a mark used to cause. Since only a candidate that
-  has marked an AM since it last left alignment stalls the read side, a wrong
-  candidacy shows only once the slice marks, and no run provokes that yet.
-  The seventh needs a parity error (below). The miss is listed in the pending
-  list.
+- The partition's mutants are caught 26 of 30 (bar 85%) only with the
+  extra bench. The twelve runs of the design's bench, which alone count at a
+  release, catch 23 (76.7%), and no run can be added to that list. The
+  ``rejoin`` run and the mutants it catches depend on exact timing, such as
+  host lane 0 holding in the word after its AM word, so a change to the
+  deskew pipeline can leave the run passing while it no longer reaches them.
 
 - Position errors cannot be made from the pins, so ``ERRORS[7:4]``, the
   position-error event and their logic are seen only at their reset value.

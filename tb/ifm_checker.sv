@@ -64,6 +64,8 @@ package ifm_checker_pkg;
     longint skipped;     // words that the skips passed over
     longint skip_cycle;  // cycle of the last skip
     longint stalls;      // stretches of blank cycles once words flow
+    longint stall_now;   // blank cycles of the stall in progress
+    longint longest;     // longest stall since the bench last cleared it
     bit     was_blank;
     longint resyncs;
     longint entries;
@@ -120,6 +122,8 @@ package ifm_checker_pkg;
       skipped = 0;
       skip_cycle = -1;
       stalls = 0;
+      stall_now = 0;
+      longest = 0;
       was_blank = 0;
       resyncs = 0;
       entries = 0;
@@ -539,7 +543,14 @@ package ifm_checker_pkg;
       for (int o = 0; o < LANES; o++) if (!valid[o]) dark[o]++;
       if ((~valid & watched) != '0) watch_dark++;
       if (valid == '0) begin
-        if (!was_blank && reads > 0) stalls++;
+        if (!was_blank && reads > 0) begin
+          stalls++;
+          stall_now = 0;
+        end
+        if (reads > 0) begin
+          stall_now++;
+          if (stall_now > longest) longest = stall_now;
+        end
         was_blank = 1;
         blanks++;
         return;

@@ -41,8 +41,9 @@ package ifm_stimulus_pkg;
     // LOSS OF SIGNAL AFTER AN AM WORD
     // Once host lane h has sent the word in which an AM of PCS lane
     // cut_lane[h] starts, and cut_words[h] valid words after it, valid goes
-    // low for cut_cycles[h] cycles while the stream moves on
+    // low for cut_cycles[h] cycles while the stream moves on, or is held
     int     cut_lane   [LANES];   // -1 for none
+    bit     cut_held   [LANES];   // a valid gap: the stream waits
     int     cut_words  [LANES];
     int     cut_cycles [LANES];
     int     cut_left   [LANES];
@@ -72,6 +73,7 @@ package ifm_stimulus_pkg;
         am_gap_last[h]  = -1;
         am_gapped[h]    = 0;
         cut_lane[h]     = -1;
+        cut_held[h]     = 0;
         cut_words[h]    = 0;
         cut_cycles[h]   = 0;
         cut_left[h]     = 0;
@@ -139,7 +141,8 @@ package ifm_stimulus_pkg;
               cut_left[h]--;
             end
             if (cut_cycle[h] >= 0 && cut_left[h] == 0) begin
-              quiet[h]    = cut_cycles[h];
+              if (cut_held[h]) hold[h] = cut_cycles[h];
+              else quiet[h] = cut_cycles[h];
               cut_lane[h] = -1;
             end
           end
@@ -232,10 +235,11 @@ package ifm_stimulus_pkg;
       word[h]     = word[h] + word_shift;
     endfunction
 
-    // Loss of signal for cycles, words valid words after the next word in
-    // which an AM of PCS lane n starts
-    function void cut_after_am(int h, int n, int words, int cycles);
+    // Loss of signal, or with held a valid gap, for cycles, words valid words
+    // after the next word in which an AM of PCS lane n starts
+    function void cut_after_am(int h, int n, int words, int cycles, bit held = 0);
       cut_lane[h]   = n;
+      cut_held[h]   = held;
       cut_words[h]  = words;
       cut_cycles[h] = cycles;
       cut_left[h]   = 0;

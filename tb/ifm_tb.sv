@@ -2516,6 +2516,160 @@ module ifm_tb;
     expect_active_map();
   endtask
 
+  // Slices that leave and join again with another offset. Host lane 3 moves
+  // its PCS lanes round its slices: each slice then selects another locked
+  // phase, is no candidate until an AM of that phase has set its offset, and
+  // joins again at that AM. Slices 1 and 3 of host lane 0, the only ones of
+  // that lane that the map names, lie behind the read side: they leave, mark
+  // an AM too late to join at it, and then take their offsets at two AMs that
+  // miss, so that neither AM makes them candidates.
+  task automatic test_rejoin();
+    int          moved [SLICES];
+    int          behind;
+    longint      am;
+    longint      first;
+    longint      limit;
+    longint      blanks;
+    longint      stalls;
+    longint      skips;
+    logic [31:0] saved;
+    logic [31:0] missing;
+    period = 1504;
+    plan_lanes(0);
+    plan_skew(5, 8, 40);
+    // Host lane 3 early, its PCS lanes skewed apart
+    lead[3] = 30;
+    stimulus.word[3] = BASE_WORD + 30;
+    stimulus.delay[3] = '{2, 9, 15, 5};
+    // Host lane 0 behind host lane 5, its four AMs in one word
+    lead[0] = -4;
+    stimulus.word[0] = BASE_WORD - 4;
+    stimulus.boundary[0] = 0;
+    for (int g = 0; g < SLICES; g++) stimulus.delay[0][g] = 0;
+    plan_identity();
+    shadow[0][0].source = 3'd1;
+    shadow[0][2].source = 3'd1;
+    plan_offsets(1);
+    power_up();
+    configure(0);
+    wait_aligned(32'hffff_fffa);
+    core_cycles(2 * am_cycles());
+    steady(600, 8'hff, "before the moves");
+
+    // PCS LANES MOVED ROUND
+    // The words already in the FIFO keep their PCS lanes, so the model
+    // follows the move once optical lane 3 has gone dark. The move lands
+    // some 100 words after an AM of host lane 3.
+    for (int turn = 0; turn < SLICES; turn++) begin
+      for (int p = 0; p < SLICES; p++) moved[p] = slice_lanes[3][(p + 1) % SLICES];
+      allow_fault(3, 0, 1);
+      wait_lane_after_am(3, 5);
+      blanks = scoreboard.blanks;
+      skips  = scoreboard.skips;
+      for (int p = 0; p < SLICES; p++) slice_lanes[3][p] = moved[p];
+      fork
+        write_slice_lanes(3);
+      join_none
+      limit = core_cycle + am_cycles();
+      while (scoreboard.in_service[3] && core_cycle < limit) @(posedge core_clk);
+      if (scoreboard.in_service[3]) bench_fail($sformatf("turn %0d: optical lane 3 stayed in service", turn));
+      for (int p = 0; p < SLICES; p++) model.slice_lane[3][p] = moved[p];
+      am = model.next_am(stimulus.newest(3));
+      while (scoreboard.last_read < am + 100) @(posedge core_clk);
+      $display("MOVE %0d: slices of host lane 3 hold PCS lanes %0d %0d %0d %0d, optical lane 3 back at read word %0d",
+               turn, moved[0], moved[1], moved[2], moved[3], scoreboard.entry_read[3]);
+      if (!scoreboard.in_service[3] || model.last_am(scoreboard.entry_read[3] + 4) != am)
+        bench_fail($sformatf("turn %0d: optical lane 3 did not join again at the first AM after the move, stream index %0d",
+                             turn, am));
+      if (scoreboard.blanks != blanks || scoreboard.skips != skips)
+        bench_fail($sformatf("turn %0d: %0d blank cycles and %0d skips while host lane 3 joined again", turn,
+                             scoreboard.blanks - blanks, scoreboard.skips - skips));
+      clear_faults();
+      steady(300, 8'hff, $sformatf("after move %0d", turn));
+    end
+    expect_register(NODE_LANE + 3, REG_SLICE_LANES, slice_lanes_word(3), "LANE[3].SLICE_LANES after the moves");
+    expect_register(NODE_LANE + 3, REG_ERRORS, 32'h0, "LANE[3].ERRORS after the moves");
+    expect_register(NODE_LANE + 3, REG_DROPS, 32'h0, "LANE[3].DROPS after the moves");
+    expect_register(NODE_LANE + 3, REG_LOCK_LOSS, 32'h0, "LANE[3].LOCK_LOSS after the moves");
+
+    // LATE SLICES AT MISSED AMS
+    saved   = slice_lanes_word(0);
+    missing = saved;
+    missing[8 * 1 +: 5] = 5'(slice_lanes[1][0]);
+    missing[8 * 3 +: 5] = 5'(slice_lanes[1][1]);
+    for (int trial = 0; trial < 2; trial++) begin
+      behind = words_apart(hosts_index(8'h20, 1), lane_index(0, 1));
+      note($sformatf("trial %0d: slices 1 and 3 of host lane 0 %0d words behind host lane 5", trial, behind));
+      allow_fault(0, 0, 1);
+
+      // They leave, and the read side gives back their lateness at the next AM
+      skips = scoreboard.skips;
+      ring_write(NODE_LANE + 0, REG_SLICE_LANES, missing);
+      wait_unaligned(32'h0000_000a);
+      limit = core_cycle + 2 * am_cycles();
+      while (scoreboard.skips == skips && core_cycle < limit) @(posedge core_clk);
+      if (scoreboard.skips == skips) bench_fail($sformatf("trial %0d: no recovery after the late slices left", trial));
+
+      // Back once the read side has passed AM 0; AM 1 marks too late, AM 2
+      // (at position 0) and AM 3 miss
+      first = model.next_am(scoreboard.last_read + 5);
+      while (positive_mod(first + 2 * period - scoreboard.last_read, 5) != 0) first = first + period;
+      while (scoreboard.last_read < first) @(posedge core_clk);
+      for (int p = 1; p < SLICES; p += 2) begin
+        stimulus.add_am_error(slice_lanes[0][p], first + 2 * period, 1);
+        stimulus.add_am_error(slice_lanes[0][p], first + 3 * period, 2);
+      end
+      stalls = scoreboard.stalls;
+      scoreboard.longest = 0;
+      ring_write(NODE_LANE + 0, REG_SLICE_LANES, saved);
+
+      // AM 2: the stall waits for the late candidates until their AM misses
+      while (scoreboard.last_read < first + 2 * period + 50) @(posedge core_clk);
+      $display("LATE %0d: AM 2 missed, %0d stalls, the longest of %0d cycles, at most one of %0d", trial,
+               scoreboard.stalls - stalls, scoreboard.longest, behind + 2);
+      if (scoreboard.stalls - stalls > 1 || scoreboard.longest > behind + 2)
+        bench_fail($sformatf("trial %0d: %0d stalls, the longest of %0d cycles, at the missed AM 2; at most one of %0d",
+                             trial, scoreboard.stalls - stalls, scoreboard.longest, behind + 2));
+
+      // A valid gap of 20 cycles on host lane 5 puts the read side behind
+      // host lane 0. At AM 3 host lane 0 holds 30 cycles just after the AM's
+      // compare begins, which the read side reaches in that time.
+      stimulus.hold[5] = 20;
+      core_cycles(40);
+      stimulus.cut_after_am(0, slice_lanes[0][1], 1, 30, 1);
+      blanks = scoreboard.blanks;
+      skips  = scoreboard.skips;
+      while (scoreboard.last_read < first + 4 * period + 50) @(posedge core_clk);
+      $display("LATE %0d: AM 3 missed with host lane 0 held from cycle %0d, %0d blank cycles and %0d skips up to AM 4",
+               trial, stimulus.cut_cycle[0], scoreboard.blanks - blanks, scoreboard.skips - skips);
+      if (scoreboard.blanks != blanks || scoreboard.skips != skips)
+        bench_fail($sformatf("trial %0d: %0d blank cycles and %0d skips from the missed AM 3 to AM 4", trial,
+                             scoreboard.blanks - blanks, scoreboard.skips - skips));
+
+      // They join at AM 4 or 5, in one stall of at most their lateness and two cycles
+      behind = words_apart(hosts_index(8'h20, 1), lane_index(0, 1));
+      stalls = scoreboard.stalls;
+      scoreboard.longest = 0;
+      wait_aligned(32'h0000_000a);
+      $display("LATE %0d: joined again %0d words behind host lane 5, %0d stalls, the longest of %0d cycles", trial,
+               behind, scoreboard.stalls - stalls, scoreboard.longest);
+      if (scoreboard.stalls - stalls > 1 || scoreboard.longest > behind + 2)
+        bench_fail($sformatf("trial %0d: %0d stalls, the longest of %0d cycles, as the late slices joined; at most one of %0d",
+                             trial, scoreboard.stalls - stalls, scoreboard.longest, behind + 2));
+      core_cycles(2 * am_cycles());
+      clear_faults();
+      steady(600, 8'hff, $sformatf("after the late slices joined again, trial %0d", trial));
+    end
+    expect_register(NODE_LANE + 0, REG_LOCK_LOSS, 32'h0, "LANE[0].LOCK_LOSS after two missed AMs");
+    expect_register(NODE_LANE + 0, REG_ERRORS, 32'h0, "LANE[0].ERRORS after the late slices");
+    // Slices 0 and 2 are named by no entry: once ahead of the read side they
+    // join on time, and the hold makes them leave by underflow
+    expect_register(NODE_LANE + 0, REG_DROPS, 32'h0, "LANE[0].DROPS of slices 1 and 3 after the late slices",
+                    32'hff00_ff00);
+    expect_register(NODE_LANE + 0, REG_OVERFLOW, 32'h0, "LANE[0].OVERFLOW after the late slices");
+    expect_locked(8'hfe);
+  endtask
+
   // RUN
   initial begin : run
     realtime started;
@@ -2596,6 +2750,7 @@ module ifm_tb;
       "quiet_lane":  test_quiet_lane();
       "stale_mark":  test_stale_mark();
       "unused_late": test_unused_late();
+      "rejoin":      test_rejoin();
       default:       bench_fail($sformatf("unknown test %s", test_name));
     endcase
     ring_drain();
