@@ -641,11 +641,11 @@ and routing. The commit is the one whose files made the run.
      - the top flow of this record's commit, lane-30's views and layout (build t16)
    * - `top-29 <top-29-deskew-repair.rst>`_
      - ifm_top
-     - the repaired deskew (6ab8fdd) at 12 threads, synthesis to the global route; detailed route not finished
-     - -6.2 at placement, -30.0 after the tree, -114.7 on the global route (host_valid[3] and host_valid[7])
-     - -6 / -30 / -3,385
-     - +4.9 after the tree, -44.3 FF on the global route
-     - 548 after the tree
-     - not run
+     - the repaired deskew (6ab8fdd) at 12 threads, synthesis to the final stage with the ECO; partial sign-off runs on the ECO's final layout and timing and routing sign-off on the route before it
+     - -6.2 at placement, -30.0 after the tree, -114.7 on the global route, -38.8 routed (flow, extracted; host_valid[3]), -43.5 routed (sign-off, host_valid[3], 66 endpoints; TT and FF pass), -234.4 after the ECO (sign-off, crossbar hop)
+     - -6 / -30 / -3,385 / -396 / -623 / -42,760
+     - +4.9 after the tree, -44.3 FF on the global route; routed -28.7 (flow), routed -7.6 SS, -17.6 TT, -28.7 FF (sign-off, 630 endpoints at FF); -27.0 FF after the ECO (sign-off)
+     - 548 after the tree, 1,579 on the ECO's global route
+     - router 2 violations (M2 spacing at lanes 2 and 5), ECO router 2 (M2 spacing at lanes 1 and 3); sign-off DRC and LVS pass on the ECO's layout
      - 133,278 die
-     - the top flow of eb57764, the partition rebuilt from the committed flow (lane-30's figures)
+     - the top flow of 7ff851d, the partition rebuilt from the committed flow (lane-30's figures)
