@@ -103,7 +103,14 @@ The project checks (lock, rebuilt, levels, goals, faults, record) did not run.
        ``wire68425/A``), 2,693 at TT, 1,287 at FF
    * - corners, parasitics
      - pass
-   * - placement, grid, power, macros
+   * - placement, grid, power, IR, macros
+     - pass; IR drop 1.36% (9.5 mV), power 442.7 mW with the partitions
+   * - routing
+     - fails: the router's 2 M2 spacing violations at lanes 1 and 3
+   * - clocks
+     - fails: port skew 55.2 ps at SS against 47.05 ps (50.2 ps TT, 48.2 ps
+       FF), ``u_xbar.lane[4].data[30]`` at 515.7 ps against a mean of 460.5 ps
+   * - constrained, exceptions, sdc
      - pass
    * - lvs
      - pass (7 of 7)
