@@ -290,12 +290,16 @@ aligned slice reads its marked word in the read that ends the stall. During
 that stall the aligned slices count from their marked words, both for the
 stall's end and for overflow.
 
-After a skip the latest slice holds what it holds after a join that ends a
-stall: its AM word and the two words that came with its mark. That is the least
+After a skip the latest slice holds its words since its mark: its AM word and
+the two words that came with its mark when the mark comes just before the skip,
+as after a join that ends a stall. That is the least
 delay with which it can mark its AM before the read side reaches it, and it
 gives the latency of 14 cycles. In steady state the latest slice's mark comes
 just as the read side reaches its AM word, so no skip occurs. Every word of
-delay beyond that is given back at the next AM, whatever added it:
+delay beyond that is given back at the next AM, whatever added it; words that
+the latest slice wrote after marking AM ``k`` before the skip, as when a stall
+ends after AM word ``k`` was written, are given back at the AM after it. The
+delay comes from:
 
 - a join stall that ends without its candidate, which adds one word for each
   cycle of the stall;
