@@ -228,6 +228,11 @@ testbench (see the verification note) unless a flow stage is named.
      - moderate
      - Latency recovery waits only for aligned, needed slices; an aligned slice that is not needed and holds no mark when the read side skips leaves by underflow.
      - runs ``unused_late`` and ``skew``
+   * - 42
+     - A needed lane 100 to 107 words late joined under valid gaps on every lane (8 of 16 cycles) only after two stalls that ended by the timeout, since at half rate its AM came about twice its lateness in cycles after the read side reached the AM word. The two missed stalls then barred it for as long as it stayed locked, and it never joined after the gaps ended.
+     - serious
+     - A mark that a stall at its AM word would still have waited for, within ``floor(P / 10)`` cycles of the read side reaching that word and while no aligned, needed slice holds 120 words since its mark, clears the count of missed stalls.
+     - run ``gap_join``
 
 The budgets recomputed in the first reading held: the partition area and
 aspect, the 3:2 die with 10 um channels, the crossbar hop (about 730 of 941 ps at

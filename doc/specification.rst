@@ -228,11 +228,17 @@ mark of AM ``k``.
 
 A late candidate stalls the read side only if it has marked an AM, any AM,
 since it last left alignment or last missed a stall, and only while it has
-missed fewer than two stalls since it became a candidate. A candidate misses a
-stall when the stall ends without it. The count clears when it joins or stops
-being a candidate. A quiet host lane whose slices stay locked therefore stalls
-no one after its gap drop, and a lane beyond the skew range costs at most two
-stalls, each given back at the next AM.
+missed fewer than two stalls. A candidate misses a stall when the stall ends
+without it. The count clears when it joins, when it stops being a candidate,
+and when its mark shows it within reach of a stall. That is a mark of the AM
+whose word the read side reached at most ``floor(P / 10)`` cycles before,
+stalled there or not, while no aligned, needed slice has 120 words or more
+since its own mark. A stall at that AM word would have waited for the mark.
+A quiet host lane whose slices stay locked therefore stalls no one after its
+gap drop, and a lane beyond the skew range costs at most two stalls, each
+given back at the next AM. A lane that missed two stalls for a passing reason,
+such as valid gaps that stretch its lateness in cycles past the timeout, stalls
+the read side again at the AM after its first mark within reach.
 
 Several candidates can join in one read, and a join stall waits for every late
 candidate of that AM. It ends when no late candidate is left, when a needed

@@ -16,7 +16,9 @@ Bench design
   word boundary (slot shift) per host lane, a skew in symbols per PCS lane and a
   lead in words per host lane. The PCS lanes of one host lane are skewed
   against each other by up to 4 symbols on the latest host lane and up to 19
-  on the others. Valid gaps hold the stream; quiet periods and dead lanes drive
+  on the others. Valid gaps hold the stream. They can also fall in a set number
+  of each 16 cycles on every host lane, at places drawn at random for each lane
+  and window. Quiet periods and dead lanes drive
   ``host_valid`` low while the stream moves on, as after a retrain. A loss of
   signal, or a valid gap, can start a chosen number of words after the word in
   which a given PCS lane's AM starts. Words with ``host_valid`` low carry
@@ -26,8 +28,8 @@ Bench design
 - ``ifm_checker_pkg``: the cycle checker (rules below) and the figures.
 - ``ifm_tb``: clocks, resets, the host driver, a ring driver that sends six-byte
   frames with one idle cycle between them, a ring monitor that checks every
-  returning frame, register helpers and the seventeen runs: twelve that the
-  design's bench lists, and the five deskew runs, which both sign-off
+  returning frame, register helpers and the eighteen runs: twelve that the
+  design's bench lists, and the six deskew runs, which both sign-off
   configurations add as an extra bench because a bench may list twelve runs at
   most. They count for mutants and coverage, but not at a release.
 
@@ -110,13 +112,18 @@ Optical side, every cycle from the 32nd cycle of the first reset:
   that they miss again, with their host lane held in the middle of its
   compare, to the next AM, the read side neither stalls nor skips. They join at
   a later AM in one stall of no more than their lateness and two cycles.
+- Late lane under valid gaps (``gap_join``). While every host lane is valid in
+  half the cycles, the read side stalls for the late lane twice, each stall
+  ending by the time-out, and then no more. Once the gaps end, the lane joins
+  within three AM periods in one stall of no more than its lateness and two
+  cycles.
 - Counts. The checker counts, for each optical lane, the cycles with
   ``opt_valid`` low, and, for a chosen set of lanes, the cycles in which any of
   them is dark; the stalls (stretches of cycles with no valid lane once words
   flow) and the longest of them; and the skips with the words that they pass
   over, a skip being a read that jumps forward to an AM word. The runs
-  ``skew``, ``skew_range``, ``quiet_lane``, ``unused_late`` and ``rejoin``
-  check them.
+  ``skew``, ``skew_range``, ``quiet_lane``, ``unused_late``, ``rejoin`` and
+  ``gap_join`` check them.
 
 Ring side:
 
@@ -409,13 +416,26 @@ with the simulated time beside them.
        their lateness and two cycles. ``LOCK_LOSS`` 0, ``DROPS`` 0 on slices
        1 and 3
      - not measured
+   * - ``+test=gap_join +seed=1``
+     - P = 1543, identity map. Host lane 3 starts 100 to 107 words behind the
+       other seven, which are aligned, and from then on every host lane is
+       valid in 8 of every 16 cycles (random places, the same count on every
+       lane in each window) for 14 AM periods. Lane 3 locks and the read side
+       stalls for it twice, each time until the time-out of ``floor(P / 10)``
+       cycles. It stalls no more while the gaps last (``ALIGNED``
+       ``ffff0fff``, ``LOCK`` ``000f``). Back at full rate,
+       optical lane 3 is in service within three AM periods after one stall
+       of at most its lateness and two cycles. Then a steady window, and no
+       drop, overflow or lock loss on any lane
+     - not measured
 
 The twelve runs of that sign-off run, with the ``skew`` run as it stood before
 the change for the unused latest lane, simulated 274 us and took 9.9 s in all
-(``rtl_simulation_s``). The five deskew runs simulate 24, 22, 48, 13 and 19
-us, and took 0.8 to 4.3 s each when run alone outside sign-off with the load
-average near eight; no sign-off run has timed them. All seventeen runs took
-32.6 s one after another at that load. The time follows the machine's load:
+(``rtl_simulation_s``). The six deskew runs simulate 24, 22, 48, 13, 19 and
+18 us. The first five took 0.8 to 4.3 s each when run alone outside sign-off
+with the load average near eight, and the seventeen runs before ``gap_join``
+took 32.6 s one after another at that load. ``gap_join`` took 8.0 s alone in a
+build without optimisation; no sign-off run has timed the deskew runs. The time follows the machine's load:
 an earlier run of the twelve, with the load average near ten, took 19.1 s. Plusargs for
 diagnosis: ``+dump`` (registers), ``+trace_from=N +trace_to=M`` (outputs per
 cycle), ``+no_check``.
@@ -564,14 +584,15 @@ all modules, 90, 92, 95 and 98 of its control draw, and 95 and 104 at the top:
 Open findings
 -------------
 
-The runs ``skew_range``, ``quiet_lane``, ``stale_mark`` and ``unused_late``,
+The runs ``skew_range``, ``quiet_lane``, ``stale_mark``, ``unused_late`` and ``gap_join``,
 and the part of ``skew`` on the unused latest lane, follow the deskew rules of
 the Regulus-IFM specification (Deskew): only needed slices pace the read side
 and stall it, a late candidate stalls only after a mark since it last left
-alignment or missed a stall and for at most two missed stalls, the broadcast
+alignment or missed a stall and for at most two missed stalls until a mark
+shows it within reach of a stall again, the broadcast
 names the coming AM while no slice is aligned, a stall ends at 120 words, and a
 mark whose lane left 100 idle cycles or more before its three words is
-discarded. With the current RTL all seventeen runs pass (each run alone,
+discarded. With the current RTL all eighteen runs pass (each run alone,
 outside sign-off, and the twelve in ``signoff run signoff/ifm_top.toml --only
 design,bench``). The ``rejoin`` run also passes on seeds 1 to 12.
 

@@ -139,6 +139,9 @@ module deskew_ctrl (
   logic        late_any;        // a late candidate may stall the read side
   logic        all_marked;      // every aligned, needed slice has marked the coming AM
   logic        first_mark;      // a candidate has marked the coming AM
+  logic [17:0] reach_tenfold;   // ten times the cycles since the read side reached its last AM word
+  logic        reach_ok;        // a stall begun at that word would still wait
+  logic        far;             // a needed aligned slice has written 120 words since its mark
 
   // READ DECISION
   logic        any_aligned;
@@ -196,6 +199,9 @@ module deskew_ctrl (
 
   assign on_time = ~aligned & candidate_q & marked & since_ok;
 
+  assign reach_ok = reach_tenfold <= {2'b00, period} + 18'd20;
+  assign far      = (aligned & needed_q & since_full) != 32'd0;
+
   // SLICES
   // Each slice works out its next state both with and without a read, so that
   // the read decision only selects at the end of the cycle.
@@ -223,6 +229,7 @@ module deskew_ctrl (
     logic       mark_kept;
     logic       moved;
     logic       miss;
+    logic       reach;
     logic       live_next;
     logic [1:0] misses_next;
 
@@ -282,10 +289,13 @@ module deskew_ctrl (
     // Stall eligibility
     // A candidate that misses a stall may stall again only after a new mark,
     // and not after two misses, so a quiet lane or one beyond the skew range
-    // cannot stall the read side at every AM.
+    // cannot stall the read side at every AM. A mark that a stall at the AM
+    // word it serves would still have waited for clears the misses, since the
+    // candidate can then be reached.
     assign miss        = stall_finish && late[s];
+    assign reach       = new_mark && reach_ok && !far && mark_epoch[s] == (am_now ? next_epoch : last_epoch);
     assign live_next   = new_mark || (live[s] && !miss && !drop_now[s]);
-    assign misses_next = (join_now[s] || !candidate_q[s]) ? 2'd0 :
+    assign misses_next = (join_now[s] || !candidate_q[s] || reach) ? 2'd0 :
                          (miss && misses[s] != 2'd2) ? misses[s] + 2'd1 : misses[s];
 
     // Late candidates for the stall, exact while reads are held
@@ -379,6 +389,18 @@ module deskew_ctrl (
         words_tenfold <= words_tenfold + 18'd10;
       end
       first_half <= am_read || {1'b0, words_tenfold} + 19'd10 <= {3'b000, period};
+    end
+  end
+
+  // Same count as the stall's timeout, from the cycle in which the read side
+  // reaches an AM word, whether it stalls there or not
+  always_ff @(posedge clock) begin
+    if (!reset_n || restart) begin
+      reach_tenfold <= 18'd0;
+    end else if (skip_defer || (read && skip) || (read && !am_word && remaining < 17'd10)) begin
+      reach_tenfold <= 18'd0;
+    end else if (reach_tenfold < 18'h3fff5) begin
+      reach_tenfold <= reach_tenfold + 18'd10;
     end
   end
 

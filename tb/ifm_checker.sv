@@ -66,6 +66,8 @@ package ifm_checker_pkg;
     longint stalls;      // stretches of blank cycles once words flow
     longint stall_now;   // blank cycles of the stall in progress
     longint longest;     // longest stall since the bench last cleared it
+    int     long_stall;  // blank cycles from which a stall counts as long, 0 for none
+    longint long_stalls;
     bit     was_blank;
     longint resyncs;
     longint entries;
@@ -124,6 +126,8 @@ package ifm_checker_pkg;
       stalls = 0;
       stall_now = 0;
       longest = 0;
+      long_stall = 0;
+      long_stalls = 0;
       was_blank = 0;
       resyncs = 0;
       entries = 0;
@@ -550,6 +554,7 @@ package ifm_checker_pkg;
         if (reads > 0) begin
           stall_now++;
           if (stall_now > longest) longest = stall_now;
+          if (long_stall > 0 && stall_now == long_stall) long_stalls++;
         end
         was_blank = 1;
         blanks++;

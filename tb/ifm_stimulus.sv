@@ -21,6 +21,13 @@ package ifm_stimulus_pkg;
     int  gap_permille [LANES];   // random valid gaps
     bit  junk;                   // random data in words with valid low
 
+    // VALID GAPS BY WINDOW
+    // Valid low in window_gaps of every 16 cycles on every host lane, at
+    // places drawn afresh for each lane and window. The stream holds.
+    int window_gaps;
+    int window_phase;
+    bit window_gap [LANES][16];
+
     // VALID GAPS AT AM WORDS
     // One-cycle gaps, the stream held, next to each word that holds an AM
     // symbol of an AM that starts in [am_gap_from, am_gap_to)
@@ -57,6 +64,8 @@ package ifm_stimulus_pkg;
       model  = m;
       random = new(seed ^ 32'h51a7_e5ed);
       junk   = 1;
+      window_gaps  = 0;
+      window_phase = 0;
       for (int h = 0; h < LANES; h++) begin
         word[h]         = 0;
         boundary[h]     = 0;
@@ -84,6 +93,7 @@ package ifm_stimulus_pkg;
           lane[h][g]  = 4 * h + g;
           delay[h][g] = 0;
         end
+        for (int c = 0; c < 16; c++) window_gap[h][c] = 0;
       end
     endfunction
 
@@ -97,6 +107,7 @@ package ifm_stimulus_pkg;
       longint am;
       data  = '0;
       valid = '0;
+      if (window_gaps > 0 && window_phase == 0) draw_window();
       for (int h = 0; h < LANES; h++) begin
         am = am_gap_start(h);
         if (dead[h]) begin
@@ -109,6 +120,8 @@ package ifm_stimulus_pkg;
         end else if (hold[h] > 0) begin
           v = 0;
           hold[h]--;
+        end else if (window_gaps > 0 && window_gap[h][window_phase]) begin
+          v = 0;
         end else if (am_gap_due[h]) begin
           v = 0;
         end else if (am_gap_before[h] && sent_last[h] && am >= 0) begin
@@ -164,6 +177,7 @@ package ifm_stimulus_pkg;
         valid[h] = v;
         sent_last[h] = v;
       end
+      if (window_gaps > 0) window_phase = (window_phase + 1) % 16;
     endfunction
 
     // Newest stream index that host lane h has sent of any of its PCS lanes
@@ -189,6 +203,27 @@ package ifm_stimulus_pkg;
 
     function void add_am_error(int n, longint j, int kind);
       am_error[error_key(n, j)] = kind;
+    endfunction
+
+    // VALID GAPS BY WINDOW
+
+    function void gaps_by_window(int count);
+      window_gaps  = count;
+      window_phase = 0;
+    endfunction
+
+    function void draw_window();
+      int k;
+      bit t;
+      for (int h = 0; h < LANES; h++) begin
+        for (int c = 0; c < 16; c++) window_gap[h][c] = (c < window_gaps);
+        for (int c = 15; c > 0; c--) begin
+          k = random.below(c + 1);
+          t = window_gap[h][c];
+          window_gap[h][c] = window_gap[h][k];
+          window_gap[h][k] = t;
+        end
+      end
     endfunction
 
     // VALID GAPS AT AM WORDS

@@ -2670,6 +2670,124 @@ module ifm_tb;
     expect_locked(8'hfe);
   endtask
 
+  // Host lane 3 starts late while every host lane has valid gaps in half of
+  // its cycles. Its lateness in cycles is then twice its lateness in words,
+  // past the time-out, so its first two join stalls end without it and it
+  // stalls no more while the gaps last. At full rate it is within reach of a
+  // stall again and must join.
+  task automatic test_gap_join();
+    int          q;
+    int          behind;
+    int          words;
+    int          timeout;
+    int          stall;
+    int          took;
+    logic [7:0]  others;
+    longint      start;
+    longint      back;
+    longint      limit;
+    longint      locked;
+    longint      stalls;
+    longint      blanks;
+    logic [31:0] lock;
+    logic [31:0] aligned;
+    q = 3;
+    others = ~(8'h1 << q);
+    period = 1543;
+    timeout = period / 10;
+    plan_lanes(0);
+    behind = random.between(100, 107);
+    for (int h = 0; h < LANES; h++) begin
+      lead[h] = (h == q) ? -behind : 0;
+      stimulus.word[h]     = BASE_WORD + lead[h];
+      stimulus.boundary[h] = random.below(20);
+      for (int g = 0; g < SLICES; g++) stimulus.delay[h][g] = random.below(5);
+    end
+    stimulus.dead[q] = 1;
+    plan_identity();
+    plan_offsets(1);
+    power_up();
+    bring_up(others, 0);
+    steady(600, others, $sformatf("host lane %0d not started", q), 1, 0);
+
+    // The gaps move the lanes up to eight words against each other
+    words = words_apart(hosts_index(8'hff, 0), hosts_index(8'hff, 1));
+    if (words + 8 > 117)
+      bench_fail($sformatf("the plan puts %0d words between the PCS lanes, and the gaps eight more", words));
+
+    // HALF RATE
+    // The gaps alone blank the optical lanes for a few cycles at a time, so
+    // a stretch of 40 blank cycles is a join stall
+    clear_events();
+    scoreboard.long_stall = 40;
+    scoreboard.longest    = 0;
+    stalls = scoreboard.long_stalls;
+    stimulus.dead[q] = 0;
+    stimulus.gaps_by_window(8);
+    start = core_cycle;
+    note($sformatf("host lane %0d starts %0d words behind the others, every lane valid in 8 of 16 cycles", q, behind));
+    limit  = start + 12 * am_cycles();
+    locked = -1;
+    while (locked < 0 && core_cycle < limit) begin
+      ring_read(NODE_LANE + q, REG_LOCK, lock);
+      if (lock[3:0] == 4'hf) locked = core_cycle;
+    end
+    if (locked < 0) bench_fail($sformatf("LANE[%0d].LOCK %04h six AM periods after the lane started", q, lock[15:0]));
+    while (core_cycle < start + 28 * am_cycles()) @(posedge core_clk);
+    $display("HALF RATE: host lane %0d locked after %0d cycles, %0d stalls of more than %0d cycles, the longest of %0d, at most two of %0d",
+             q, locked - start, scoreboard.long_stalls - stalls, scoreboard.long_stall, scoreboard.longest,
+             timeout + 16);
+    if (scoreboard.long_stalls - stalls != 2)
+      bench_fail($sformatf("%0d join stalls for host lane %0d in 14 AM periods at half rate, not two",
+                           scoreboard.long_stalls - stalls, q));
+    // A stall ends by the time-out, and the gaps can add blank cycles on either side
+    if (scoreboard.longest > timeout + 16)
+      bench_fail($sformatf("a stall at half rate lasted %0d cycles, more than %0d", scoreboard.longest, timeout + 16));
+    expect_register(NODE_GLOBAL, REG_ALIGNED, ~(32'hf << (4 * q)), "ALIGNED at half rate");
+    expect_register(NODE_LANE + q, REG_LOCK, 32'h0000_000f, $sformatf("LANE[%0d].LOCK at half rate", q));
+    expect_register(NODE_GLOBAL, REG_EVENTS, 32'h0, "EVENTS at half rate", 32'h3f);
+
+    // FULL RATE
+    // The gaps end at a window boundary, where every lane has sent as many
+    // words. Their last blank cycles reach the optical side a latency later.
+    while (stimulus.window_phase != 0) @(posedge core_clk);
+    stimulus.gaps_by_window(0);
+    back = core_cycle;
+    stall = words_apart(hosts_index(others, 1), hosts_index(8'h1 << q, 1)) + 2;
+    note($sformatf("full rate, host lane %0d %0d words behind", q, stall - 2));
+    core_cycles(30);
+    stalls = scoreboard.stalls;
+    blanks = scoreboard.blanks;
+    scoreboard.longest = 0;
+    limit = back + 3 * am_cycles();
+    while (!scoreboard.in_service[q] && core_cycle < limit) @(posedge core_clk);
+    took = int'(core_cycle - back);
+    if (!scoreboard.in_service[q]) begin
+      ring_read(NODE_GLOBAL, REG_ALIGNED, aligned);
+      bench_fail($sformatf("optical lane %0d not in service three AM periods after full rate returned: ALIGNED %08h",
+                           q, aligned));
+    end else begin
+      $display("FULL RATE: optical lane %0d in service after %0d cycles (%0d.%0d AM periods), %0d stalls of %0d cycles in all, at most one of %0d",
+               q, took, took / am_cycles(), 10 * (took % am_cycles()) / am_cycles(), scoreboard.stalls - stalls,
+               scoreboard.blanks - blanks, stall);
+      if (scoreboard.stalls - stalls != 1)
+        bench_fail($sformatf("the read side stalled %0d times while host lane %0d joined, not once",
+                             scoreboard.stalls - stalls, q));
+      if (scoreboard.blanks - blanks > stall)
+        bench_fail($sformatf("the read side stalled %0d cycles while host lane %0d joined, more than %0d",
+                             scoreboard.blanks - blanks, q, stall));
+      expect_register(NODE_GLOBAL, REG_ALIGNED, 32'hffff_ffff, $sformatf("ALIGNED after host lane %0d joined", q));
+      core_cycles(2 * am_cycles());
+      steady(2 * am_cycles(), 8'hff, $sformatf("host lane %0d joined", q));
+    end
+    for (int h = 0; h < LANES; h++) begin
+      expect_register(NODE_LANE + h, REG_LOCK_LOSS, 32'h0, $sformatf("LANE[%0d].LOCK_LOSS", h));
+      expect_register(NODE_LANE + h, REG_OVERFLOW, 32'h0, $sformatf("LANE[%0d].OVERFLOW", h));
+      expect_register(NODE_LANE + h, REG_DROPS, 32'h0, $sformatf("LANE[%0d].DROPS", h));
+    end
+    expect_locked(8'hff);
+  endtask
+
   // RUN
   initial begin : run
     realtime started;
@@ -2751,6 +2869,7 @@ module ifm_tb;
       "stale_mark":  test_stale_mark();
       "unused_late": test_unused_late();
       "rejoin":      test_rejoin();
+      "gap_join":    test_gap_join();
       default:       bench_fail($sformatf("unknown test %s", test_name));
     endcase
     ring_drain();
