@@ -175,22 +175,19 @@ $(TOP)/reports/6_cts_timing.rpt: $(TOP_STAMPS)/cts_timing
 	$(call top_timing_reports,6_cts,)
 
 # ROUTING
-# Global route is judged on its own, overflow and slack, before detailed routing starts. Repair on
-# the global route's parasitics is off by default: each repeater sends the router through its whole
-# grid again, and the first electrical pass had not reported after 45 minutes on top-18's tree and
-# 10 minutes on top-19's, which overflows by 134 (run top-19). Timing is left to an ECO on the
-# routed database.
+# Global route is judged on its own, overflow and slack, before detailed routing starts.
 # The detailed router stops after twenty rounds at most.
-TOP_ROUTE_REPAIR ?= 0
+TOP_ROUTE_REPAIR ?= 1
+TOP_ROUTE_HOLD_MARGIN_PS ?= 10
 TOP_ROUTE_ITERATIONS ?= 20
-export TOP_ROUTE_REPAIR TOP_ROUTE_ITERATIONS
+export TOP_ROUTE_REPAIR TOP_ROUTE_HOLD_MARGIN_PS TOP_ROUTE_ITERATIONS
 .PHONY: top_route_global top_route
 top_route_global: $(TOP)/7_1_groute.odb
 top_route: $(TOP)/7_2_route.odb
 
 $(TOP_STAMPS)/route_global: $(TOP)/6_cts.odb FORCE
-	$(call stamp,$< $(TOP_DIR)/route.tcl $(TOP_DIR)/long_wires.tcl $(COMMON_DIR)/trunk_guides.tcl $(TOP_DIR)/partition_budgets.tcl $(TOP_DIR)/partition_clock.tcl $(TOP_DIR)/partition_tracks.tcl $(TOP_TREE_VIEWS) \
-	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_GROUTE_ITERATIONS TOP_ROUTE_REPAIR TOP_LONG_WIRE_UM TOP_LONG_WIRE_SLACK_PS)
+	$(call stamp,$< $(TOP_DIR)/route.tcl $(TOP_DIR)/eco_state.tcl $(TOP_DIR)/long_wires.tcl $(COMMON_DIR)/trunk_guides.tcl $(TOP_DIR)/partition_budgets.tcl $(TOP_DIR)/partition_clock.tcl $(TOP_DIR)/partition_tracks.tcl $(TOP_TREE_VIEWS) \
+	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_GROUTE_ITERATIONS TOP_ROUTE_REPAIR TOP_ROUTE_HOLD_MARGIN_PS TOP_LONG_WIRE_UM TOP_LONG_WIRE_SLACK_PS)
 
 $(TOP)/7_1_groute.odb: $(TOP_STAMPS)/route_global
 	$(call run,env $(top_tree_env) ROUTE_STEP=global openroad -no_init -exit $(TOP_DIR)/route.tcl,$(TOP_LOGS)/7_1_groute.log)
@@ -201,11 +198,27 @@ $(TOP_STAMPS)/route: $(TOP)/7_1_groute.odb FORCE
 $(TOP)/7_2_route.odb: $(TOP_STAMPS)/route
 	$(call run,env $(top_tree_env) ROUTE_STEP=detailed openroad -no_init -exit $(TOP_DIR)/route.tcl,$(TOP_LOGS)/7_2_route.log)
 
+# THRESHOLD SWAP
+# The last setup and hold misses of the detailed route, mended by a change of threshold flavour
+# alone on their data paths: the cells keep their outlines and pins, so every wire stays.
+.PHONY: top_eco_vt
+top_eco_vt: $(TOP)/7_3_vt.odb
+
+$(TOP_STAMPS)/eco_vt: $(TOP)/7_2_route.odb FORCE
+	$(call stamp,$< $(TOP_DIR)/eco_vt.tcl $(TOP_DIR)/eco_vt_apply.tcl $(TOP_DIR)/eco_state.tcl $(TOP_TREE_VIEWS) $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(TOP_SDC_FILES),)
+
+$(TOP)/7_3_vt.odb: $(TOP_STAMPS)/eco_vt
+	$(call run,env $(top_tree_env) ECO_INPUT=7_2_route ECO_OUTPUT=7_3_vt openroad -no_init -exit $(TOP_DIR)/eco_vt.tcl,$(TOP_LOGS)/7_3_vt.log)
+	$(call run,env $(top_tree_env) ECO_INPUT=7_2_route ECO_OUTPUT=7_3_vt openroad -no_init -exit $(TOP_DIR)/eco_vt_apply.tcl,$(TOP_LOGS)/7_3_vt_apply.log)
+
 # ECO
 # Repair on the routed database with its extracted wires: clock drivers, slew, setup at SS and
 # hold at both corners, legalisation of the new and resized cells only, fillers, then a fresh
 # global route of the whole top. Detailed routing is a step of its own, so that it can start again
-# from the global route.
+# from the global route. Its fresh route undid its own hold repair on top-29 (+8.0 ps on the old
+# wires, -27.0 ps at FF on the new), and its slew buffers, sized for nets with no parasitics yet,
+# took setup to -234.4 ps. Since top-30 the global route's repair does that work before detailed
+# routing, and the final stage reads the threshold swap unless TOP_ECO = 1.
 .PHONY: top_eco
 top_eco: $(TOP)/7_3_eco.odb
 TOP_ECO_HOLD_MARGIN_PS ?= 8
@@ -233,13 +246,14 @@ $(TOP)/7_3_eco.odb: $(TOP_STAMPS)/eco_route
 # alone, and routing of the nets on their pins among the wires that stay. The router does not yet
 # keep the other wires: on top-25's hold round it took up the whole die again, over 3 million
 # violations in its 0th round, with and without the untouched nets' guides. So the round stays out
-# of the final stage's path unless TOP_HOLD_ROUND = 1, and the final stage reads the ECO.
+# of the final stage's path unless TOP_HOLD_ROUND = 1 (with TOP_ECO = 1).
 .PHONY: top_eco_hold
 top_eco_hold: $(TOP)/7_4_hold.odb
 TOP_HOLD_ECO_MARGIN_PS ?= 8
 TOP_HOLD_ROUND ?= 0
 export TOP_HOLD_ECO_MARGIN_PS
-TOP_FINAL_INPUT := $(if $(filter 1,$(TOP_HOLD_ROUND)),7_4_hold,7_3_eco)
+TOP_ECO ?= 0
+TOP_FINAL_INPUT := $(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_HOLD_ROUND)),7_4_hold,7_3_eco),7_3_vt)
 
 $(TOP_STAMPS)/eco_hold: $(TOP)/7_3_eco.odb FORCE
 	$(call stamp,$< $(TOP_DIR)/eco_hold.tcl $(TOP_DIR)/eco_state.tcl $(TOP_DIR)/partition_tracks.tcl $(TOP_TREE_VIEWS) \

@@ -43,25 +43,53 @@ if {$step eq "global"} {
   close_partition_tracks
 
   # REPAIR
-  # On the route's parasitics, with the scan enables free as in the tree's stage, then legalised and
-  # routed afresh. At an overflow of 45,679 the first electrical pass had not finished after 18
-  # minutes (run top-cts-01); TOP_ROUTE_REPAIR = 0 leaves it out.
+  # On the route's parasitics, with the scan enables free as in the tree's stage. The resizer
+  # takes them as read from a file, so that it estimates only the nets that it changes, from
+  # placement, and never calls the router: with the route's own parasitics each change sends the
+  # router through its whole grid again, and the electrical pass had not reported after 13 minutes
+  # on top-29's route, or after 45 minutes on top-18's. The router's incremental session then
+  # routes only the nets that repair and legalisation changed. TOP_ROUTE_REPAIR = 0 leaves it out.
   if {$::env(TOP_ROUTE_REPAIR)} {
-    tee -file $reports/7_1_groute_layers_first.rpt {report_wire_length -global_route -summary}
+    set block [ord::get_db_block]
+    source $::env(TOP_DIR)/eco_state.tcl
+    rename_nets_off_cells $block
     set test_ports [get_ports {scan_en scan_mode}]
     unset_case_analysis $test_ports
-    estimate_parasitics -global_routing
+    estimate_parasitics -global_routing -spef_file $out/7_1_groute_before_repair.spef
+    report_worst_slack -max > $reports/7_1_groute_before_repair.rpt
+    report_worst_slack -min >> $reports/7_1_groute_before_repair.rpt
+    report_check_types -max_slew -violators >> $reports/7_1_groute_before_repair.rpt
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $out/7_1_groute_before_repair_$corner.spef
+    }
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    open_partition_tracks
+    global_route -start_incremental
+    close_partition_tracks
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-    repair_timing -hold -hold_margin 10
+    repair_timing -hold -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN_PS)
     set_case_analysis 0 $test_ports
+
+    # A resized register of a destination band leaves the band's group, which repair may have
+    # filled with its buffers (DPL-0017 in top-29's ECO).
+    set released 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getGroup] eq "NULL" || ![dict exists $masters $name]} continue
+      if {[dict get $masters $name] eq [[$inst getMaster] getName]} continue
+      [$inst getGroup] removeInst $inst
+      incr released
+    }
+    puts "resized cells released from their placement groups: $released"
     detailed_placement -max_displacement {1000 160}
     global_connect
     open_partition_tracks
-    route_long_wires_high {
-      tee -file $reports/7_1_groute_layers.rpt [list global_route -congestion_iterations $::env(TOP_GROUTE_ITERATIONS) \
-        -allow_congestion -verbose -resistance_aware -congestion_report_file $reports/7_1_groute_congestion.rpt]
-    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_1_groute_congestion_repair.rpt
     close_partition_tracks
   }
 
@@ -97,6 +125,21 @@ if {$step eq "global"} {
   filler_placement -prefix FILLER_ $fillers
   global_connect
   check_placement -verbose -report_file_name $reports/7_2_route_check_placement.rpt
+
+  # PARTITION SIDES
+  # A via from M2 to the last M3 track beside a partition's west or east side puts its M2
+  # enclosure 13 nm from the partition's M2 obstruction, and the router left two such spacing
+  # violations that it could not mend in each of top-29's routes. The M3 tracks within 54 nm of
+  # those sides are blocked, so every M2 to M3 via there stands clear of the partition.
+  set block [ord::get_db_block]
+  set m3 [[ord::get_db_tech] findLayer M3]
+  set strip [expr {round(0.054 * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m3 [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]
+    odb::dbObstruction_create $block $m3 [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]
+  }
 
   # DETAILED ROUTE
   # TOP_ROUTE_ITERATIONS, when set, ends the router after that many rounds with what violations
