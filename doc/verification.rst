@@ -28,8 +28,8 @@ Bench design
 - ``ifm_checker_pkg``: the cycle checker (rules below) and the figures.
 - ``ifm_tb``: clocks, resets, the host driver, a ring driver that sends six-byte
   frames with one idle cycle between them, a ring monitor that checks every
-  returning frame, register helpers and the eighteen runs: twelve that the
-  design's bench lists, and the six deskew runs, which both sign-off
+  returning frame, register helpers and the nineteen runs: twelve that the
+  design's bench lists, and the seven deskew runs, which both sign-off
   configurations add as an extra bench because a bench may list twelve runs at
   most. They count for mutants and coverage, but not at a release.
 
@@ -428,14 +428,26 @@ with the simulated time beside them.
        of at most its lateness and two cycles. Then a steady window, and no
        drop, overflow or lock loss on any lane
      - not measured
+   * - ``+test=late_slice +seed=1 +late_lane=6 +late_slice=2``
+     - P = 1507, identity map but optical lane 6 from host lane 7, so host
+       lane 6 is unused, 20 to 50 words behind the latest used lane. The PCS
+       lane of its slice 2 is 15 to 19 symbols later than its other three, so
+       that slice marks its AMs two words or more after them and must stall
+       the read side on its own. A commit naming host lane 6 applies within
+       5 us with ``ALIGNED`` all ones (optical lane 6 stays in service across
+       the switch), after one stall of at most the lane's lateness and two
+       cycles. Then a steady window, and no new drop or overflow on lane 6.
+       Without ``+late_lane`` and ``+late_slice`` the seed picks the lane and
+       slice
+     - not measured
 
 The twelve runs of that sign-off run, with the ``skew`` run as it stood before
 the change for the unused latest lane, simulated 274 us and took 9.9 s in all
-(``rtl_simulation_s``). The six deskew runs simulate 24, 22, 48, 13, 19 and
-18 us. The first five took 0.8 to 4.3 s each when run alone outside sign-off
+(``rtl_simulation_s``). The seven deskew runs simulate 24, 22, 48, 13, 19, 18
+and 8 us. The first five took 0.8 to 4.3 s each when run alone outside sign-off
 with the load average near eight, and the seventeen runs before ``gap_join``
-took 32.6 s one after another at that load. ``gap_join`` took 8.0 s alone in a
-build without optimisation; no sign-off run has timed the deskew runs. The time follows the machine's load:
+took 32.6 s one after another at that load. ``gap_join`` and ``late_slice``
+took 8.0 and 4.4 s alone in a build without optimisation; no sign-off run has timed the deskew runs. The time follows the machine's load:
 an earlier run of the twelve, with the load average near ten, took 19.1 s. Plusargs for
 diagnosis: ``+dump`` (registers), ``+trace_from=N +trace_to=M`` (outputs per
 cycle), ``+no_check``.
@@ -592,7 +604,7 @@ alignment or missed a stall and for at most two missed stalls until a mark
 shows it within reach of a stall again, the broadcast
 names the coming AM while no slice is aligned, a stall ends at 120 words, and a
 mark whose lane left 100 idle cycles or more before its three words is
-discarded. With the current RTL all eighteen runs pass (each run alone,
+discarded. With the current RTL all nineteen runs pass (each run alone,
 outside sign-off, and the twelve in ``signoff run signoff/ifm_top.toml --only
 design,bench``). The ``rejoin`` run also passes on seeds 1 to 12.
 

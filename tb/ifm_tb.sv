@@ -2788,6 +2788,77 @@ module ifm_tb;
     expect_locked(8'hff);
   endtask
 
+  // Host lane q runs unused behind the others, and the PCS lane of its slice p
+  // is 15 to 19 symbols later than the other three, which mark their AMs two
+  // words or more before it. A commit that names host lane q therefore needs a
+  // stall that waits for slice p itself. Lane and slice come from +late_lane
+  // and +late_slice, or from the seed.
+  task automatic test_late_slice();
+    int          q;
+    int          p;
+    int          g;
+    int          behind;
+    int          stall;
+    bit          ended;
+    logic [31:0] aligned;
+    logic [31:0] drops;
+    longint      stalls;
+    longint      blanks;
+    if (!$value$plusargs("late_lane=%d", q)) q = random.below(LANES);
+    if (!$value$plusargs("late_slice=%d", p)) p = random.below(SLICES);
+    period = 1507;
+    plan_lanes(0);
+    plan_skew((q + 1) % LANES, 4, 40);
+    behind = random.between(20, 50);
+    lead[q] = -behind;
+    stimulus.word[q] = BASE_WORD - behind;
+    g = 0;
+    for (int k = 0; k < SLICES; k++) if (stimulus.lane[q][k] == slice_lanes[q][p]) g = k;
+    for (int k = 0; k < SLICES; k++) stimulus.delay[q][k] = (k == g) ? random.between(15, 19) : random.below(5);
+    plan_identity();
+    for (int s = 0; s < SLICES; s++) shadow[q][s].source = 3'((q + 1) % LANES);
+    plan_offsets(1);
+    stall = words_apart(hosts_index(~(8'h1 << q), 1), lane_index(q, g)) + 2;
+    power_up();
+    bring_up(~(8'h1 << q), 0);
+    steady(2 * am_cycles(), 8'hff, $sformatf("host lane %0d unused and late", q));
+    expect_register(NODE_GLOBAL, REG_ALIGNED, ~(32'hf << (4 * q)), $sformatf("ALIGNED with host lane %0d unused", q));
+
+    // COMMIT NAMING HOST LANE Q
+    note($sformatf("host lane %0d %0d words behind, slice %0d (PCS lane %0d, %0d symbols late) the latest of it",
+                   q, stall - 2, p, slice_lanes[q][p], stimulus.delay[q][g]));
+    for (int s = 0; s < SLICES; s++) begin
+      shadow[q][s].source = 3'(q);
+      write_shadow_entry(q, s);
+    end
+    ring_read(NODE_LANE + q, REG_DROPS, drops);
+    stalls = scoreboard.stalls;
+    blanks = scoreboard.blanks;
+    commit();
+    wait_commit_end(1, 5, ended);
+    if (!ended) begin
+      ring_read(NODE_GLOBAL, REG_ALIGNED, aligned);
+      bench_fail($sformatf("host lane %0d did not join: ALIGNED %08h, %0d stalls of %0d cycles in all", q, aligned,
+                           scoreboard.stalls - stalls, scoreboard.blanks - blanks));
+      return;
+    end
+    expect_register(NODE_GLOBAL, REG_ALIGNED, 32'hffff_ffff, $sformatf("ALIGNED with host lane %0d in use", q));
+    if (!scoreboard.in_service[q] || scoreboard.entry_read[q] >= scoreboard.switch_index)
+      bench_fail($sformatf("optical lane %0d left service at the commit that named host lane %0d", q, q));
+    $display("LATE SLICE %0d of host lane %0d: %0d stalls of %0d cycles in all, at most one of %0d", p, q,
+             scoreboard.stalls - stalls, scoreboard.blanks - blanks, stall);
+    if (scoreboard.stalls - stalls != 1)
+      bench_fail($sformatf("the read side stalled %0d times while host lane %0d joined, not once",
+                           scoreboard.stalls - stalls, q));
+    if (scoreboard.blanks - blanks > stall)
+      bench_fail($sformatf("the read side stalled %0d cycles while host lane %0d joined, more than %0d",
+                           scoreboard.blanks - blanks, q, stall));
+    core_cycles(am_cycles());
+    steady(600, 8'hff, $sformatf("host lane %0d in use", q));
+    expect_register(NODE_LANE + q, REG_DROPS, drops, $sformatf("LANE[%0d].DROPS after the join", q));
+    expect_register(NODE_LANE + q, REG_OVERFLOW, 32'h0, $sformatf("LANE[%0d].OVERFLOW after the join", q));
+  endtask
+
   // RUN
   initial begin : run
     realtime started;
@@ -2870,6 +2941,7 @@ module ifm_tb;
       "unused_late": test_unused_late();
       "rejoin":      test_rejoin();
       "gap_join":    test_gap_join();
+      "late_slice":  test_late_slice();
       default:       bench_fail($sformatf("unknown test %s", test_name));
     endcase
     ring_drain();
