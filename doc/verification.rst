@@ -475,14 +475,10 @@ Mutants and coverage
 --------------------
 
 These figures come from the configurations ``signoff/ifm_top.toml`` and
-``signoff/ifm_lane.toml`` on the current RTL, in which the lock and slice state
-sit behind the lock gate and the lane map compares against a register of the
-slices that the shadow names. The partition's mutants ran with all seventeen
-runs. The top's mutants and both coverage figures ran in CI's configuration
-(two cores) with the bench as it stood before the five deskew runs and the
-change to ``skew``, which have not been through them. The draw of mutants
-follows the source lines, so the change to ``am_lock`` and ``deskew_port`` drew
-a new set.
+``signoff/ifm_lane.toml`` on the current RTL, in the whole sign-off runs of
+each level: the partition's at 698a573 and the top's at e468c3c (run top-30),
+both with the eighteen runs before ``late_slice``. The draw of mutants follows
+the source lines, so each RTL change draws a new set.
 
 .. list-table::
    :header-rows: 1
@@ -492,10 +488,11 @@ a new set.
      - Result
    * - Bench
      - ``signoff run signoff/ifm_top.toml --only bench``
-     - 12 of 12 runs pass
+     - 12 of 12 runs and the six deskew runs pass
    * - Mutants, top
      - ``signoff run signoff/ifm_top.toml --only mutants``
-     - 30 of 30 caught over all modules (two of them by a hung run), 18 of 20 in control logic
+     - 29 of 30 caught over all modules (one by a hung run; 28 by the design's
+       bench alone), 18 of 20 in control logic (one by a hung run)
    * - Mutants, partition
      - ``signoff run signoff/ifm_lane.toml --only mutants``
      - 26 of 30 caught over all modules (23 by the twelve runs of the design's
@@ -543,7 +540,14 @@ reaches:
        side stalls 16 cycles (26 in the second trial) and skips them back.
 
 The mutants that survive are 0, 10, 20 and 29 of the partition's draw over
-all modules, 90, 92, 95 and 98 of its control draw, and 95 and 104 at the top:
+all modules, 90, 92, 95 and 98 of its control draw, and 95 and 105 at the top.
+The top's sign-off run at e468c3c also left mutant 27 alive, the missed-stall
+count of slice 26 set to 2 where it should clear. The run ``late_slice``, added
+after that run, fails on it (``+late_lane=6 +late_slice=2``, seeds 1 to 3, the
+mutation made by hand) and passes on the RTL; no sign-off run has drawn the top's
+mutants with it yet.
+
+
 
 .. list-table::
    :header-rows: 1
@@ -558,7 +562,7 @@ all modules, 90, 92, 95 and 98 of its control draw, and 95 and 104 at the top:
        holds at most 120 words and the broadcast switches half a period (150
        words or more) after each read-side AM, so no input makes one.
    * - top
-     - 104: the saturation term of a position-error counter inverted (``event_counter``)
+     - 105: the saturation term of a position-error counter inverted (``event_counter``)
      - Position errors cannot be made from the pins (see below), so the
        counter never counts.
    * - partition

@@ -649,3 +649,13 @@ and routing. The commit is the one whose files made the run.
      - router 2 violations (M2 spacing at lanes 2 and 5), ECO router 2 (M2 spacing at lanes 1 and 3); sign-off DRC and LVS pass on the ECO's layout
      - 133,278 die
      - the top flow of 7ff851d, the partition rebuilt from the committed flow (lane-30's figures)
+   * - `top-30 <top-30-gap-join.rst>`_
+     - ifm_top
+     - the missed-stall bar lifted (698a573), synthesis to the final stage: repair on the global route, threshold swap on the routed database; sign-off run unfinished at landing (timing reports, DRC, LVS, function checks done)
+     - -11.8 after the tree, -6.8 on the global route before repair, -83.9 after it (estimate), -83.4 routed (flow, crossbar hop), -21.0 after the threshold swap (flow), -20.9 (sign-off SS, host_data[775]); TT +65.8, FF +114.6
+     - -2,098 routed / -21 after the swap (flow)
+     - +2.7 FF after the tree, -33.3 FF on the global route before repair; routed -6.5 FF (flow); sign-off +9.0 SS, +5.1 TT, -6.5 FF
+     - 866 after the tree
+     - router 0 violations; sign-off DRC and LVS pass
+     - 133,278 die
+     - the top flow of e468c3c, the partition of lane-30
