@@ -31,6 +31,13 @@ The flow changed in three places, each from a finding of top-29:
   three flavours of a cell with the same outline and pins, so every placement
   and wire stays.
 
+The routed top after the threshold swap, from ``flow/top/image.tcl``
+(``IMAGE_STAGE=6_final``), scaled to 600 pixels and reduced to 256 colours with
+``convert``:
+
+.. image:: images/top-30-route.png
+   :alt: top-30 after detailed routing and the threshold swap
+
 Result
 ------
 
