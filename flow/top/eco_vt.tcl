@@ -72,20 +72,50 @@ proc swap_flavour {inst suffix} {
   return 1
 }
 
+# The launching register of a hold path: database instance and its pins, or nothing.
+proc launch_register {path} {
+  set pin [get_property [lindex [get_property $path points] 0] pin]
+  if {[get_property $pin is_port]} { return {} }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} { return {} }
+  return [list $inst [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction!=internal"]]
+}
+
 # The paths and their slacks are read before any swap of a pass, which leaves the paths stale.
 
 # HOLD
-# A cell slows down only with 40 ps of setup left through it.
+# A cell slows down only with 40 ps of setup left through it. A scan path from one register
+# straight into the next has no cell between them, and top-30's last hold misses at FF were of
+# that kind, so the launching register changes flavour too, with 40 ps of setup left at each of
+# its data pins and outputs and 5 ps of hold at its inputs, since the slowest flavour's setup and
+# hold times are the longest.
 for {set pass 0} {$pass < 3} {incr pass} {
   set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
   set cells {}
+  set registers {}
   foreach path $paths {
     lappend cells {*}[path_cells $path]
+    set register [launch_register $path]
+    if {$register ne ""} { lappend registers $register }
   }
   set chosen {}
   foreach cell $cells {
     lassign $cell inst pin
     if {[get_property $pin slack_max] >= 40} { lappend chosen $inst }
+  }
+  foreach register $registers {
+    lassign $register inst pins
+    set room 1
+    foreach pin $pins {
+      if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] eq "CLK"} continue
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < 40} { set room 0 }
+      if {[get_property $pin direction] eq "input"} {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && $slack < 5} { set room 0 }
+      }
+    }
+    if {$room} { lappend chosen $inst }
   }
   set swapped 0
   foreach inst [lsort -unique $chosen] {
@@ -94,6 +124,36 @@ for {set pass 0} {$pass < 3} {incr pass} {
   puts "hold pass $pass: [llength $paths] endpoints, $swapped cells to the slowest flavour"
   if {$swapped == 0} break
 }
+
+# SLEW
+# The driver of a net with a sink over the slew limit takes the fastest flavour, with 15 ps of hold
+# left through it. Its lower output resistance takes a little off the slew at the end of the wire.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -max_count 1000000 -no_line_splits
+set text [sta::redirect_string_end]
+set chosen {}
+set over 0
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+  incr over
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  set dbnet [sta::sta_to_db_net $net]
+  if {$dbnet eq "NULL" || [$dbnet getSigType] eq "CLOCK"} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [$master getName]] || [$inst isDoNotTouch]} continue
+    if {[get_property $driver slack_min] >= 15} { lappend chosen $inst }
+  }
+}
+set swapped 0
+foreach inst [lsort -unique $chosen] {
+  incr swapped [swap_flavour $inst SL]
+}
+puts "slew pass: $over pins over the limit, $swapped drivers to the fastest flavour"
 
 # SETUP
 # A cell speeds up only with 15 ps of hold left through it.
