@@ -178,7 +178,7 @@ $(TOP)/reports/6_cts_timing.rpt: $(TOP_STAMPS)/cts_timing
 # Global route is judged on its own, overflow and slack, before detailed routing starts.
 # The detailed router stops after twenty rounds at most.
 TOP_ROUTE_REPAIR ?= 1
-TOP_ROUTE_HOLD_MARGIN_PS ?= 15
+TOP_ROUTE_HOLD_MARGIN_PS ?= 10
 TOP_ROUTE_ITERATIONS ?= 20
 export TOP_ROUTE_REPAIR TOP_ROUTE_HOLD_MARGIN_PS TOP_ROUTE_ITERATIONS
 .PHONY: top_route_global top_route

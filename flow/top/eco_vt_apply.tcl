@@ -12,7 +12,7 @@ set db [ord::get_db]
 set swaps [open $out/reports/${output}_swaps.rpt]
 set count 0
 while {[gets $swaps line] >= 0} {
-  lassign $line name old new
+  lassign [split $line " "] name old new
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
     error "swap list does not match the routed database at $name"

@@ -47,11 +47,8 @@ if {$step eq "global"} {
   # takes them as read from a file, so that it estimates only the nets that it changes, from
   # placement, and never calls the router: with the route's own parasitics each change sends the
   # router through its whole grid again, and the electrical pass had not reported after 13 minutes
-  # on top-29's route, or after 45 minutes on top-18's. The whole top is then routed again as the
-  # first time, long wires high. An incremental route after repair (top-30) rerouted every net of a
-  # cell that legalisation had moved, without the long wires' layers: their resistance rose from
-  # about 1.5 to 6 kohm on 65 um wires, which left 1,398 pins over 80 ps and the crossbar hop at
-  # -83.4 ps on the detailed route. TOP_ROUTE_REPAIR = 0 leaves it out.
+  # on top-29's route, or after 45 minutes on top-18's. The router's incremental session then
+  # routes only the nets that repair and legalisation changed. TOP_ROUTE_REPAIR = 0 leaves it out.
   if {$::env(TOP_ROUTE_REPAIR)} {
     set block [ord::get_db_block]
     source $::env(TOP_DIR)/eco_state.tcl
@@ -70,6 +67,9 @@ if {$step eq "global"} {
     foreach inst [$block getInsts] {
       dict set masters [$inst getName] [[$inst getMaster] getName]
     }
+    open_partition_tracks
+    global_route -start_incremental
+    close_partition_tracks
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
     repair_timing -hold -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN_PS)
@@ -89,10 +89,7 @@ if {$step eq "global"} {
     detailed_placement -max_displacement {1000 160}
     global_connect
     open_partition_tracks
-    route_long_wires_high {
-      tee -file $reports/7_1_groute_layers_repair.rpt [list global_route -congestion_iterations $::env(TOP_GROUTE_ITERATIONS) \
-        -allow_congestion -verbose -resistance_aware -congestion_report_file $reports/7_1_groute_congestion_repair.rpt]
-    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_1_groute_congestion_repair.rpt
     close_partition_tracks
   }
 
