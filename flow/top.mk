@@ -253,7 +253,8 @@ TOP_HOLD_ECO_MARGIN_PS ?= 8
 TOP_HOLD_ROUND ?= 0
 export TOP_HOLD_ECO_MARGIN_PS
 TOP_ECO ?= 0
-TOP_FINAL_INPUT := $(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_HOLD_ROUND)),7_4_hold,7_3_eco),7_3_vt)
+TOP_WIRE_ECO ?= 1
+TOP_FINAL_INPUT := $(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_HOLD_ROUND)),7_4_hold,7_3_eco),$(if $(filter 1,$(TOP_WIRE_ECO)),7_5_vt,7_3_vt))
 
 $(TOP_STAMPS)/eco_hold: $(TOP)/7_3_eco.odb FORCE
 	$(call stamp,$< $(TOP_DIR)/eco_hold.tcl $(TOP_DIR)/eco_state.tcl $(TOP_DIR)/partition_tracks.tcl $(TOP_TREE_VIEWS) \
@@ -267,6 +268,57 @@ $(TOP_STAMPS)/hold_route: $(TOP)/7_4_hold_groute.odb FORCE
 
 $(TOP)/7_4_hold.odb: $(TOP_STAMPS)/hold_route
 	$(call run,env OUT_DIR=$(TOP) THREADS=$(TOP_ECO_ROUTE_THREADS) ECO_OUTPUT=7_4_hold openroad -no_init -exit $(TOP_DIR)/eco_route.tcl,$(TOP_LOGS)/7_4_hold_route.log)
+
+# WIRE ECO
+# On the threshold swap's routed database: the nets over a tighter slew bar at SS are split by a
+# buffer or repaired, hold is repaired with a small margin, the new and resized cells alone are
+# legalised, the changed nets get new guides from the incremental global route, and the router
+# routes the top again from the guides (flow/top/eco_wires.tcl). The router's last rounds and a
+# threshold swap on the new route follow. TOP_WIRE_ECO = 0 leaves the wire ECO out of the final stage's path.
+.PHONY: top_eco_wires
+top_eco_wires: $(TOP)/7_5_vt.odb
+TOP_WIRE_SLEW_PS ?= 75
+TOP_WIRE_HOLD_MARGIN_PS ?= 4
+TOP_WIRE_ROUTE_THREADS ?= 10
+export TOP_WIRE_SLEW_PS TOP_WIRE_HOLD_MARGIN_PS
+
+$(TOP_STAMPS)/eco_wires: $(TOP)/7_3_vt.odb FORCE
+	$(call stamp,$< $(TOP_DIR)/eco_wires.tcl $(TOP_DIR)/eco_state.tcl $(TOP_DIR)/partition_tracks.tcl $(COMMON_DIR)/trunk_guides.tcl $(TOP_TREE_VIEWS) \
+	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_WIRE_SLEW_PS TOP_WIRE_HOLD_MARGIN_PS)
+
+$(TOP)/7_4_wires_groute.odb: $(TOP_STAMPS)/eco_wires
+	$(call run,env $(top_tree_env) ECO_INPUT=7_3_vt ECO_OUTPUT=7_4_wires openroad -no_init -exit $(TOP_DIR)/eco_wires.tcl,$(TOP_LOGS)/7_4_wires.log)
+
+$(TOP_STAMPS)/wires_route: $(TOP)/7_4_wires_groute.odb FORCE
+	$(call stamp,$< $(TOP_DIR)/eco_route.tcl $(COMMON_DIR)/platform.tcl,TOP_ROUTE_ITERATIONS TOP_WIRE_ROUTE_THREADS)
+
+$(TOP)/7_4_wires.odb: $(TOP_STAMPS)/wires_route
+	$(call run,env OUT_DIR=$(TOP) THREADS=$(TOP_WIRE_ROUTE_THREADS) ECO_OUTPUT=7_4_wires openroad -no_init -exit $(TOP_DIR)/eco_route.tcl,$(TOP_LOGS)/7_4_wires_route.log)
+
+# The router's last rounds on the routed database (flow/top/eco_clean.tcl): a check pass that keeps
+# every wire, then the nets in its violations routed again among the others.
+TOP_CLEAN_CHECK_THREADS ?= 5
+TOP_CLEAN_THREADS ?= 10
+$(TOP_STAMPS)/wires_check: $(TOP)/7_4_wires.odb FORCE
+	$(call stamp,$< $(TOP)/reports/7_4_wires_drc.rpt $(TOP_DIR)/eco_clean.tcl $(COMMON_DIR)/platform.tcl,TOP_CLEAN_CHECK_THREADS)
+
+$(TOP)/7_4_check.odb: $(TOP_STAMPS)/wires_check
+	$(call run,env OUT_DIR=$(TOP) THREADS=$(TOP_CLEAN_CHECK_THREADS) ECO_INPUT=7_4_wires ECO_OUTPUT=7_4_check CLEAN_REPORT=$(TOP)/reports/7_4_wires_drc.rpt \
+	  CLEAN_RIP=0 CLEAN_ITERATIONS=3 openroad -no_init -exit $(TOP_DIR)/eco_clean.tcl,$(TOP_LOGS)/7_4_check.log)
+
+$(TOP_STAMPS)/wires_clean: $(TOP)/7_4_check.odb FORCE
+	$(call stamp,$< $(TOP)/reports/7_4_check_drc.rpt $(TOP_DIR)/eco_clean.tcl $(COMMON_DIR)/platform.tcl,TOP_CLEAN_THREADS)
+
+$(TOP)/7_4_clean.odb: $(TOP_STAMPS)/wires_clean
+	$(call run,env OUT_DIR=$(TOP) THREADS=$(TOP_CLEAN_THREADS) ECO_INPUT=7_4_check ECO_OUTPUT=7_4_clean CLEAN_REPORT=$(TOP)/reports/7_4_check_drc.rpt \
+	  CLEAN_RIP=1 CLEAN_ITERATIONS=20 openroad -no_init -exit $(TOP_DIR)/eco_clean.tcl,$(TOP_LOGS)/7_4_clean.log)
+
+$(TOP_STAMPS)/eco_vt_wires: $(TOP)/7_4_clean.odb FORCE
+	$(call stamp,$< $(TOP_DIR)/eco_vt.tcl $(TOP_DIR)/eco_vt_apply.tcl $(TOP_DIR)/eco_state.tcl $(TOP_TREE_VIEWS) $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(TOP_SDC_FILES),)
+
+$(TOP)/7_5_vt.odb: $(TOP_STAMPS)/eco_vt_wires
+	$(call run,env $(top_tree_env) ECO_INPUT=7_4_clean ECO_OUTPUT=7_5_vt openroad -no_init -exit $(TOP_DIR)/eco_vt.tcl,$(TOP_LOGS)/7_5_vt.log)
+	$(call run,env $(top_tree_env) ECO_INPUT=7_4_clean ECO_OUTPUT=7_5_vt openroad -no_init -exit $(TOP_DIR)/eco_vt_apply.tcl,$(TOP_LOGS)/7_5_vt_apply.log)
 
 # FINAL
 # The GDS holds each partition's own layout, copied from its GDS.
@@ -294,8 +346,10 @@ $(TOP_STAMPS)/signoff: $(TOP)/6_final.odb $(TOP)/6_final.gds $(LANE_SIGNOFF)/rep
 	  constraints/ifm_top.func.sdc constraints/ifm_top.shift.sdc constraints/longlife.tcl,)
 
 # As at the partition, a failed run goes on, and its verdict line goes to verdict beside the report.
+# TOP_SIGNOFF_ARGS = --record renews the top's row of runs/signoff.csv.
+TOP_SIGNOFF_ARGS ?=
 $(TOP_SIGNOFF)/report.json $(TOP_SIGNOFF)/verdict &: $(TOP_STAMPS)/signoff
-	signoff run signoff/ifm_top.toml -D build=$(BUILD) --out $(TOP_SIGNOFF) > $(TOP_LOGS)/8_signoff.log 2>&1 || true
+	signoff run signoff/ifm_top.toml -D build=$(BUILD) --out $(TOP_SIGNOFF) $(TOP_SIGNOFF_ARGS) > $(TOP_LOGS)/8_signoff.log 2>&1 || true
 	@mkdir -p $(TOP_SIGNOFF)
 	@tail -1 $(TOP_LOGS)/8_signoff.log > $(TOP_SIGNOFF)/verdict
 	@tail -3 $(TOP_LOGS)/8_signoff.log
