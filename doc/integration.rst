@@ -63,7 +63,7 @@ with that of the netlist it was written from, and each group of ports must
 agree within 3.0 ps. On the views of lane-30 and top-22 it passed at SS, TT and
 FF at both levels, with a worst difference of 1.6 ps for the partition (slow
 corner) and 0.2 ps for the top. The views committed under ``views/`` come from
-lane-30 and top-22 (``make handoff``). Sign-off's ``rebuilt`` check compares
+lane-30 and top-33 (``make handoff``). Sign-off's ``rebuilt`` check compares
 each committed view with the one just built (Liberty figures within 1% or
 0.5 ps). It passed in lane-30's sign-off and was not run in top-22's. ASAP7 has
 one set of RC rules, so the three SPEF corners carry the same wire capacitance

@@ -659,3 +659,33 @@ and routing. The commit is the one whose files made the run.
      - router 0 violations; sign-off DRC and LVS pass
      - 133,278 die
      - the top flow of e468c3c, the partition of lane-30
+   * - `top-31 <top-31-whole-reroute.rst>`_
+     - ifm_top
+     - top-30's tree, a whole second global route after repair (2687c38), detailed route, threshold swap; set aside on the flow's figures, no sign-off run
+     - -21.3 on the second global route (estimate), -66.4 routed, -2.5 after the threshold swap of b2f84fa (flow, fresh session)
+     - not recorded
+     - -45.1 FF on the second global route, -25.9 routed, -23.5 after the swap (flow; 41 ring-clock scan connections into the status snapshot)
+     - 1,207 on the second global route (866 on the first)
+     - router 0 violations (84,645 after the 0th round)
+     - 133,278 die
+     - 2687c38 (route), b2f84fa (swap)
+   * - `top-32 <top-32-swap.rst>`_
+     - ifm_top
+     - top-30's route with the threshold swap of b2f84fa, final stage, hand-off views, a whole top sign-off run and the own checks
+     - -21.0 after the swap (flow); sign-off -20.9 at SS (1 of 24,009 endpoints, ``host_data[775]``), +65.8 TT, +114.6 FF
+     - -21.0 (flow)
+     - sign-off +9.0 SS, +5.1 TT, -6.5 FF (3 of 22,395 endpoints, TNS -15.3)
+     - 866 after the tree (top-30's route)
+     - sign-off routing 0 violations, DRC and LVS pass; 1,020 slew pins at SS
+     - 133,278 die
+     - b2f84fa (swap), views in 5ec6f8e
+   * - `top-33 <top-33-wire-eco.rst>`_
+     - ifm_top
+     - top-32's routed database through the wire ECO (split slow two-pin nets, slew and hold repair on the extracted wires, route again from the guides), the router's last rounds and a second threshold swap; final stage, hand-off views, a whole top sign-off run (--record) and the own checks
+     - -48.6 routed before the second swap, +0.3 after it (flow); sign-off +0.3 at SS (output opt_data[923]), +89.9 TT, +139.0 FF
+     - 0 (sign-off)
+     - sign-off +14.5 SS, +8.1 TT, +0.5 FF
+     - 866 after the tree (top-30's route); the ECO's incremental route printed no overflow figure
+     - router 1 violation (M3 spacing, net17940 against VSS), sign-off DRC and LVS pass; 496 slew pins at SS
+     - 133,278 die
+     - 9792c81
