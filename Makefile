@@ -17,7 +17,11 @@ all: lane
 # A stamp holds the hashes of a stage's input files and the values of its settings. It is
 # rewritten only when that content changes, so a stage reruns on a changed input and never on a
 # newer date alone.
+# A build file that a stamp hashes must also be one of its prerequisites, so that make builds it
+# first: a clean build or a dry run (make -n) stops here on a stamp that breaks this.
+stamp_undeclared = $(filter-out $^,$(filter $(BUILD)/%,$(1)))
 define stamp
+	$(if $(stamp_undeclared),$(error $@ hashes $(stamp_undeclared), which is not among its prerequisites))
 	@mkdir -p $(@D)
 	@{ printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
@@ -38,7 +42,11 @@ COMMON_FILES := $(COMMON_DIR)/platform.tcl $(COMMON_DIR)/libraries.tcl
 
 export DESIGN := ifm_lane
 export LANE_DIR := flow/lane
-lane_env = OUT_DIR=$(LANE)
+# The layout stages run at a fixed thread count: the detailed router's result follows it (runs
+# top-20 and top-21 ended with different violations at 8 and 12 threads), and the partition's
+# recorded runs used four. THREADS serves the other tools.
+LANE_THREADS ?= 4
+lane_env = OUT_DIR=$(LANE) THREADS=$(LANE_THREADS)
 
 # synthesis
 # The "speed" script gave 9% fewer cells and 20 ps more slack at placement than "delay".
@@ -152,7 +160,7 @@ $(LANE)/3_pdn.odb: $(LANE_STAMPS)/pdn
 	$(call run,env $(lane_env) openroad -no_init -exit $(LANE_DIR)/pdn.tcl,$(LANE_LOGS)/3_pdn.log)
 
 $(LANE_STAMPS)/place: $(LANE)/3_pdn.odb FORCE
-	$(call stamp,$< $(LANE_DIR)/place.tcl $(LANE_DIR)/gate_enables.tcl $(LANE_DIR)/scan_swap.tcl $(LANE_DIR)/scan_stitch.tcl $(LANE_DIR)/reports.tcl $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(LANE_SDC_FILES),FLOW_VTS LANE_PLACE_DENSITY SYNTH_KEEP_MODULES)
+	$(call stamp,$< $(LANE_DIR)/place.tcl $(LANE_DIR)/gate_enables.tcl $(LANE_DIR)/scan_swap.tcl $(LANE_DIR)/scan_stitch.tcl $(LANE_DIR)/reports.tcl $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(LANE_SDC_FILES),FLOW_VTS LANE_PLACE_DENSITY SYNTH_KEEP_MODULES LANE_THREADS)
 
 $(LANE)/4_place.odb: $(LANE_STAMPS)/place
 	$(call run,env $(lane_env) openroad -no_init -exit $(LANE_DIR)/place.tcl,$(LANE_LOGS)/4_place.log)
@@ -189,19 +197,22 @@ $(LANE)/reports/5_cts_timing.rpt: $(LANE_STAMPS)/cts_timing
 # ROUTING
 # Global route is judged on its own, overflow and slack, before detailed routing starts.
 $(LANE_STAMPS)/groute: $(LANE)/5_cts.odb FORCE
-	$(call stamp,$< $(LANE_DIR)/groute.tcl $(LANE_DIR)/sram_crossings.tcl $(COMMON_DIR)/trunk_guides.tcl $(LANE_DIR)/gate_enables.tcl $(LANE_DIR)/reports.tcl $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(LANE_SDC_FILES),FLOW_VTS LANE_ROUTE_ADJUSTMENT)
+	$(call stamp,$< $(LANE_DIR)/groute.tcl $(LANE_DIR)/sram_crossings.tcl $(COMMON_DIR)/trunk_guides.tcl $(LANE_DIR)/gate_enables.tcl $(LANE_DIR)/reports.tcl $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(LANE_SDC_FILES),FLOW_VTS LANE_ROUTE_ADJUSTMENT LANE_THREADS)
 
 $(LANE)/6_1_groute.odb: $(LANE_STAMPS)/groute
 	$(call run,env $(lane_env) openroad -no_init -exit $(LANE_DIR)/groute.tcl,$(LANE_LOGS)/6_1_groute.log)
 
-$(LANE_STAMPS)/groute_timing: $(LANE)/6_1_groute.odb FORCE
+# The global route session writes the parasitics that it estimates, a file a corner.
+$(LANE)/6_1_groute_slow.spef $(LANE)/6_1_groute_fast.spef: $(LANE)/6_1_groute.odb ;
+
+$(LANE_STAMPS)/groute_timing: $(LANE)/6_1_groute.odb $(LANE)/6_1_groute_slow.spef $(LANE)/6_1_groute_fast.spef FORCE
 	$(call stamp,$< $(LANE)/6_1_groute_slow.spef $(LANE)/6_1_groute_fast.spef $(LANE_TIMING_FILES),)
 
 $(LANE)/reports/6_1_groute_timing.rpt: $(LANE_STAMPS)/groute_timing
 	$(call timing_reports,6_1_groute,$(LANE)/6_1_groute)
 
 $(LANE_STAMPS)/route: $(LANE)/6_1_groute.odb FORCE
-	$(call stamp,$< $(LANE_DIR)/route.tcl $(COMMON_DIR)/platform.tcl,FLOW_VTS)
+	$(call stamp,$< $(LANE_DIR)/route.tcl $(COMMON_DIR)/platform.tcl,FLOW_VTS LANE_THREADS)
 
 $(LANE)/6_route.odb: $(LANE_STAMPS)/route
 	$(call run,env $(lane_env) openroad -no_init -exit $(LANE_DIR)/route.tcl,$(LANE_LOGS)/6_2_route.log)
@@ -215,13 +226,13 @@ LANE_ECO_FILES = $(LANE_DIR)/eco.tcl $(LANE_DIR)/sram_crossings.tcl $(COMMON_DIR
   $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(LANE_SDC_FILES)
 
 $(LANE_STAMPS)/eco: $(LANE)/6_route.odb FORCE
-	$(call stamp,$< $(LANE_ECO_FILES),FLOW_VTS)
+	$(call stamp,$< $(LANE_ECO_FILES),FLOW_VTS LANE_THREADS)
 
 $(LANE)/6_eco.odb: $(LANE_STAMPS)/eco
 	$(call run,env $(lane_env) ECO_INPUT=6_route ECO_OUTPUT=6_eco ECO_TWINS=1 openroad -no_init -exit $(LANE_DIR)/eco.tcl,$(LANE_LOGS)/6_3_eco.log)
 
 $(LANE_STAMPS)/eco_2: $(LANE)/6_eco.odb FORCE
-	$(call stamp,$< $(LANE_ECO_FILES),FLOW_VTS)
+	$(call stamp,$< $(LANE_ECO_FILES),FLOW_VTS LANE_THREADS)
 
 $(LANE)/6_eco_2.odb: $(LANE_STAMPS)/eco_2
 	$(call run,env $(lane_env) ECO_INPUT=6_eco ECO_OUTPUT=6_eco_2 ECO_TWINS=0 openroad -no_init -exit $(LANE_DIR)/eco.tcl,$(LANE_LOGS)/6_3_eco_2.log)
@@ -229,7 +240,7 @@ $(LANE)/6_eco_2.odb: $(LANE_STAMPS)/eco_2
 # A third round: after two, one pin still read 81.4 ps at SS behind a driver at its largest size,
 # on a net that the second round's route had made (run lane-27).
 $(LANE_STAMPS)/eco_3: $(LANE)/6_eco_2.odb FORCE
-	$(call stamp,$< $(LANE_ECO_FILES),FLOW_VTS)
+	$(call stamp,$< $(LANE_ECO_FILES),FLOW_VTS LANE_THREADS)
 
 $(LANE)/6_eco_3.odb: $(LANE_STAMPS)/eco_3
 	$(call run,env $(lane_env) ECO_INPUT=6_eco_2 ECO_OUTPUT=6_eco_3 ECO_TWINS=0 openroad -no_init -exit $(LANE_DIR)/eco.tcl,$(LANE_LOGS)/6_3_eco_3.log)
@@ -249,10 +260,13 @@ $(LANE_STAMPS)/final: $(LANE)/6_eco_slew.odb FORCE
 $(LANE)/6_final.odb: $(LANE_STAMPS)/final
 	$(call run,env $(lane_env) openroad -no_init -exit $(LANE_DIR)/final.tcl,$(LANE_LOGS)/6_final.log)
 
+# The final session's other outputs.
+$(LANE)/6_final.v $(LANE)/6_final.def $(LANE)/6_final.spef: $(LANE)/6_final.odb ;
+
 $(LANE)/6_final.gds: $(LANE)/6_final.odb
 	$(call run,$(PYTHON_EXE) $(LANE_DIR)/gds.py --design $(DESIGN) --def $(LANE)/6_final.def --out $@ --vts $(FLOW_VTS),$(LANE_LOGS)/6_gds.log)
 
-$(LANE_STAMPS)/final_timing: $(LANE)/6_final.odb FORCE
+$(LANE_STAMPS)/final_timing: $(LANE)/6_final.odb $(LANE)/6_final.spef FORCE
 	$(call stamp,$< $(LANE)/6_final.spef $(LANE_TIMING_FILES),)
 
 $(LANE)/reports/6_final_timing.rpt: $(LANE_STAMPS)/final_timing
@@ -267,7 +281,7 @@ $(LANE_STAMPS)/lef: $(LANE)/4_place.odb FORCE
 $(LANE)/ifm_lane.lef: $(LANE_STAMPS)/lef
 	$(call run,env $(lane_env) openroad -no_init -exit $(LANE_DIR)/write_lef.tcl,$(LANE_LOGS)/5_lef.log)
 
-$(LANE_STAMPS)/views: $(LANE)/6_final.odb FORCE
+$(LANE_STAMPS)/views: $(LANE)/6_final.odb $(LANE)/6_final.spef FORCE
 	$(call stamp,$< $(LANE)/6_final.spef $(LANE_DIR)/abstract.tcl flow/handoff/port_timing.tcl $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(LANE_SDC_FILES),)
 
 # One session a corner: with both loaded, the fast view would get the slow clock-to-output.
@@ -278,7 +292,7 @@ $(LANE)/ifm_lane_%.lib: $(LANE_STAMPS)/views
 # The configuration's files follow BUILD through its variable build. A run that fails still
 # writes its report, so the rule goes on after a FAIL and keeps the run's last line, its verdict,
 # in the file verdict beside the report. make signoff reads it from there.
-$(LANE_STAMPS)/signoff: $(LANE)/6_final.odb FORCE
+$(LANE_STAMPS)/signoff: $(LANE)/6_final.odb $(LANE)/6_final.gds $(LANE)/1_synth.v FORCE
 	$(call stamp,$< $(LANE)/6_final.gds $(LANE)/1_synth.v signoff/ifm_lane.toml signoff/ifm_lane.limits.toml signoff/pending $(LANE_JSON) $(LANE_RTL) $(LANE_SDC_FILES) constraints/ifm_lane.shift.sdc,)
 
 $(LANE_SIGNOFF)/report.json $(LANE_SIGNOFF)/verdict &: $(LANE_STAMPS)/signoff

@@ -1,7 +1,7 @@
 # HAND-OFF
-# Both levels' views for the chip, from the final layouts alone: no rule here reaches back to a
-# layout stage. Each level's final files are hashed into a stamp of their own, so that the views
-# follow a changed layout and never a newer date alone.
+# Both levels' views for the chip, from the final layouts: each level's final database, netlist
+# and GDS are prerequisites of a stamp of their own, which hashes them, so that a clean build makes
+# the layouts first and the views follow a changed layout, never a newer date alone.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs
@@ -27,7 +27,7 @@ endef
 # The kit has one set of extraction rules: each level's final database is extracted once, and
 # the SPEF goes out under each corner's name.
 define handoff_level
-$(HANDOFF_WORK)/stamps/$(1): FORCE
+$(HANDOFF_WORK)/stamps/$(1): $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.gds FORCE
 	$$(call stamp,$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.gds,)
 
 $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_WORK)/stamps/$(1)
@@ -70,21 +70,22 @@ $(HANDOFF)/trunk_guides.tcl: $(COMMON_DIR)/trunk_guides.tcl
 # reads the placed database by name, and the final database has the same outline, pins and
 # supply wires.
 HANDOFF_LANE_WORK := $(HANDOFF_WORK)/ifm_lane
-handoff_lane_links = mkdir -p $(HANDOFF_LANE_WORK) $(HANDOFF_LOGS) && \
-  ln -sfn $(abspath $(LANE))/6_final.odb $(HANDOFF_LANE_WORK)/6_final.odb && \
-  ln -sfn $(abspath $(LANE))/6_final.odb $(HANDOFF_LANE_WORK)/4_place.odb && \
-  ln -sfn extracted.spef $(HANDOFF_LANE_WORK)/6_final.spef
+# The links are made once, ahead of the writers, which make -j may run side by side.
+$(HANDOFF_LANE_WORK)/links: $(HANDOFF_WORK)/stamps/ifm_lane
+	@mkdir -p $(HANDOFF_LANE_WORK) $(HANDOFF_LOGS)
+	ln -sfn $(abspath $(LANE))/6_final.odb $(HANDOFF_LANE_WORK)/6_final.odb
+	ln -sfn $(abspath $(LANE))/6_final.odb $(HANDOFF_LANE_WORK)/4_place.odb
+	ln -sfn extracted.spef $(HANDOFF_LANE_WORK)/6_final.spef
+	@touch $@
 
-$(HANDOFF_LANE)/ifm_lane.lef: $(HANDOFF_WORK)/stamps/ifm_lane $(LANE_DIR)/write_lef.tcl $(LANE_DIR)/grid.tcl $(COMMON_FILES)
-	@$(handoff_lane_links)
+$(HANDOFF_LANE)/ifm_lane.lef: $(HANDOFF_LANE_WORK)/links $(HANDOFF_WORK)/stamps/ifm_lane $(LANE_DIR)/write_lef.tcl $(LANE_DIR)/grid.tcl $(COMMON_FILES)
 	$(call run,env OUT_DIR=$(HANDOFF_LANE_WORK) openroad -no_init -exit $(LANE_DIR)/write_lef.tcl,$(HANDOFF_LOGS)/ifm_lane_lef.log)
 	@mkdir -p $(@D)
 	$(call named_view,#,,Written by flow/lane/write_lef.tcl from the final layout (make handoff).,$(HANDOFF_LANE_WORK)/ifm_lane.lef)
 
 # One session a corner: with several loaded, the fast view would get the slow clock-to-output.
-$(HANDOFF_LANE)/ifm_lane_%.lib: $(HANDOFF_WORK)/stamps/ifm_lane $(HANDOFF_LANE_WORK)/extracted.spef $(LANE_DIR)/abstract.tcl \
+$(HANDOFF_LANE)/ifm_lane_%.lib: $(HANDOFF_LANE_WORK)/links $(HANDOFF_WORK)/stamps/ifm_lane $(HANDOFF_LANE_WORK)/extracted.spef $(LANE_DIR)/abstract.tcl \
   $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(LANE_SDC_FILES)
-	@$(handoff_lane_links)
 	$(call run,env OUT_DIR=$(HANDOFF_LANE_WORK) CORNER=$* openroad -no_init -exit $(LANE_DIR)/abstract.tcl,$(HANDOFF_LOGS)/ifm_lane_$*_lib.log)
 	@mkdir -p $(@D)
 	$(call named_view,/*, */,Written by flow/lane/abstract.tcl from the final layout and its extracted parasitics (make handoff).,$(HANDOFF_LANE_WORK)/ifm_lane_$*.lib)

@@ -19,7 +19,7 @@ scan_chain_list: $(REPORTS)/scan_chains.rst
 # print are shown, to compare with theirs.
 trunk_report_title := Clock trunks and reserved tracks
 
-$(REPORTS)/stamps/trunks: FORCE
+$(REPORTS)/stamps/trunks: $(REPORT_LANE_DB) $(REPORT_TOP_DB) FORCE
 	$(call stamp,$(REPORT_LANE_DB) $(REPORT_TOP_DB) scripts/report_trunks_tracks.tcl scripts/check_results.tcl flow/lane/grid.tcl,LANE_RUN TOP_RUN LANE_M6_POWER_TRIPLES)
 
 $(REPORTS)/trunks_tracks.rst: $(REPORTS)/stamps/trunks
@@ -33,7 +33,7 @@ $(REPORTS)/trunks_tracks.rst: $(REPORTS)/stamps/trunks
 	@grep -hE '^(layers|clear_|u_lane)' $(REPORTS)/trunks_tracks_ifm_lane.log $(REPORTS)/trunks_tracks_ifm_top.log
 
 # SCAN CHAINS
-$(REPORTS)/stamps/scan_chains: FORCE
+$(REPORTS)/stamps/scan_chains: $(REPORT_LANE_NETLIST) $(REPORT_TOP_NETLIST) FORCE
 	$(call stamp,$(REPORT_LANE_NETLIST) $(REPORT_TOP_NETLIST) scripts/scan_chains.py scripts/netlist_sim.py,LANE_RUN TOP_RUN)
 
 $(REPORTS)/scan_chains.rst: $(REPORTS)/stamps/scan_chains

@@ -19,13 +19,19 @@ LANE_LIB_FAST ?= $(if $(filter views,$(TOP_PARTITION_TIMING)),$(LANE)/ifm_lane_f
 TOP_LANE_VIEWS := $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
 
 export TOP_DIR := flow/top
-top_env = OUT_DIR=$(TOP) LANE_LEF=$(LANE_LEF) LANE_LIB_SLOW=$(LANE_LIB_SLOW) LANE_LIB_FAST=$(LANE_LIB_FAST)
+# The layout stages run at the thread counts of the recorded runs (top-30): the detailed router's
+# result follows the count (runs top-20 and top-21 ended with different violations at 8 and 12
+# threads). The ECO's routers have counts of their own below.
+TOP_THREADS ?= 10
+TOP_GROUTE_THREADS ?= 8
+TOP_ROUTE_THREADS ?= 12
+top_env = OUT_DIR=$(TOP) THREADS=$(TOP_THREADS) LANE_LEF=$(LANE_LEF) LANE_LIB_SLOW=$(LANE_LIB_SLOW) LANE_LIB_FAST=$(LANE_LIB_FAST)
 
 # From the clock tree on, the top always reads the routed partition's views.
 TREE_LIB_SLOW := $(LANE)/ifm_lane_slow.lib
 TREE_LIB_FAST := $(LANE)/ifm_lane_fast.lib
 TOP_TREE_VIEWS := $(LANE_LEF) $(TREE_LIB_SLOW) $(TREE_LIB_FAST)
-top_tree_env = OUT_DIR=$(TOP) LANE_LEF=$(LANE_LEF) LANE_LIB_SLOW=$(TREE_LIB_SLOW) LANE_LIB_FAST=$(TREE_LIB_FAST)
+top_tree_env = OUT_DIR=$(TOP) THREADS=$(TOP_THREADS) LANE_LEF=$(LANE_LEF) LANE_LIB_SLOW=$(TREE_LIB_SLOW) LANE_LIB_FAST=$(TREE_LIB_FAST)
 
 # synthesis
 TOP_SYNTH_VTS ?= LVT RVT
@@ -95,7 +101,7 @@ $(TOP)/1_synth.v: $(TOP_STAMPS)/synth
 	@mkdir -p $(TOP_LOGS)
 	$(call run,env $(top_env) RTL_FILES="$(TOP_RTL)" yosys -c $(TOP_DIR)/synth.tcl,$(TOP_LOGS)/1_synth.log)
 
-$(TOP_STAMPS)/floorplan: $(TOP)/1_synth.v FORCE
+$(TOP_STAMPS)/floorplan: $(TOP)/1_synth.v $(LANE_LEF) FORCE
 	$(call stamp,$< $(TOP_DIR)/floorplan.tcl $(LANE_LEF) $(COMMON_DIR)/platform.tcl $(COMMON_DIR)/tracks.tcl,TOP_ASPECT TOP_CHANNEL_LIMIT TOP_EDGE_LEAST LANE_LEF)
 
 $(TOP)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
@@ -107,16 +113,16 @@ $(TOP_STAMPS)/pdn: $(TOP)/2_floorplan.odb FORCE
 $(TOP)/3_pdn.odb: $(TOP_STAMPS)/pdn
 	$(call run,env $(top_env) openroad -no_init -exit $(TOP_DIR)/pdn.tcl,$(TOP_LOGS)/3_pdn.log)
 
-$(TOP_STAMPS)/place: $(TOP)/3_pdn.odb FORCE
+$(TOP_STAMPS)/place: $(TOP)/3_pdn.odb $(TOP_LANE_VIEWS) FORCE
 	$(call stamp,$< $(TOP_DIR)/place.tcl $(TOP_DIR)/scan_swap.tcl $(TOP_DIR)/scan_stitch.tcl $(TOP_DIR)/partition_budgets.tcl $(TOP_LANE_VIEWS) $(COMMON_FILES) \
-	  $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_PLACE_DENSITY TOP_CROSSBAR_DENSITY TOP_REPEATER_PITCH_UM TOP_STRONG_DRIVER_UM TOP_SETUP_MARGIN_PS LANE_LIB_SLOW)
+	  $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_PLACE_DENSITY TOP_CROSSBAR_DENSITY TOP_REPEATER_PITCH_UM TOP_STRONG_DRIVER_UM TOP_SETUP_MARGIN_PS LANE_LIB_SLOW TOP_THREADS)
 
 $(TOP)/4_place.odb: $(TOP_STAMPS)/place
 	$(call run,env $(top_env) openroad -no_init -exit $(TOP_DIR)/place.tcl,$(TOP_LOGS)/4_place.log)
 
 # The congestion map is drawn in the routing session, which therefore runs
 # under the GUI, without a display.
-$(TOP_STAMPS)/groute: $(TOP)/4_place.odb FORCE
+$(TOP_STAMPS)/groute: $(TOP)/4_place.odb $(TOP_LANE_VIEWS) FORCE
 	$(call stamp,$< $(TOP_DIR)/groute.tcl $(TOP_DIR)/partition_budgets.tcl $(TOP_DIR)/partition_tracks.tcl $(TOP_LANE_VIEWS) $(COMMON_FILES) \
 	  $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),LANE_LIB_SLOW TOP_GROUTE_ITERATIONS)
 
@@ -161,14 +167,14 @@ endef
 .PHONY: top_cts
 top_cts: $(TOP)/6_cts.odb $(TOP)/reports/6_cts_timing.rpt
 
-$(TOP_STAMPS)/cts: $(TOP)/4_place.odb FORCE
+$(TOP_STAMPS)/cts: $(TOP)/4_place.odb $(TOP_TREE_VIEWS) FORCE
 	$(call stamp,$< $(TOP_DIR)/cts.tcl $(TOP_DIR)/partition_budgets.tcl $(TOP_DIR)/partition_clock.tcl $(TOP_TREE_VIEWS) \
-	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_PARTITION_INSERTION_SLOW TOP_PARTITION_INSERTION_FAST TOP_SETUP_MARGIN_PS)
+	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_PARTITION_INSERTION_SLOW TOP_PARTITION_INSERTION_FAST TOP_SETUP_MARGIN_PS TOP_THREADS)
 
 $(TOP)/6_cts.odb: $(TOP_STAMPS)/cts
 	$(call run,env $(top_tree_env) openroad -no_init -exit $(TOP_DIR)/cts.tcl,$(TOP_LOGS)/6_cts.log)
 
-$(TOP_STAMPS)/cts_timing: $(TOP)/6_cts.odb FORCE
+$(TOP_STAMPS)/cts_timing: $(TOP)/6_cts.odb $(TOP_TREE_VIEWS) FORCE
 	$(call stamp,$< $(TOP_TIMING_FILES),TOP_PARTITION_INSERTION_SLOW TOP_PARTITION_INSERTION_FAST)
 
 $(TOP)/reports/6_cts_timing.rpt: $(TOP_STAMPS)/cts_timing
@@ -185,18 +191,18 @@ export TOP_ROUTE_REPAIR TOP_ROUTE_HOLD_MARGIN_PS TOP_ROUTE_ITERATIONS
 top_route_global: $(TOP)/7_1_groute.odb
 top_route: $(TOP)/7_2_route.odb
 
-$(TOP_STAMPS)/route_global: $(TOP)/6_cts.odb FORCE
+$(TOP_STAMPS)/route_global: $(TOP)/6_cts.odb $(TOP_TREE_VIEWS) FORCE
 	$(call stamp,$< $(TOP_DIR)/route.tcl $(TOP_DIR)/eco_state.tcl $(TOP_DIR)/long_wires.tcl $(COMMON_DIR)/trunk_guides.tcl $(TOP_DIR)/partition_budgets.tcl $(TOP_DIR)/partition_clock.tcl $(TOP_DIR)/partition_tracks.tcl $(TOP_TREE_VIEWS) \
-	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_GROUTE_ITERATIONS TOP_ROUTE_REPAIR TOP_ROUTE_HOLD_MARGIN_PS TOP_LONG_WIRE_UM TOP_LONG_WIRE_SLACK_PS)
+	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_GROUTE_ITERATIONS TOP_ROUTE_REPAIR TOP_ROUTE_HOLD_MARGIN_PS TOP_LONG_WIRE_UM TOP_LONG_WIRE_SLACK_PS TOP_GROUTE_THREADS)
 
 $(TOP)/7_1_groute.odb: $(TOP_STAMPS)/route_global
-	$(call run,env $(top_tree_env) ROUTE_STEP=global openroad -no_init -exit $(TOP_DIR)/route.tcl,$(TOP_LOGS)/7_1_groute.log)
+	$(call run,env $(top_tree_env) THREADS=$(TOP_GROUTE_THREADS) ROUTE_STEP=global openroad -no_init -exit $(TOP_DIR)/route.tcl,$(TOP_LOGS)/7_1_groute.log)
 
 $(TOP_STAMPS)/route: $(TOP)/7_1_groute.odb FORCE
-	$(call stamp,$< $(TOP_DIR)/route.tcl $(COMMON_DIR)/platform.tcl,TOP_ROUTE_ITERATIONS)
+	$(call stamp,$< $(TOP_DIR)/route.tcl $(COMMON_DIR)/platform.tcl,TOP_ROUTE_ITERATIONS TOP_ROUTE_THREADS)
 
 $(TOP)/7_2_route.odb: $(TOP_STAMPS)/route
-	$(call run,env $(top_tree_env) ROUTE_STEP=detailed openroad -no_init -exit $(TOP_DIR)/route.tcl,$(TOP_LOGS)/7_2_route.log)
+	$(call run,env $(top_tree_env) THREADS=$(TOP_ROUTE_THREADS) ROUTE_STEP=detailed openroad -no_init -exit $(TOP_DIR)/route.tcl,$(TOP_LOGS)/7_2_route.log)
 
 # THRESHOLD SWAP
 # The last setup and hold misses of the detailed route, mended by a change of threshold flavour
@@ -204,7 +210,7 @@ $(TOP)/7_2_route.odb: $(TOP_STAMPS)/route
 .PHONY: top_eco_vt
 top_eco_vt: $(TOP)/7_3_vt.odb
 
-$(TOP_STAMPS)/eco_vt: $(TOP)/7_2_route.odb FORCE
+$(TOP_STAMPS)/eco_vt: $(TOP)/7_2_route.odb $(TOP_TREE_VIEWS) FORCE
 	$(call stamp,$< $(TOP_DIR)/eco_vt.tcl $(TOP_DIR)/eco_vt_apply.tcl $(TOP_DIR)/eco_state.tcl $(TOP_TREE_VIEWS) $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(TOP_SDC_FILES),)
 
 $(TOP)/7_3_vt.odb: $(TOP_STAMPS)/eco_vt
@@ -224,7 +230,7 @@ top_eco: $(TOP)/7_3_eco.odb
 TOP_ECO_HOLD_MARGIN_PS ?= 8
 export TOP_ECO_HOLD_MARGIN_PS
 
-$(TOP_STAMPS)/eco: $(TOP)/7_2_route.odb FORCE
+$(TOP_STAMPS)/eco: $(TOP)/7_2_route.odb $(TOP_TREE_VIEWS) FORCE
 	$(call stamp,$< $(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_state.tcl $(TOP_DIR)/long_wires.tcl $(TOP_DIR)/partition_tracks.tcl $(COMMON_DIR)/trunk_guides.tcl $(TOP_TREE_VIEWS) \
 	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_GROUTE_ITERATIONS TOP_LONG_WIRE_UM TOP_LONG_WIRE_SLACK_PS TOP_ECO_HOLD_MARGIN_PS)
 
@@ -256,7 +262,7 @@ TOP_ECO ?= 0
 TOP_WIRE_ECO ?= 1
 TOP_FINAL_INPUT := $(if $(filter 1,$(TOP_ECO)),$(if $(filter 1,$(TOP_HOLD_ROUND)),7_4_hold,7_3_eco),$(if $(filter 1,$(TOP_WIRE_ECO)),7_5_vt,7_3_vt))
 
-$(TOP_STAMPS)/eco_hold: $(TOP)/7_3_eco.odb FORCE
+$(TOP_STAMPS)/eco_hold: $(TOP)/7_3_eco.odb $(TOP_TREE_VIEWS) FORCE
 	$(call stamp,$< $(TOP_DIR)/eco_hold.tcl $(TOP_DIR)/eco_state.tcl $(TOP_DIR)/partition_tracks.tcl $(TOP_TREE_VIEWS) \
 	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_HOLD_ECO_MARGIN_PS)
 
@@ -282,7 +288,7 @@ TOP_WIRE_HOLD_MARGIN_PS ?= 4
 TOP_WIRE_ROUTE_THREADS ?= 10
 export TOP_WIRE_SLEW_PS TOP_WIRE_HOLD_MARGIN_PS
 
-$(TOP_STAMPS)/eco_wires: $(TOP)/7_3_vt.odb FORCE
+$(TOP_STAMPS)/eco_wires: $(TOP)/7_3_vt.odb $(TOP_TREE_VIEWS) FORCE
 	$(call stamp,$< $(TOP_DIR)/eco_wires.tcl $(TOP_DIR)/eco_state.tcl $(TOP_DIR)/partition_tracks.tcl $(COMMON_DIR)/trunk_guides.tcl $(TOP_TREE_VIEWS) \
 	  $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(COMMON_DIR)/rc.tcl $(TOP_DIR)/layer_rc.tcl $(TOP_SDC_FILES),TOP_WIRE_SLEW_PS TOP_WIRE_HOLD_MARGIN_PS)
 
@@ -292,6 +298,10 @@ $(TOP)/7_4_wires_groute.odb: $(TOP_STAMPS)/eco_wires
 $(TOP_STAMPS)/wires_route: $(TOP)/7_4_wires_groute.odb FORCE
 	$(call stamp,$< $(TOP_DIR)/eco_route.tcl $(COMMON_DIR)/platform.tcl,TOP_ROUTE_ITERATIONS TOP_WIRE_ROUTE_THREADS)
 
+# The route's and the check pass's DRC reports come out of the same sessions as their databases.
+$(TOP)/reports/7_4_wires_drc.rpt: $(TOP)/7_4_wires.odb ;
+$(TOP)/reports/7_4_check_drc.rpt: $(TOP)/7_4_check.odb ;
+
 $(TOP)/7_4_wires.odb: $(TOP_STAMPS)/wires_route
 	$(call run,env OUT_DIR=$(TOP) THREADS=$(TOP_WIRE_ROUTE_THREADS) ECO_OUTPUT=7_4_wires openroad -no_init -exit $(TOP_DIR)/eco_route.tcl,$(TOP_LOGS)/7_4_wires_route.log)
 
@@ -299,21 +309,21 @@ $(TOP)/7_4_wires.odb: $(TOP_STAMPS)/wires_route
 # every wire, then the nets in its violations routed again among the others.
 TOP_CLEAN_CHECK_THREADS ?= 5
 TOP_CLEAN_THREADS ?= 10
-$(TOP_STAMPS)/wires_check: $(TOP)/7_4_wires.odb FORCE
+$(TOP_STAMPS)/wires_check: $(TOP)/7_4_wires.odb $(TOP)/reports/7_4_wires_drc.rpt FORCE
 	$(call stamp,$< $(TOP)/reports/7_4_wires_drc.rpt $(TOP_DIR)/eco_clean.tcl $(COMMON_DIR)/platform.tcl,TOP_CLEAN_CHECK_THREADS)
 
 $(TOP)/7_4_check.odb: $(TOP_STAMPS)/wires_check
 	$(call run,env OUT_DIR=$(TOP) THREADS=$(TOP_CLEAN_CHECK_THREADS) ECO_INPUT=7_4_wires ECO_OUTPUT=7_4_check CLEAN_REPORT=$(TOP)/reports/7_4_wires_drc.rpt \
 	  CLEAN_RIP=0 CLEAN_ITERATIONS=3 openroad -no_init -exit $(TOP_DIR)/eco_clean.tcl,$(TOP_LOGS)/7_4_check.log)
 
-$(TOP_STAMPS)/wires_clean: $(TOP)/7_4_check.odb FORCE
+$(TOP_STAMPS)/wires_clean: $(TOP)/7_4_check.odb $(TOP)/reports/7_4_check_drc.rpt FORCE
 	$(call stamp,$< $(TOP)/reports/7_4_check_drc.rpt $(TOP_DIR)/eco_clean.tcl $(COMMON_DIR)/platform.tcl,TOP_CLEAN_THREADS)
 
 $(TOP)/7_4_clean.odb: $(TOP_STAMPS)/wires_clean
 	$(call run,env OUT_DIR=$(TOP) THREADS=$(TOP_CLEAN_THREADS) ECO_INPUT=7_4_check ECO_OUTPUT=7_4_clean CLEAN_REPORT=$(TOP)/reports/7_4_check_drc.rpt \
 	  CLEAN_RIP=1 CLEAN_ITERATIONS=20 openroad -no_init -exit $(TOP_DIR)/eco_clean.tcl,$(TOP_LOGS)/7_4_clean.log)
 
-$(TOP_STAMPS)/eco_vt_wires: $(TOP)/7_4_clean.odb FORCE
+$(TOP_STAMPS)/eco_vt_wires: $(TOP)/7_4_clean.odb $(TOP_TREE_VIEWS) FORCE
 	$(call stamp,$< $(TOP_DIR)/eco_vt.tcl $(TOP_DIR)/eco_vt_apply.tcl $(TOP_DIR)/eco_state.tcl $(TOP_TREE_VIEWS) $(COMMON_FILES) $(COMMON_DIR)/sdc.tcl $(TOP_SDC_FILES),)
 
 $(TOP)/7_5_vt.odb: $(TOP_STAMPS)/eco_vt_wires
@@ -325,11 +335,14 @@ $(TOP)/7_5_vt.odb: $(TOP_STAMPS)/eco_vt_wires
 .PHONY: top_final
 top_final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 
-$(TOP_STAMPS)/final: $(TOP)/$(TOP_FINAL_INPUT).odb FORCE
+$(TOP_STAMPS)/final: $(TOP)/$(TOP_FINAL_INPUT).odb $(LANE_LEF) $(LANE)/6_final.gds FORCE
 	$(call stamp,$< $(TOP_DIR)/final.tcl $(TOP_DIR)/eco_state.tcl $(LANE_DIR)/gds.py $(COMMON_DIR)/platform.tcl $(LANE_LEF) $(LANE)/6_final.gds,FLOW_VTS)
 
 $(TOP)/6_final.odb: $(TOP_STAMPS)/final
 	$(call run,env $(top_tree_env) FINAL_INPUT=$(TOP_FINAL_INPUT) openroad -no_init -exit $(TOP_DIR)/final.tcl,$(TOP_LOGS)/6_final.log)
+
+# The final session's other outputs.
+$(TOP)/6_final.v $(TOP)/6_final.def $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb
 	$(call run,$(PYTHON_EXE) $(LANE_DIR)/gds.py --design ifm_top --def $(TOP)/6_final.def --out $@ --vts $(FLOW_VTS) \
@@ -340,7 +353,8 @@ TOP_SIGNOFF := $(BUILD)/signoff/ifm_top
 .PHONY: top_signoff
 top_signoff: $(TOP_SIGNOFF)/report.json $(TOP_SIGNOFF)/verdict
 
-$(TOP_STAMPS)/signoff: $(TOP)/6_final.odb $(TOP)/6_final.gds $(LANE_SIGNOFF)/report.json FORCE
+$(TOP_STAMPS)/signoff: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/1_synth.v $(LANE)/6_final.gds $(LANE_LEF) \
+  $(LANE)/ifm_lane_slow.lib $(LANE)/ifm_lane_typical.lib $(LANE)/ifm_lane_fast.lib $(LANE_SIGNOFF)/report.json FORCE
 	$(call stamp,$< $(TOP)/6_final.gds $(TOP)/1_synth.v $(LANE)/6_final.gds $(LANE_LEF) $(LANE)/ifm_lane_slow.lib $(LANE)/ifm_lane_typical.lib \
 	  $(LANE)/ifm_lane_fast.lib signoff/ifm_top.toml signoff/ifm_top.limits.toml signoff/pending $(TOP_JSON) $(TOP_RTL) \
 	  constraints/ifm_top.func.sdc constraints/ifm_top.shift.sdc constraints/longlife.tcl,)
