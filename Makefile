@@ -27,6 +27,10 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
+# The planted fault for that rule (make ci): a stamp that hashes a build file without depending on it.
+$(BUILD)/planted/stamps/undeclared: FORCE
+	$(call stamp,$(BUILD)/planted/undeclared.v,)
+
 # Each tool run keeps its log, and its time and peak memory beside it.
 run = /usr/bin/time -f '%e s, %M kB' -o $(2).time $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
@@ -96,6 +100,13 @@ floorplan_check = openroad -no_init -exit scripts/check_floorplan.tcl
 
 ci: lane_place lane_lef top_pdn
 	@mkdir -p $(CI)
+	@# A dry run of make signoff on an empty build folder stops on a stamp that hashes a build file
+	@# that it does not depend on, and must stop on the planted one.
+	$(MAKE) --no-print-directory -n signoff BUILD=$(CI)/dry > $(CI)/dry_run.log 2>&1 || { tail -3 $(CI)/dry_run.log; exit 1; }
+	@$(MAKE) --no-print-directory -n $(CI)/dry/planted/stamps/undeclared BUILD=$(CI)/dry > $(CI)/dry_fault.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q 'not among its prerequisites' $(CI)/dry_fault.log; then \
+	  echo "the dry run did not stop on the planted stamp"; cat $(CI)/dry_fault.log; exit 1; \
+	else echo "the dry run stops on the planted stamp, as it must"; fi
 	@# The two levels' function checks run side by side: the mutant draws take most of CI's time.
 	@# The goals wait for a whole run, since the die-area goal needs the final layout.
 	signoff run signoff/ifm_lane.toml --only lock,design,bench,mutants,coverage --out $(CI)/ifm_lane > $(CI)/signoff_lane.log 2>&1 & lane=$$!; \
