@@ -689,3 +689,13 @@ and routing. The commit is the one whose files made the run.
      - router 1 violation (M3 spacing, net17940 against VSS), sign-off DRC and LVS pass; 496 slew pins at SS
      - 133,278 die
      - 9792c81
+   * - `full-01 <full-01-clean-checkout.rst>`_
+     - both
+     - ``make -j3 signoff`` from a clean checkout: the partition to GDS, views and sign-off (SIGNOFF PASS, views equal to the committed ones); the top through the global route with repair, equal to top-30; stopped with the session in the top's detailed route
+     - partition +3.7 (sign-off, func SS); top -6.02 at placement, -83.85 after the global route's repair (estimate)
+     - 0 (partition sign-off)
+     - partition +3.3 FF (sign-off); top -33.16 after the global route's repair (estimate)
+     - top 866 after the tree
+     - partition sign-off DRC and LVS pass; top 76,823 after the router's 0th round, route unfinished
+     - 6,438.5 partition die; 133,278 top die
+     - 322ea20
