@@ -40,6 +40,7 @@ LANE_STAMPS := $(LANE)/stamps
 LANE_LOGS := $(LANE)/logs
 LANE_JSON := designs/ifm_lane.json
 LANE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LANE_JSON)"))["files"]))' 2>/dev/null)
+LANE_BENCH ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LANE_JSON)"))["bench"]["files"]))' 2>/dev/null)
 LANE_SDC ?= constraints/ifm_lane.func.sdc
 LANE_SDC_FILES := $(LANE_SDC) constraints/longlife.tcl /opt/signoff/sdc.tcl
 COMMON_FILES := $(COMMON_DIR)/platform.tcl $(COMMON_DIR)/libraries.tcl
@@ -304,7 +305,7 @@ $(LANE)/ifm_lane_%.lib: $(LANE_STAMPS)/views
 # writes its report, so the rule goes on after a FAIL and keeps the run's last line, its verdict,
 # in the file verdict beside the report. make signoff reads it from there.
 $(LANE_STAMPS)/signoff: $(LANE)/6_final.odb $(LANE)/6_final.gds $(LANE)/1_synth.v FORCE
-	$(call stamp,$< $(LANE)/6_final.gds $(LANE)/1_synth.v signoff/ifm_lane.toml signoff/ifm_lane.limits.toml signoff/pending $(LANE_JSON) $(LANE_RTL) $(LANE_SDC_FILES) constraints/ifm_lane.shift.sdc,)
+	$(call stamp,$< $(LANE)/6_final.gds $(LANE)/1_synth.v signoff/ifm_lane.toml signoff/ifm_lane.limits.toml signoff/pending $(LANE_JSON) $(LANE_RTL) $(LANE_BENCH) rtl/models/fakeregfile_128x64.sv $(LANE_SDC_FILES) constraints/ifm_lane.shift.sdc,)
 
 $(LANE_SIGNOFF)/report.json $(LANE_SIGNOFF)/verdict &: $(LANE_STAMPS)/signoff
 	signoff run signoff/ifm_lane.toml -D build=$(BUILD) --out $(LANE_SIGNOFF) > $(LANE_LOGS)/8_signoff.log 2>&1 || true

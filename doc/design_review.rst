@@ -7,7 +7,7 @@ corners, the clock and power plans, and the design's own hazards. A second
 reading of the plan added rows 14 to 19, and row 20 came later from bench runs
 on seeds other than the sign-off ones. Rows 21 to 25 come from the same kind of
 review of the change to a lower partition and to port pins within the spine's
-height, and rows 26 to 36 from flow runs of both levels. Rows 38 to 41 come
+height, and rows 26 to 36 from flow runs of both levels. Rows 38 to 43 come
 from simulation of the read side of the deskew at the block's ports. Every row below was a fault of the
 plan as written. The fix is in the specification, and the last column names the
 testbench run or flow run that must show it. Runs are those of the top-level
@@ -226,13 +226,18 @@ testbench (see the verification note) unless a flow stage is named.
    * - 41
      - An unused host lane 20 to 50 words later than the used ones set the pace of the read side, so the used lanes' latency rose to 33 to 55 cycles.
      - moderate
-     - Latency recovery waits only for aligned, needed slices; an aligned slice that is not needed and holds no mark when the read side skips leaves by underflow.
+     - Latency recovery waits only for aligned slices that are needed, or retained after a map change (row 43); any other aligned slice that holds no mark when the read side skips leaves by underflow.
      - runs ``unused_late`` and ``skew``
    * - 42
      - A needed lane 100 to 107 words late joined under valid gaps on every lane (8 of 16 cycles) only after two stalls that ended by the timeout, since at half rate its AM came about twice its lateness in cycles after the read side reached the AM word. The two missed stalls then barred it for as long as it stayed locked, and it never joined after the gaps ended.
      - serious
      - A mark that a stall at its AM word would still have waited for, within ``floor(P / 10)`` cycles of the read side reaching that word and while no aligned, needed slice holds 120 words since its mark, clears the count of missed stalls.
      - run ``gap_join``
+   * - 43
+     - A commit that took the latest aligned slice out of the needed set (host lane 6 named by no entry, 40 words behind the others at full rate, P = 1,745), or a withdraw that took out a late lane which had joined for the pending commit, left every remaining needed slice marked long before the read side reached the next AM. The read side then skipped over the removed slice's lead, and every optical lane lost those words, the lanes whose entries had not changed included.
+     - serious
+     - A slice that is aligned when a map change takes it out of the needed set is retained until it leaves alignment or is needed again. It gates no read, but latency recovery waits for its mark. The lanes in use keep its lead as latency beyond 14 cycles, at most the skew range, which the specification states as a miss (Latency recovery).
+     - run ``map_retain``: an applied commit and a withdraw, no word lost on any lane
 
 The budgets recomputed in the first reading held: the partition area and
 aspect, the 3:2 die with 10 um channels, the crossbar hop (about 730 of 941 ps at

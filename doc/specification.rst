@@ -194,13 +194,21 @@ Read enable
 A slice is needed when the active lane map names it or the shadow of a
 pending commit names it, so that the slices a commit waits for can stall the
 read side to join. While neither names a slice, every slice is needed, so that
-the block aligns every lane before its first commit. Only needed slices pace
-the read side. The read side reads
+the block aligns every lane before its first commit. Only needed slices gate
+reads. The read side reads
 a word in every cycle in which every aligned, needed slice has an occupancy of
 at least one and no join stall is in progress. With no aligned, needed slice
 it reads in every cycle. Aligned slices that are not needed are read with the
 others, and one that falls behind the read side leaves by underflow (Leaving
 alignment).
+
+A slice that is aligned when a map change takes it out of the needed set (a
+commit that applies, or a withdraw) is retained. A retained slice gates no
+read and never stalls the read side, but latency recovery waits for its mark
+as for a needed slice (Latency recovery). The read side therefore keeps the
+delay that the slice gave it, and the change costs the lanes whose entries it
+does not change no word. A slice stays retained until it leaves alignment or
+is needed again.
 
 Joining
 ~~~~~~~
@@ -281,13 +289,13 @@ Latency recovery
 ~~~~~~~~~~~~~~~~
 
 Stalls only ever add delay to the read side, so the read side also gives delay
-back. When no join is in progress, every aligned, needed slice has marked the
-coming AM ``k``, and the read side has not yet reached AM word ``k`` (at least
-one word lies before it), the read side skips to AM word ``k``. Each aligned
-slice with a mark reads its marked word in the next read (``dsk_join``), its
-occupancy becomes its words since the mark, and the words in between are not
-read. An aligned slice without a mark, which can only be one that is not
-needed, leaves by underflow.
+back. When no join is in progress, every aligned slice that is needed or
+retained has marked the coming AM ``k``, and the read side has not yet reached
+AM word ``k`` (at least one word lies before it), the read side skips to AM
+word ``k``. Each aligned slice with a mark reads its marked word in the next
+read (``dsk_join``), its occupancy becomes its words since the mark, and the
+words in between are not read. An aligned slice without a mark, which can only
+be one that is neither needed nor retained, leaves by underflow.
 ``GLOBAL.EVENTS[6]`` records a recovery only while a needed slice is aligned.
 
 When a late candidate is waiting at the same time, the skip is deferred. The
@@ -302,7 +310,8 @@ as after a join that ends a stall. That is the least
 delay with which it can mark its AM before the read side reaches it, and it
 gives the latency of 14 cycles. In steady state the latest slice's mark comes
 just as the read side reaches its AM word, so no skip occurs. Every word of
-delay beyond that is given back at the next AM, whatever added it; words that
+delay beyond that is given back at the next AM, whatever added it, except the
+delay that a retained slice holds; words that
 the latest slice wrote after marking AM ``k`` before the skip, as when a stall
 ends after AM word ``k`` was written, are given back at the AM after it. The
 delay comes from:
@@ -320,6 +329,17 @@ adds delay. Each aligned slice moves to its own marked word in the same read,
 so every slice keeps its AM in the read-side AM word. The occupancy after a skip
 is the words since the mark, never more than before the skip, so a skip stays
 within the limit of 120 words and the FIFO margins (Sizes and margins).
+
+A map change that takes the latest aligned slice out of the needed set leaves
+that slice retained, and the latest slice in use is then later than the read
+side needs by the retained slice's lead. Its latency exceeds 14 cycles by that
+lead, at most the skew range of 117 words, for as long as the retained slice
+stays aligned. When it leaves alignment, the next AM gives the delay back by a
+skip, and the words skipped are lost on every lane, as when any latest slice
+leaves. At full rate no read side can give delay back without dropping words,
+so keeping every word across a map change takes precedence over the latency
+limit here. A map in use from bring-up retains no slice, and its latency stays
+14 cycles whatever the lanes that it leaves unused do.
 
 Crossbar and lane map
 ---------------------
@@ -423,7 +443,8 @@ The table is the path of a word through the stages. The latest slice also
 waits in its FIFO for the two words by which its AM mark is delayed, so it is
 read three cycles after its write edge rather than one, and its latency is 14
 cycles. The latency limit is 14 cycles. A symbol sampled at rising edge ``n``
-must leave from rising edge ``n + 13`` at the latest. Throughput is one word a lane
+must leave from rising edge ``n + 13`` at the latest. A map change that retains
+the latest slice adds that slice's lead to it (Latency recovery). Throughput is one word a lane
 every cycle in steady state, 1,700 Gb/s for the block.
 
 Register ring

@@ -4,6 +4,7 @@ TOP_STAMPS := $(TOP)/stamps
 TOP_LOGS := $(TOP)/logs
 TOP_JSON := designs/ifm_top.json
 TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)"))["files"]))' 2>/dev/null)
+TOP_BENCH ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)"))["bench"]["files"]))' 2>/dev/null)
 TOP_SDC ?= constraints/ifm_top.func.sdc
 TOP_SDC_FILES := $(TOP_SDC) constraints/longlife.tcl /opt/signoff/sdc.tcl
 
@@ -356,7 +357,7 @@ top_signoff: $(TOP_SIGNOFF)/report.json $(TOP_SIGNOFF)/verdict
 $(TOP_STAMPS)/signoff: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/1_synth.v $(LANE)/6_final.gds $(LANE_LEF) \
   $(LANE)/ifm_lane_slow.lib $(LANE)/ifm_lane_typical.lib $(LANE)/ifm_lane_fast.lib $(LANE_SIGNOFF)/report.json FORCE
 	$(call stamp,$< $(TOP)/6_final.gds $(TOP)/1_synth.v $(LANE)/6_final.gds $(LANE_LEF) $(LANE)/ifm_lane_slow.lib $(LANE)/ifm_lane_typical.lib \
-	  $(LANE)/ifm_lane_fast.lib signoff/ifm_top.toml signoff/ifm_top.limits.toml signoff/pending $(TOP_JSON) $(TOP_RTL) \
+	  $(LANE)/ifm_lane_fast.lib signoff/ifm_top.toml signoff/ifm_top.limits.toml signoff/pending $(TOP_JSON) $(TOP_RTL) $(TOP_BENCH) rtl/models/fakeregfile_128x64.sv \
 	  constraints/ifm_top.func.sdc constraints/ifm_top.shift.sdc constraints/longlife.tcl,)
 
 # As at the partition, a failed run goes on, and its verdict line goes to verdict beside the report.

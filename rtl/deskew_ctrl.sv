@@ -76,6 +76,7 @@ module deskew_ctrl (
   logic [31:0] since_ok;        // at most 120 words since the mark
   logic [31:0] since_full;      // at least 120 words since the mark
   logic [31:0] live;            // marked since it last left alignment or missed a stall
+  logic [31:0] retained;        // taken out of the needed set while aligned
   logic [31:0] late;            // late candidate that may stall the read side
   logic [6:0]  occupancy [0:31];
   logic [6:0]  since [0:31];
@@ -137,7 +138,7 @@ module deskew_ctrl (
   logic [17:0] stall_tenfold;   // ten times the stall cycles so far
   logic        stall_timeout;
   logic        late_any;        // a late candidate may stall the read side
-  logic        all_marked;      // every aligned, needed slice has marked the coming AM
+  logic        all_marked;      // every aligned, needed or retained slice has marked the coming AM
   logic        first_mark;      // a candidate has marked the coming AM
   logic [17:0] reach_tenfold;   // ten times the cycles since the read side reached its last AM word
   logic        reach_ok;        // a stall begun at that word would still wait
@@ -146,6 +147,7 @@ module deskew_ctrl (
   // READ DECISION
   logic        any_aligned;
   logic        any_needed;      // an aligned slice is needed
+  logic        any_paced;       // an aligned slice is needed or retained
   logic [31:0] blocked;
   logic        any_blocked;
   logic        full;
@@ -167,6 +169,7 @@ module deskew_ctrl (
   assign any_aligned = aligned != 32'd0;
   assign late_any    = late != 32'd0;
   assign any_needed  = (aligned & needed_q) != 32'd0;
+  assign any_paced   = (aligned & (needed_q | retained)) != 32'd0;
   assign blocked     = aligned & needed_q & ~available;
   assign any_blocked = blocked != 32'd0;
   assign full        = (aligned & at_gap_mark) != 32'd0;
@@ -185,13 +188,13 @@ module deskew_ctrl (
   assign read        = !restart && !hold && (!any_blocked || release_gap);
 
   // LATENCY RECOVERY
-  // With every aligned, needed slice marked before the read side reaches the
-  // AM word, this read becomes the AM word's read and the words before it are
-  // left unread, however few. A late candidate still needs its stall before
-  // that read, so then the schedule only moves to the AM word. With no needed
-  // slice aligned, the first mark moves the schedule, so that the first slices
-  // join with the least delay.
-  assign skip_ready = !stall && !stall_done && !skip_pending && !am_now && (any_needed ? all_marked : first_mark);
+  // With every aligned, needed or retained slice marked before the read side
+  // reaches the AM word, this read becomes the AM word's read and the words
+  // before it are left unread, however few. A late candidate still needs its
+  // stall before that read, so then the schedule only moves to the AM word.
+  // With no such slice aligned, the first mark moves the schedule, so that the
+  // first slices join with the least delay.
+  assign skip_ready = !stall && !stall_done && !skip_pending && !am_now && (any_paced ? all_marked : first_mark);
   assign skip       = skip_ready && !late_any;
   assign skip_defer = skip_ready && late_any;
   assign am_word    = am_now || skip;
@@ -213,6 +216,8 @@ module deskew_ctrl (
   logic [31:0] gap;
   logic [31:0] late_next;
   logic [31:0] marked_next;
+  logic [31:0] aligned_next;
+  logic [31:0] retained_next;
 
   for (genvar s = 0; s < 32; s++) begin : g_slice
     logic       write;
@@ -298,6 +303,13 @@ module deskew_ctrl (
     assign misses_next = (join_now[s] || !candidate_q[s] || reach) ? 2'd0 :
                          (miss && misses[s] != 2'd2) ? misses[s] + 2'd1 : misses[s];
 
+    // Retained slices
+    // A map change that takes an aligned slice out of the needed set leaves
+    // its delay with the read side. Recovery then waits for the slice's mark,
+    // since a skip past it would drop words on every lane that still runs.
+    assign aligned_next[s]  = read ? !drop_read && (aligned[s] || join_read) : !drop_idle && aligned[s];
+    assign retained_next[s] = aligned[s] && !needed[s] && (retained[s] || needed_q[s]);
+
     // Late candidates for the stall, exact while reads are held
     assign late_next[s] = !aligned[s] && candidate[s] && needed[s] && live_next && misses_next != 2'd2
                        && !marked_next[s];
@@ -314,17 +326,17 @@ module deskew_ctrl (
         since_full[s]   <= 1'b0;
         marked[s]       <= 1'b0;
         live[s]         <= 1'b0;
+        retained[s]     <= 1'b0;
         late[s]         <= 1'b0;
         misses[s]       <= 2'd0;
       end else begin
+        aligned[s]      <= aligned_next[s];
         if (read) begin
-          aligned[s]     <= !drop_read && (aligned[s] || join_read);
           occupancy[s]   <= occupancy_read;
           available[s]   <= occupancy_read != 7'd0;
           at_gap_mark[s] <= occupancy_read >= GAP_MARK;
           at_limit[s]    <= occupancy_read >= LIMIT;
         end else begin
-          aligned[s]     <= !drop_idle && aligned[s];
           occupancy[s]   <= occupancy_idle;
           available[s]   <= occupancy_idle != 7'd0;
           at_gap_mark[s] <= occupancy_idle >= GAP_MARK;
@@ -335,6 +347,7 @@ module deskew_ctrl (
         since_full[s]   <= since_next >= LIMIT;
         marked[s]       <= !restart && mark_kept;
         live[s]         <= !restart && live_next;
+        retained[s]     <= !restart && retained_next[s] && aligned_next[s];
         late[s]         <= !restart && late_next[s];
         misses[s]       <= restart ? 2'd0 : misses_next;
       end
@@ -429,7 +442,7 @@ module deskew_ctrl (
       all_marked <= 1'b0;
       first_mark <= 1'b0;
     end else begin
-      all_marked <= !am_read && (aligned & needed & ~marked_next) == 32'd0;
+      all_marked <= !am_read && (aligned & (needed | retained_next) & ~marked_next) == 32'd0;
       first_mark <= !am_read && (~aligned & candidate & marked_next) != 32'd0;
     end
   end
