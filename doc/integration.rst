@@ -407,7 +407,12 @@ up as follows:
 
 A later map change is written to the shadow and committed. It applies at the
 next AM word at position 0 once every slice it names is aligned, and can be
-withdrawn with ``CONTROL[1]`` while it waits.
+withdrawn with ``CONTROL[1]`` while it waits. No lane loses a word to the
+change. A change that takes the latest aligned lane out of use keeps that
+lane's lead as extra latency on the lanes in use, up to the skew range of 117
+cycles beyond the 14, until the lane leaves alignment (for example on loss of
+lock). The next AM then gives the delay back by a skip, and the words skipped
+are lost on every lane. A map committed before the lanes align avoids this.
 
 Clock trunks and reserved tracks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

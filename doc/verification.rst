@@ -28,8 +28,8 @@ Bench design
 - ``ifm_checker_pkg``: the cycle checker (rules below) and the figures.
 - ``ifm_tb``: clocks, resets, the host driver, a ring driver that sends six-byte
   frames with one idle cycle between them, a ring monitor that checks every
-  returning frame, register helpers and the nineteen runs: twelve that the
-  design's bench lists, and the seven deskew runs, which both sign-off
+  returning frame, register helpers and the twenty runs: twelve that the
+  design's bench lists, and the eight deskew runs, which both sign-off
   configurations add as an extra bench because a bench may list twelve runs at
   most. They count for mutants and coverage, but not at a release.
 
@@ -97,6 +97,9 @@ Optical side, every cycle from the 32nd cycle of the first reset:
   edge ``m`` counts ``m - n + 1``, less the valid-low cycles of its host lane
   in between (Pipeline and latency). Per cycle, each PCS lane shown takes its
   worst symbol, and the lowest of these (the latest slice) must be at most 14.
+  From a map change that retains the latest aligned slice until that slice
+  leaves alignment, the limit is 14 plus the retained slice's lead over the
+  latest slice in use (Latency recovery).
 - Steady windows. Without valid gaps the read side reads in every cycle, so a
   window has no blank cycle. At its end ``EVENTS[5:0]`` reads as at its start
   and ``STATUS[5:4]`` reads 11: no count moved and every slice that the active
@@ -122,8 +125,16 @@ Optical side, every cycle from the 32nd cycle of the first reset:
   them is dark; the stalls (stretches of cycles with no valid lane once words
   flow) and the longest of them; and the skips with the words that they pass
   over, a skip being a read that jumps forward to an AM word. The runs
-  ``skew``, ``skew_range``, ``quiet_lane``, ``unused_late``, ``rejoin`` and
-  ``gap_join`` check them.
+  ``skew``, ``skew_range``, ``quiet_lane``, ``unused_late``, ``rejoin``,
+  ``gap_join`` and ``map_retain`` check them.
+- Retained slices (``unused_late``, ``map_retain``). From the commit or
+  withdraw that retains a slice, for three AM periods, the read side neither
+  stalls nor skips, no optical lane is dark, ``EVENTS[6:0]`` stays 0, the
+  retained slices stay aligned with ``DROPS`` and ``OVERFLOW`` unchanged, and
+  the latest slice shown reaches the raised limit or one cycle less. When the
+  retained lane stops, its slices leave by underflow and the next AM skips
+  over exactly the retained lead (``EVENTS`` ``42``), after which the limit is
+  14 again.
 
 Ring side:
 
@@ -228,9 +239,19 @@ Readings of the documents
 - A word that is not valid is zero, ``opt_am`` and ``opt_am_slot`` included
   (Egress), with no exception for the first cycles of a core reset.
 - The latency limit is that of the latest slice. A slice that no map names
-  never paces the read side, so the latest used slice keeps the limit, and
-  every steady window is latency-checked, the ``skew`` run's window with the
-  unused latest lane included.
+  holds delay on the read side only while it is retained. A map in use from
+  bring-up retains no slice, so there the latest used slice keeps the limit,
+  and every steady window is latency-checked, the ``skew`` run's window with
+  the unused latest lane included.
+- The lead of a retained slice is counted in read words. A slice word leaves
+  the ingress rotator one host word after the host word that holds its
+  position 0, so the bench takes, for each PCS lane, the host word that
+  carries the index at position 0 of a read word, and the lead is the latest
+  retained lane's word less the latest used lane's. In ``map_retain`` on
+  seeds 1 to 4, the skip that follows when the retained lane stops passes
+  over exactly that many words. The
+  latest slice shown reads 13 or 14 cycles by its rotators alone, so a window
+  that keeps the retained delay reaches the raised limit or one cycle less.
 - A quiet host lane returns with current data, as after a retrain. Valid gaps
   hold every count and the stream.
 - "Without loss" for the seven running lanes means no lost alignment and no
@@ -395,9 +416,13 @@ with the simulated time beside them.
        limit on the used lanes whether host lane 3 aligns or not; a commit
        naming it applies only with it aligned (optical lane 3 stays in service
        across the switch), after one stall of at most its lateness and two
-       cycles; a commit leaving it unused while it is the latest: one skip at
-       the next AM, its slices leave by underflow (``DROPS`` 1 each,
-       ``EVENTS`` ``42``: underflow and recovery, no gap drop)
+       cycles; a commit leaving it unused while it is the latest retains its
+       slices: for three AM periods no stall, skip or dark cycle, ``EVENTS``
+       0, ``ALIGNED`` all ones, ``DROPS`` unchanged, and the used lanes'
+       latency raised by its lead and no more. Then host lane 3 stops: its
+       slices leave by underflow and one skip at the next AM passes over its
+       lead (``DROPS`` 1 more each, ``EVENTS`` ``42``: underflow and recovery,
+       no gap drop), and the latency limit is 14 again
      - not measured
    * - ``+test=rejoin +seed=1``
      - P = 1504, identity map but slices 0 and 2 of optical lane 0 from host
@@ -439,6 +464,21 @@ with the simulated time beside them.
        cycles. Then a steady window, and no new drop or overflow on lane 6.
        Without ``+late_lane`` and ``+late_slice`` the seed picks the lane and
        slice
+     - not measured
+   * - ``+test=map_retain +seed=1``
+     - P = 1745, identity map committed before any slice aligns, random slot
+       offsets, host lane 6 40 words behind the seven level lanes and pacing
+       the read side. A commit moves optical lane 6 to host lane 7's slices,
+       naming host lane 6 nowhere: host lane 6 is retained, with the checks of
+       the ``unused_late`` row for three AM periods, and then stops, which
+       gives its lead back in one skip. After a core reset, optical lanes
+       ``q`` and ``d`` both take host lane ``q + 1``, the map in use from
+       bring-up. Host lane ``q`` runs 20 to 60 words behind and locks without
+       aligning, host lane ``d`` is dead, and a steady window keeps the limit
+       of 14. A commit of the identity map has host lane ``q`` join in one
+       stall of at most its lateness and two cycles and stays pending for
+       host lane ``d``. One AM period later a withdraw retains host lane
+       ``q``, with the same checks for three AM periods
      - not measured
 
 The twelve runs of that sign-off run, with the ``skew`` run as it stood before
@@ -600,17 +640,26 @@ mutants with it yet.
 Open findings
 -------------
 
-The runs ``skew_range``, ``quiet_lane``, ``stale_mark``, ``unused_late`` and ``gap_join``,
-and the part of ``skew`` on the unused latest lane, follow the deskew rules of
-the Regulus-IFM specification (Deskew): only needed slices pace the read side
-and stall it, a late candidate stalls only after a mark since it last left
-alignment or missed a stall and for at most two missed stalls until a mark
-shows it within reach of a stall again, the broadcast
-names the coming AM while no slice is aligned, a stall ends at 120 words, and a
-mark whose lane left 100 idle cycles or more before its three words is
-discarded. With the current RTL all nineteen runs pass (each run alone,
-outside sign-off, and the twelve in ``signoff run signoff/ifm_top.toml --only
-design,bench``). The ``rejoin`` run also passes on seeds 1 to 12.
+The runs ``skew_range``, ``quiet_lane``, ``stale_mark``, ``unused_late``,
+``gap_join`` and ``map_retain``, and the part of ``skew`` on the unused latest
+lane, follow the deskew rules of the Regulus-IFM specification (Deskew): only
+needed slices gate reads and stall the read side, a slice that a commit or a
+withdraw takes out of the needed set while it is aligned is retained and keeps
+its delay on the read side until it leaves alignment, a late candidate stalls
+only after a mark since it last left alignment or missed a stall and for at
+most two missed stalls until a mark shows it within reach of a stall again,
+the broadcast names the coming AM while no slice is aligned, a stall ends at
+120 words, and a mark whose lane left 100 idle cycles or more before its three
+words is discarded. With the current RTL all twenty runs pass, each run alone
+outside sign-off, and ``map_retain`` also on seeds 2 to 4 (RTL of de1d3b4). The
+``rejoin`` run passed on seeds 1 to 12 before the retained slices were added
+and has not been run on other seeds since.
+
+``map_retain`` simulates 23 us and took 17 to 23 s of wall time in those
+runs, which shared the machine with a layout run, so with it the twenty runs
+are likely to exceed the 40 seconds that sign-off asks the bench to stay under
+(gates and mutants repeat them). Its time in a sign-off run has not been
+measured yet.
 
 A checker fault was found while adding the runs and is fixed. A read took a
 commit's old map as confirmed whenever a changed lane was valid on it, even

@@ -23,6 +23,8 @@ package ifm_checker_pkg;
     bit quiet;           // core in reset: no valid word at all
     bit skip_allowed;    // latency recovery may skip to an AM word
     bit latency_check;
+    int latency_extra;   // words of delay that a retained slice holds over the latest slice shown
+    int switch_extra;    // latency_extra from the next switch to a new map on, or -1
     bit may_drop   [LANES];
     bit fault_lane [PCS_LANES];
     bit host_out   [LANES];      // every slice of the host lane is out of alignment
@@ -99,6 +101,8 @@ package ifm_checker_pkg;
       quiet = 0;
       skip_allowed = 1;
       latency_check = 0;
+      latency_extra = 0;
+      switch_extra = -1;
       map_active = '0;
       map_pending = '0;
       map_current = '0;
@@ -186,6 +190,7 @@ package ifm_checker_pkg;
       if (switched) fail("STATUS shows the commit withdrawn, but the output switched to the new map");
       commit_pending = 0;
       commit_due     = 0;
+      switch_extra   = -1;
     endfunction
 
     function void apply_commit(longint at);
@@ -195,12 +200,22 @@ package ifm_checker_pkg;
       switched       = 1;
       switch_index   = at;
       switches++;
+      if (switch_extra >= 0) latency_extra = switch_extra;
+      switch_extra = -1;
+    endfunction
+
+    // A map change that retains the latest aligned slice keeps its delay on
+    // the read side, so the slices shown run that many words behind the limit
+    function int latency_limit();
+      return LATENCY_LIMIT + latency_extra;
     endfunction
 
     // A core reset clears the active map; a commit still requested when it
     // ends applies at once, one resolved before it leaves the map empty
     function void core_reset(bit still_requested);
       known = 0;
+      latency_extra = 0;
+      switch_extra = -1;
       for (int o = 0; o < LANES; o++) in_service[o] = 0;
       if (commit_pending && still_requested) begin
         apply_commit(0);
@@ -491,8 +506,8 @@ package ifm_checker_pkg;
       latency_now = latest;
       if (latency_check && latest >= 0) begin
         if (latest > latency_worst) latency_worst = latest;
-        if (latest > LATENCY_LIMIT)
-          fail($sformatf("latency of the latest slice is %0d cycles, limit %0d", latest, LATENCY_LIMIT));
+        if (latest > latency_limit())
+          fail($sformatf("latency of the latest slice is %0d cycles, limit %0d", latest, latency_limit()));
       end
       if (measuring && host_worst > latency_figure) latency_figure = host_worst;
     endfunction

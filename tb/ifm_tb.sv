@@ -711,6 +711,30 @@ module ifm_tb;
     return int'((ahead - behind + 4) / 5);
   endfunction
 
+  // Words by which the latest slice of the retained host lanes trails the
+  // latest of the used ones on the read side. A slice word leaves the ingress
+  // rotator one host word after the word that holds its position 0, so each
+  // PCS lane counts from the host word that carries the index at position 0
+  // of a read word. All these lanes run at full rate.
+  function automatic int retained_words(logic [7:0] retained, logic [7:0] used);
+    longint arrival;
+    longint latest [2];
+    bit     any    [2];
+    any = '{0, 0};
+    latest = '{0, 0};
+    for (int h = 0; h < LANES; h++)
+      for (int g = 0; g < SLICES; g++) begin
+        arrival = (4 * (scoreboard.last_read + stimulus.delay[h][g]) + g - stimulus.boundary[h]) / 20 -
+                  stimulus.word[h];
+        for (int k = 0; k < 2; k++)
+          if ((k == 0 ? retained[h] : used[h]) && (!any[k] || arrival > latest[k])) begin
+            latest[k] = arrival;
+            any[k]    = 1;
+          end
+      end
+    return int'(latest[0] - latest[1]);
+  endfunction
+
   function automatic void plan_offsets(bit randomize);
     for (int o = 0; o < LANES; o++) slot_offset[o] = randomize ? random.below(20) : 0;
   endfunction
@@ -2429,22 +2453,121 @@ module ifm_tb;
     expect_locked(8'hff);
   endtask
 
-  // Host lane q, 20 to 50 words behind the others, unused: optical lane q
-  // takes host lane q + 1. The used lanes keep the latency limit. A commit
-  // that names host lane q applies only once it has joined, and a commit
-  // that leaves it unused again gives its lateness back at the next AM,
-  // where its slices leave by underflow.
-  task automatic test_unused_late();
-    int          q;
-    int          behind;
-    int          stall;
-    logic [31:0] aligned;
+  // A map change that takes the aligned slices of host lane h, the latest by
+  // words, out of the needed set: a commit of the shadow, or a withdraw of the
+  // pending commit. The slices stay aligned as retained slices and the read
+  // side keeps their delay, so it neither stalls nor skips and every lane
+  // keeps every word. For three AM periods after the change the latency
+  // limit of the lanes shown is raised by those words.
+  task automatic retain_change(string name, int h, int words, bit applied, logic [31:0] aligned);
     longint      stalls;
     longint      blanks;
     longint      skips;
     longint      skipped;
+    longint      switches;
+    longint      dark [LANES];
+    logic [31:0] drops;
+    ring_read(NODE_LANE + h, REG_DROPS, drops);
+    clear_events();
+    stalls   = scoreboard.stalls;
+    blanks   = scoreboard.blanks;
+    skips    = scoreboard.skips;
+    skipped  = scoreboard.skipped;
+    switches = scoreboard.switches;
+    for (int o = 0; o < LANES; o++) dark[o] = scoreboard.dark[o];
+    scoreboard.skip_allowed  = 0;
+    scoreboard.latency_check = 1;
+    scoreboard.latency_worst = 0;
+    if (applied) begin
+      scoreboard.switch_extra = words;
+      commit();
+      wait_resolved(1);
+    end else begin
+      scoreboard.latency_extra = words;
+      withdraw();
+      wait_resolved(0);
+    end
+    note($sformatf("%s: the change is resolved", name));
+    steady(3 * am_cycles(), 8'hff, name);
+
+    $display("RETAIN %s: %0d stalls, %0d skips over %0d words, latest-slice latency at most %0d, limit %0d",
+             name, scoreboard.stalls - stalls, scoreboard.skips - skips, scoreboard.skipped - skipped,
+             scoreboard.latency_worst, scoreboard.latency_limit());
+    if (applied && scoreboard.switches != switches + 1)
+      bench_fail($sformatf("%s: the output switched %0d times, not once", name, scoreboard.switches - switches));
+    if (scoreboard.skips != skips)
+      bench_fail($sformatf("%s: %0d skips over %0d words after the change", name, scoreboard.skips - skips,
+                           scoreboard.skipped - skipped));
+    if (scoreboard.stalls != stalls || scoreboard.blanks != blanks)
+      bench_fail($sformatf("%s: %0d stalls of %0d cycles after the change", name, scoreboard.stalls - stalls,
+                           scoreboard.blanks - blanks));
+    for (int o = 0; o < LANES; o++)
+      if (scoreboard.dark[o] != dark[o])
+        bench_fail($sformatf("%s: optical lane %0d dark in %0d cycles after the change", name, o,
+                             scoreboard.dark[o] - dark[o]));
+    // The latest slice shown sits at 13 or 14 cycles by its rotators alone,
+    // so a window that keeps the retained delay reaches the limit or one less
+    if (scoreboard.latency_worst < scoreboard.latency_limit() - 1)
+      bench_fail($sformatf("%s: latest-slice latency at most %0d cycles with host lane %0d retained, not %0d or %0d",
+                           name, scoreboard.latency_worst, h, scoreboard.latency_limit() - 1,
+                           scoreboard.latency_limit()));
+    expect_register(NODE_GLOBAL, REG_EVENTS, 32'h00, $sformatf("%s: EVENTS", name), 32'h7f);
+    expect_register(NODE_GLOBAL, REG_ALIGNED, aligned, $sformatf("%s: ALIGNED", name));
+    expect_register(NODE_LANE + h, REG_DROPS, drops, $sformatf("%s: LANE[%0d].DROPS", name, h));
+    expect_register(NODE_LANE + h, REG_OVERFLOW, 32'h0, $sformatf("%s: LANE[%0d].OVERFLOW", name, h));
+    expect_active_map();
+  endtask
+
+  // Host lane h, retained, stops: its slices leave by underflow, and the
+  // next AM gives their delay back in one skip over as many words. The lanes
+  // shown are back at the latency limit.
+  task automatic retained_leave(string name, int h, int words, logic [31:0] aligned);
+    longint      distance;
+    longint      skips;
+    longint      skipped;
     longint      limit;
     logic [31:0] drops;
+    ring_read(NODE_LANE + h, REG_DROPS, drops);
+    clear_events();
+    skips   = scoreboard.skips;
+    skipped = scoreboard.skipped;
+
+    // Stop well before the lanes in use mark the coming AM. A slice that
+    // leaves after their marks would split the delay over two skips.
+    do begin
+      @(posedge core_clk);
+      void'(coming_position(distance));
+    end while (distance < words + 40);
+    stimulus.dead[h] = 1;
+    note($sformatf("%s: host lane %0d stops %0d words before the read side's AM word", name, h, distance));
+    limit = core_cycle + 2 * am_cycles();
+    while (scoreboard.skips == skips && core_cycle < limit) @(posedge core_clk);
+    core_cycles(200);
+    scoreboard.latency_extra = 0;
+    $display("RETAIN %s: %0d skips over %0d words", name, scoreboard.skips - skips, scoreboard.skipped - skipped);
+    if (scoreboard.skips - skips != 1 || scoreboard.skipped - skipped != words)
+      bench_fail($sformatf("%s: %0d skips over %0d words after host lane %0d left, not one over %0d", name,
+                           scoreboard.skips - skips, scoreboard.skipped - skipped, h, words));
+    expect_register(NODE_GLOBAL, REG_EVENTS, 32'h42, $sformatf("%s: EVENTS", name), 32'h7f);
+    expect_register(NODE_LANE + h, REG_DROPS, drops + 32'h0101_0101, $sformatf("%s: LANE[%0d].DROPS", name, h));
+    expect_register(NODE_LANE + h, REG_OVERFLOW, 32'h0, $sformatf("%s: LANE[%0d].OVERFLOW", name, h));
+    expect_register(NODE_GLOBAL, REG_ALIGNED, aligned, $sformatf("%s: ALIGNED", name));
+    scoreboard.latency_worst = 0;
+    steady(3 * am_cycles(), 8'hff, name);
+  endtask
+
+  // Host lane q, 20 to 50 words behind the others, unused: optical lane q
+  // takes host lane q + 1. The used lanes keep the latency limit. A commit
+  // that names host lane q applies only once it has joined, and a commit
+  // that leaves it unused again retains its slices until the lane stops.
+  task automatic test_unused_late();
+    int          q;
+    int          behind;
+    int          stall;
+    int          words;
+    logic [31:0] aligned;
+    longint      stalls;
+    longint      blanks;
     q = 3;
     period = 1507;
     plan_lanes(0);
@@ -2490,29 +2613,16 @@ module ifm_tb;
     core_cycles(am_cycles());
     steady(600, 8'hff, $sformatf("host lane %0d in use", q));
 
-    // Unused again while it is the latest: one recovery at the next AM, and
-    // its slices, which hold no mark of that AM, leave by underflow
+    // Unused again while it is the latest: its slices stay aligned as retained
+    // slices, so no lane loses a word. Once host lane q stops, they leave by
+    // underflow and the next AM gives their delay back in one recovery.
     for (int p = 0; p < SLICES; p++) begin
       shadow[q][p].source = 3'(q + 1);
       write_shadow_entry(q, p);
     end
-    ring_read(NODE_LANE + q, REG_DROPS, drops);
-    clear_events();
-    skips   = scoreboard.skips;
-    skipped = scoreboard.skipped;
-    commit();
-    wait_resolved(1);
-    limit = core_cycle + 2 * am_cycles();
-    while (scoreboard.skips == skips && core_cycle < limit) @(posedge core_clk);
-    core_cycles(200);
-    $display("UNUSED again: %0d skips over %0d words", scoreboard.skips - skips, scoreboard.skipped - skipped);
-    if (scoreboard.skips - skips != 1)
-      bench_fail($sformatf("%0d recoveries after host lane %0d became unused, not one", scoreboard.skips - skips, q));
-    expect_register(NODE_GLOBAL, REG_EVENTS, 32'h42, "EVENTS after the recovery past the unused lane", 32'h7f);
-    expect_register(NODE_LANE + q, REG_DROPS, drops + 32'h0101_0101, $sformatf("LANE[%0d].DROPS after the recovery", q));
-    expect_register(NODE_LANE + q, REG_OVERFLOW, 32'h0, $sformatf("LANE[%0d].OVERFLOW after the recovery", q));
-    expect_register(NODE_GLOBAL, REG_ALIGNED, ~(32'hf << (4 * q)), $sformatf("ALIGNED with host lane %0d unused again", q));
-    steady(600, 8'hff, $sformatf("host lane %0d unused again", q));
+    words = retained_words(8'h1 << q, ~(8'h1 << q));
+    retain_change($sformatf("host lane %0d unused again", q), q, words, 1, 32'hffff_ffff);
+    retained_leave($sformatf("host lane %0d retained and stopped", q), q, words, ~(32'hf << (4 * q)));
     expect_active_map();
   endtask
 
@@ -2859,6 +2969,106 @@ module ifm_tb;
     expect_register(NODE_LANE + q, REG_OVERFLOW, 32'h0, $sformatf("LANE[%0d].OVERFLOW after the join", q));
   endtask
 
+  // Map changes that retain the latest aligned slices. First a commit that
+  // moves optical lane 6 from host lane 6, 40 words behind the seven level
+  // lanes, to host lane 7; host lane 6 then stops. After a core reset, host
+  // lanes q and d are unused from bring-up, q late and d dead. A commit that
+  // names both has q join and stays pending for d, and its withdraw then
+  // leaves q retained.
+  task automatic test_map_retain();
+    int          q;
+    int          d;
+    int          behind;
+    int          words;
+    int          stall;
+    logic [7:0]  others;
+    longint      base;
+    longint      stalls;
+    longint      blanks;
+    logic [31:0] status;
+    period = 1745;
+    plan_lanes(0);
+    for (int h = 0; h < LANES; h++) begin
+      lead[h] = (h == 6) ? 0 : 40;
+      stimulus.word[h]     = BASE_WORD + lead[h];
+      stimulus.boundary[h] = random.below(20);
+      for (int g = 0; g < SLICES; g++) stimulus.delay[h][g] = random.below(5);
+    end
+    plan_identity();
+    plan_offsets(1);
+    power_up();
+    bring_up(8'hff, 0);
+    steady(3 * am_cycles(), 8'hff, "host lane 6 40 words behind");
+
+    // COMMIT RETAINING HOST LANE 6
+    for (int p = 0; p < SLICES; p++) begin
+      shadow[6][p].source = 3'd7;
+      write_shadow_entry(6, p);
+    end
+    words = retained_words(8'h40, 8'hbf);
+    note($sformatf("commit of optical lane 6 from host lane 7, host lane 6 %0d words behind", words));
+    retain_change("host lane 6 retained by a commit", 6, words, 1, 32'hffff_ffff);
+    retained_leave("host lane 6 stopped", 6, words, 32'hf0ff_ffff);
+
+    // WITHDRAW RETAINING HOST LANE Q
+    q = random.below(LANES - 1);
+    d = (q + 2 + random.below(LANES - 2)) % LANES;
+    others = ~((8'h1 << q) | (8'h1 << d));
+    for (int h = 0; h < LANES; h++) stimulus.dead[h] = 1;
+    core_reset(CORE_RESET_MIN, 0.27);
+    for (int o = 0; o < LANES; o++)
+      for (int p = 0; p < SLICES; p++) shadow[o][p].source = 3'((o == q || o == d) ? q + 1 : o);
+    write_shadow();
+    commit();
+    wait_resolved(1);
+    behind = random.between(20, 60);
+    base = 0;
+    for (int h = 0; h < LANES; h++) if (stimulus.word[h] > base) base = stimulus.word[h];
+    base += random.below(am_cycles());
+    for (int h = 0; h < LANES; h++) begin
+      lead[h] = (h == q) ? 0 : behind;
+      stimulus.word[h]     = base + lead[h];
+      stimulus.boundary[h] = random.below(20);
+      for (int g = 0; g < SLICES; g++) stimulus.delay[h][g] = random.below(5);
+    end
+    scoreboard.free = 0;
+    for (int h = 0; h < LANES; h++) stimulus.dead[h] = (h == d);
+    note($sformatf("optical lanes %0d and %0d from host lane %0d; host lane %0d %0d words behind, host lane %0d dead",
+                   q, d, q + 1, q, behind, d));
+    wait_aligned(slices_of(others));
+    core_cycles(2 * am_cycles());
+    steady(3 * am_cycles(), 8'hff, $sformatf("host lane %0d late and unused from bring-up", q));
+    expect_register(NODE_GLOBAL, REG_ALIGNED, slices_of(others), $sformatf("ALIGNED with host lane %0d unused", q));
+    expect_register(NODE_LANE + q, REG_LOCK, 32'h0000_000f, $sformatf("LANE[%0d].LOCK, unused", q));
+
+    // The identity map names host lane q, which joins in one stall, and
+    // host lane d, which keeps the commit pending
+    for (int p = 0; p < SLICES; p++) begin
+      shadow[q][p].source = 3'(q);
+      shadow[d][p].source = 3'(d);
+      write_shadow_entry(q, p);
+      write_shadow_entry(d, p);
+    end
+    stall  = words_apart(hosts_index(others, 1), hosts_index(8'h1 << q, 1)) + 2;
+    stalls = scoreboard.stalls;
+    blanks = scoreboard.blanks;
+    commit();
+    wait_aligned(slices_of(8'h1 << q), 10);
+    $display("STALLS while host lane %0d joined: %0d stalls of %0d cycles in all, at most one of %0d",
+             q, scoreboard.stalls - stalls, scoreboard.blanks - blanks, stall);
+    if (scoreboard.stalls - stalls != 1)
+      bench_fail($sformatf("the read side stalled %0d times while host lane %0d joined, not once",
+                           scoreboard.stalls - stalls, q));
+    if (scoreboard.blanks - blanks > stall)
+      bench_fail($sformatf("the read side stalled %0d cycles while host lane %0d joined, more than %0d",
+                           scoreboard.blanks - blanks, q, stall));
+    words = retained_words(8'h1 << q, others);
+    core_cycles(am_cycles());
+    read_status(status);
+    if (!status[0]) bench_fail($sformatf("the commit naming dead host lane %0d ended: STATUS %08h", d, status));
+    retain_change($sformatf("host lane %0d retained by a withdraw", q), q, words, 0, ~slices_of(8'h1 << d));
+  endtask
+
   // RUN
   initial begin : run
     realtime started;
@@ -2942,6 +3152,7 @@ module ifm_tb;
       "rejoin":      test_rejoin();
       "gap_join":    test_gap_join();
       "late_slice":  test_late_slice();
+      "map_retain":  test_map_retain();
       default:       bench_fail($sformatf("unknown test %s", test_name));
     endcase
     ring_drain();
