@@ -655,11 +655,32 @@ outside sign-off, and ``map_retain`` also on seeds 2 to 4 (RTL of de1d3b4). The
 ``rejoin`` run passed on seeds 1 to 12 before the retained slices were added
 and has not been run on other seeds since.
 
-``map_retain`` simulates 23 us and took 17 to 23 s of wall time in those
-runs, which shared the machine with a layout run, so with it the twenty runs
-are likely to exceed the 40 seconds that sign-off asks the bench to stay under
-(gates and mutants repeat them). Its time in a sign-off run has not been
-measured yet.
+``map_retain`` simulates 24 us and took about 3 s of wall time (Verilator at
+its default optimization, each run alone, outside sign-off); its time in a
+sign-off run has not been measured.
+
+The retained-slice checks leave these cases uncovered:
+
+- a map that no longer names only one slice of the latest lane (a lead of one
+  word);
+- a retained slice that is needed again, or that is not the latest;
+- a retained slice that leaves by lock loss or overflow rather than by its
+  lane stopping, and valid gaps on a retained lane;
+- a withdraw followed by its retained lane leaving;
+- an AM at a position other than 0 in ``map_retain`` (P = 1,745 is a multiple
+  of five), which ``unused_late`` (P = 1,507) covers for the commit case.
+
+Mutant 23 of the top's draw in the CI run of 42f82c3 survives every run: it
+inverts ``restart`` in the register of ``retained`` for slice 2 alone (host
+lane 0), so that slice is never retained. No run retains host lane 0 with
+slice 2 as the latest slice, since ``map_retain`` on seed 1 retains host lanes
+6 and 4 and ``unused_late`` host lane 3. A run that retains each slice as the
+latest in turn is still to be written.
+
+The checker does not work out which slices are retained. The run gives it the
+retained lead, computed from the lane plan, and the lower bound on the latency
+while a slice is retained allows one cycle less than the raised limit, so a
+loss of one word shows only through the skip check.
 
 A checker fault was found while adding the runs and is fixed. A read took a
 commit's old map as confirmed whenever a changed lane was valid on it, even

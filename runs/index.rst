@@ -699,3 +699,13 @@ and routing. The commit is the one whose files made the run.
      - partition sign-off DRC and LVS pass; top 76,823 after the router's 0th round, route unfinished
      - 6,438.5 partition die; 133,278 top die
      - 322ea20
+   * - `full-02 <full-02-retained-slices.rst>`_
+     - both
+     - full-01's build folder continued at de1d3b4 with ``make -j3 signoff``: the partition kept by its stamps, its sign-off run again (SIGNOFF FAIL, coverage and mutants, on the bench of de1d3b4); the top from synthesis through the global route with repair; stopped in the top's detailed route
+     - top -5.83 at placement, -23.42 after the tree, -134.23 after the global route's repair (estimate)
+     - -3,289.9 after the global route's repair (estimate)
+     - top -21.48 after the global route's repair (estimate)
+     - top 618 after the tree
+     - top 76,687 after the router's 0th round, route unfinished
+     - 133,278 top die; 39,087 top cells after synthesis
+     - de1d3b4
