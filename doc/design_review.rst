@@ -7,7 +7,7 @@ corners, the clock and power plans, and the design's own hazards. A second
 reading of the plan added rows 14 to 19, and row 20 came later from bench runs
 on seeds other than the sign-off ones. Rows 21 to 25 come from the same kind of
 review of the change to a lower partition and to port pins within the spine's
-height, and rows 26 to 36 from flow runs of both levels. Rows 38 to 43 come
+height, and rows 26 to 36 from flow runs of both levels. Rows 38 to 46 come
 from simulation of the read side of the deskew at the block's ports. Every row below was a fault of the
 plan as written. The fix is in the specification, and the last column names the
 testbench run or flow run that must show it. Runs are those of the top-level
@@ -238,6 +238,21 @@ testbench (see the verification note) unless a flow stage is named.
      - serious
      - A slice that is aligned when a map change takes it out of the needed set is retained until it leaves alignment or is needed again. It gates no read, but latency recovery waits for its mark. The lanes in use keep its lead as latency beyond 14 cycles, at most the skew range, which the specification states as a miss (Latency recovery).
      - run ``map_retain``: an applied commit and a withdraw, no word lost on any lane
+   * - 44
+     - A withdraw that reached the core during a join stall for a late lane that only the pending commit named (host lane 4, 42 words late, P about 1,950) took the lane out of the needed set and so ended the stall at once, after 24 cycles. The lane did not join, so at the next AM the read side skipped over the 24 words that the stall had added, and the six optical lanes that neither map named differently lost them.
+     - serious
+     - A candidate that is late when a stall begins stays late until the stall ends, needed or not, and one that then joins while not needed is retained (Joining, Read enable).
+     - run ``withdraw_stall``
+   * - 45
+     - The first commit made after every lane had aligned, the identity except that optical lane q took host lane q+1, left host lane q (21 to 47 words later than the others) retained, because every slice had been needed before it. The used lanes then ran at 13 cycles plus that lead (46 cycles with 33 words), although no optical lane had carried the delay and the skip could have given it back before the switch.
+     - moderate
+     - Only a slice that the active map or a pending commit names is retained when a change takes it out of the needed set, and the slices that are aligned and not needed when a map switches in while the active map names none. Before the first switch no optical lane is valid, so the skip gives the unused lane's lead back (Read enable, Latency recovery).
+     - run ``first_unused``
+   * - 46
+     - With row 45's fix alone, a first commit that reached the core 3 to 25 cycles before the AM word at position 0 at which it switched, after the named lanes had marked that AM (host lane 4 23 words behind), let the read side skip only the words left before that word. The map switched there, and the next AM skipped the rest while every lane was valid (22, 19, 11 and 1 words lost at 3, 6, 15 and 25 cycles).
+     - serious
+     - Before the first switch, a commit that takes a slice out of the needed set after every remaining slice has marked holds recovery until that AM word is read. A switch there retains the slice, and otherwise the next AM gives the delay back whole (Latency recovery).
+     - run ``first_unused`` with ``+switch_ahead`` of 1, 3, 6, 15, 25 and 35
 
 The budgets recomputed in the first reading held: the partition area and
 aspect, the 3:2 die with 10 um channels, the crossbar hop (about 730 of 941 ps at

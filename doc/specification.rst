@@ -202,13 +202,25 @@ it reads in every cycle. Aligned slices that are not needed are read with the
 others, and one that falls behind the read side leaves by underflow (Leaving
 alignment).
 
-A slice that is aligned when a map change takes it out of the needed set (a
-commit that applies, or a withdraw) is retained. A retained slice gates no
-read and never stalls the read side, but latency recovery waits for its mark
-as for a needed slice (Latency recovery). The read side therefore keeps the
-delay that the slice gave it, and the change costs the lanes whose entries it
-does not change no word. A slice stays retained until it leaves alignment or
-is needed again.
+A slice that is not needed is retained when the read side holds delay for it
+that valid optical words carry:
+
+- a slice that the active map or a pending commit names, when a map change (a
+  commit that applies, or a withdraw) takes it out of the needed set while it
+  is aligned;
+- a slice that is aligned and not needed when a map switches in while the
+  active map names no slice, since the optical lanes that it switches on carry
+  the read side's delay from then on;
+- a slice that joins while not needed in the read that ends a join stall in
+  which it was late (Joining).
+
+A retained slice gates no read and never stalls the read side, but latency
+recovery waits for its mark as for a needed slice (Latency recovery). The read
+side therefore keeps the delay that the slice gave it, and the change costs the
+lanes whose entries it does not change no word. A slice stays retained until it
+leaves alignment or is needed again. Before the first switch no optical lane is
+valid, so the slices that a first commit leaves unnamed are not retained when
+it becomes pending.
 
 Joining
 ~~~~~~~
@@ -232,7 +244,10 @@ mark of AM ``k``.
 - A needed candidate without a mark of AM ``k`` is late. Its AM ``k`` is still
   to come, so it is later than every aligned slice. The read side can stall
   before AM word ``k`` until the slice marks AM ``k``, and the slice then joins
-  in the read that ends the stall.
+  in the read that ends the stall. A candidate that is late when the stall
+  begins stays late until the stall ends, even when a withdraw takes it out of
+  the needed set during the stall, because the lanes that keep running already
+  carry the stall's delay. If it then joins while not needed, it is retained.
 
 A late candidate stalls the read side only if it has marked an AM, any AM,
 since it last left alignment or last missed a stall, and only while it has
@@ -339,7 +354,16 @@ skip, and the words skipped are lost on every lane, as when any latest slice
 leaves. At full rate no read side can give delay back without dropping words,
 so keeping every word across a map change takes precedence over the latency
 limit here. A map in use from bring-up retains no slice, and its latency stays
-14 cycles whatever the lanes that it leaves unused do.
+14 cycles whatever the lanes that it leaves unused do. This holds both for a map
+committed before the lanes align and for a first commit made after every lane
+has aligned: the next AM gives back the lead of the lanes that the first commit
+leaves unnamed by a skip before the switch, while no optical lane is valid.
+A first commit that becomes pending after every slice it names has already
+marked the coming AM could only skip the words left before that AM word, and
+its lanes would carry the rest from the switch. Recovery therefore waits for
+the read of that AM word. If the commit switches there, its lanes keep the
+whole delay as after a later change, the unnamed slices retained; if not, the
+next AM gives the delay back whole before the switch.
 
 Crossbar and lane map
 ---------------------

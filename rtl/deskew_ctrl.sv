@@ -8,6 +8,8 @@ module deskew_ctrl (
   input  logic [31:0] mark_epoch,
   input  logic [31:0] candidate,
   input  logic [31:0] needed,
+  input  logic [31:0] mapped,        // needed because the active map or a pending commit names it
+  input  logic        in_use,        // the active map names a slice, so optical lanes carry words
   output logic        rd_en,
   output logic [31:0] join_slice,
   output logic [31:0] drop,
@@ -69,6 +71,8 @@ module deskew_ctrl (
   // SLICE STATE
   logic [31:0] candidate_q;
   logic [31:0] needed_q;
+  logic [31:0] mapped_q;
+  logic        in_use_q;
   logic [31:0] available;       // occupancy of at least one
   logic [31:0] at_gap_mark;     // occupancy of at least 116
   logic [31:0] at_limit;        // occupancy of at least 120
@@ -76,8 +80,9 @@ module deskew_ctrl (
   logic [31:0] since_ok;        // at most 120 words since the mark
   logic [31:0] since_full;      // at least 120 words since the mark
   logic [31:0] live;            // marked since it last left alignment or missed a stall
-  logic [31:0] retained;        // taken out of the needed set while aligned
+  logic [31:0] retained;        // taken out of the needed set while its delay is carried
   logic [31:0] late;            // late candidate that may stall the read side
+  logic [31:0] waited;          // late in the stall that the read side is in or ends
   logic [6:0]  occupancy [0:31];
   logic [6:0]  since [0:31];
   logic [1:0]  misses [0:31];   // stalls that ended without it
@@ -86,9 +91,13 @@ module deskew_ctrl (
     if (!reset_n) begin
       candidate_q <= 32'd0;
       needed_q    <= 32'd0;
+      mapped_q    <= 32'd0;
+      in_use_q    <= 1'b0;
     end else begin
       candidate_q <= candidate;
       needed_q    <= needed;
+      mapped_q    <= mapped;
+      in_use_q    <= in_use;
     end
   end
 
@@ -139,6 +148,9 @@ module deskew_ctrl (
   logic        stall_timeout;
   logic        late_any;        // a late candidate may stall the read side
   logic        all_marked;      // every aligned, needed or retained slice has marked the coming AM
+  logic        all_marked_in;
+  logic        left_marked;     // before the first switch, a slice left the needed set after the others marked
+  logic        skip_held;
   logic        first_mark;      // a candidate has marked the coming AM
   logic [17:0] reach_tenfold;   // ten times the cycles since the read side reached its last AM word
   logic        reach_ok;        // a stall begun at that word would still wait
@@ -194,7 +206,7 @@ module deskew_ctrl (
   // stall before that read, so then the schedule only moves to the AM word.
   // With no such slice aligned, the first mark moves the schedule, so that the
   // first slices join with the least delay.
-  assign skip_ready = !stall && !stall_done && !skip_pending && !am_now && (any_paced ? all_marked : first_mark);
+  assign skip_ready = !stall && !stall_done && !skip_pending && !am_now && !skip_held && (any_paced ? all_marked : first_mark);
   assign skip       = skip_ready && !late_any;
   assign skip_defer = skip_ready && late_any;
   assign am_word    = am_now || skip;
@@ -304,15 +316,24 @@ module deskew_ctrl (
                          (miss && misses[s] != 2'd2) ? misses[s] + 2'd1 : misses[s];
 
     // Retained slices
-    // A map change that takes an aligned slice out of the needed set leaves
-    // its delay with the read side. Recovery then waits for the slice's mark,
-    // since a skip past it would drop words on every lane that still runs.
+    // A slice whose delay the read side holds for words that optical lanes
+    // carry keeps it when it is not needed. Recovery then waits for the slice's
+    // mark, since a skip past it would drop words on every lane that still
+    // runs. That is an aligned slice that a map named, when a map change takes
+    // it out of the needed set; an aligned slice that is not needed at the
+    // first switch of a map, whose lanes then carry the read side's delay; and
+    // a slice that joins, not needed, at the end of a stall that waited for it.
+    // Before the first switch no optical lane is valid, so the slices that the
+    // first commit leaves unnamed are not retained and recovery gives their
+    // delay back.
     assign aligned_next[s]  = read ? !drop_read && (aligned[s] || join_read) : !drop_idle && aligned[s];
-    assign retained_next[s] = aligned[s] && !needed[s] && (retained[s] || needed_q[s]);
+    assign retained_next[s] = aligned[s] && !needed[s] && (retained[s] || (needed_q[s] && mapped_q[s]) || (in_use && !in_use_q));
 
-    // Late candidates for the stall, exact while reads are held
-    assign late_next[s] = !aligned[s] && candidate[s] && needed[s] && live_next && misses_next != 2'd2
-                       && !marked_next[s];
+    // Late candidates for the stall, exact while reads are held. A late slice
+    // stays late until the stall ends even when a withdraw takes it out of the
+    // needed set, since the running lanes already carry the stall's delay.
+    assign late_next[s] = !aligned[s] && candidate[s] && (needed[s] || (late[s] && (stall || stall_start)))
+                       && live_next && misses_next != 2'd2 && !marked_next[s];
 
     always_ff @(posedge clock) begin
       if (!reset_n) begin
@@ -328,6 +349,7 @@ module deskew_ctrl (
         live[s]         <= 1'b0;
         retained[s]     <= 1'b0;
         late[s]         <= 1'b0;
+        waited[s]       <= 1'b0;
         misses[s]       <= 2'd0;
       end else begin
         aligned[s]      <= aligned_next[s];
@@ -347,8 +369,9 @@ module deskew_ctrl (
         since_full[s]   <= since_next >= LIMIT;
         marked[s]       <= !restart && mark_kept;
         live[s]         <= !restart && live_next;
-        retained[s]     <= !restart && retained_next[s] && aligned_next[s];
+        retained[s]     <= !restart && aligned_next[s] && (retained_next[s] || (join_now[s] && waited[s] && !needed[s]));
         late[s]         <= !restart && late_next[s];
+        waited[s]       <= !restart && !am_read && (waited[s] || (late[s] && (stall || stall_start)));
         misses[s]       <= restart ? 2'd0 : misses_next;
       end
     end
@@ -437,13 +460,32 @@ module deskew_ctrl (
 
   // Recovery condition, taken one cycle ahead since marks and epochs move
   // only with an announcement or an AM word's read
+  assign all_marked_in = (aligned & (needed | retained_next) & ~marked_next) == 32'd0;
+
   always_ff @(posedge clock) begin
     if (!reset_n || restart) begin
       all_marked <= 1'b0;
       first_mark <= 1'b0;
     end else begin
-      all_marked <= !am_read && (aligned & (needed | retained_next) & ~marked_next) == 32'd0;
+      all_marked <= !am_read && all_marked_in;
       first_mark <= !am_read && (~aligned & candidate & marked_next) != 32'd0;
+    end
+  end
+
+  // Held recovery before the first switch
+  // A first commit that takes the latest slice out of the needed set after
+  // the others have marked would let the read side skip only the words left
+  // before the AM word. If the map then switches in that word, its lanes carry
+  // the rest, which the next AM would skip. Recovery therefore waits for the
+  // AM word's read, where the slice is retained at a switch and otherwise
+  // given back whole at the next AM.
+  assign left_marked = !in_use && (aligned & needed_q & ~needed) != 32'd0 && all_marked_in;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n || restart) begin
+      skip_held <= 1'b0;
+    end else begin
+      skip_held <= !am_read && (skip_held || left_marked);
     end
   end
 

@@ -76,6 +76,8 @@ module ifm_top (
   logic [255:0] select_pick;
   logic [159:0] select_lane_num;
   logic [31:0]  needed;
+  logic [31:0]  mapped;
+  logic         in_use;
   logic         named_aligned;
   logic         commit_resolved;
   logic         commit_applied;
@@ -169,6 +171,8 @@ module ifm_top (
     .mark_epoch     (dsk_mark_epoch),
     .candidate      (dsk_candidate),
     .needed         (needed),
+    .mapped         (mapped),
+    .in_use         (in_use),
     .rd_en          (dsk_rd_en),
     .join_slice     (dsk_join),
     .drop           (dsk_drop),
@@ -201,6 +205,8 @@ module ifm_top (
     .select_pick      (select_pick),
     .select_lane_num  (select_lane_num),
     .needed           (needed),
+    .mapped           (mapped),
+    .in_use           (in_use),
     .named_aligned    (named_aligned),
     .commit_resolved  (commit_resolved),
     .commit_applied   (commit_applied)

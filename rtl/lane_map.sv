@@ -16,6 +16,8 @@ module lane_map (
   output logic [255:0] select_pick,
   output logic [159:0] select_lane_num,
   output logic [31:0]  needed,
+  output logic [31:0]  mapped,
+  output logic         in_use,
   output logic         named_aligned,
   output logic         commit_resolved,
   output logic         commit_applied
@@ -120,8 +122,12 @@ module lane_map (
   assign named_aligned = &(aligned | ~used);
 
   // Slices that pace the read side: the active map's and the pending commit's,
-  // or every slice while neither names one
-  assign needed = used | (named_q & {32{pending}}) | {32{used == '0 && !pending}};
+  // or every slice while neither names one. Only the slices that a map names
+  // can be retained when they leave the needed set, and the active map is in
+  // use, its lanes valid, from its first switch on.
+  assign mapped = used | (named_q & {32{pending}});
+  assign in_use = used != '0;
+  assign needed = mapped | {32{used == '0 && !pending}};
 
   // The picks hold between switches instead of decoding the active map again,
   // since the active map changes only when they load. This keeps the decode
