@@ -28,8 +28,8 @@ Bench design
 - ``ifm_checker_pkg``: the cycle checker (rules below) and the figures.
 - ``ifm_tb``: clocks, resets, the host driver, a ring driver that sends six-byte
   frames with one idle cycle between them, a ring monitor that checks every
-  returning frame, register helpers and the twenty runs: twelve that the
-  design's bench lists, and the eight deskew runs, which both sign-off
+  returning frame, register helpers and the twenty-two runs: twelve that the
+  design's bench lists, and the ten deskew runs, which both sign-off
   configurations add as an extra bench because a bench may list twelve runs at
   most. They count for mutants and coverage, but not at a release.
 
@@ -126,8 +126,9 @@ Optical side, every cycle from the 32nd cycle of the first reset:
   flow) and the longest of them; and the skips with the words that they pass
   over, a skip being a read that jumps forward to an AM word. The runs
   ``skew``, ``skew_range``, ``quiet_lane``, ``unused_late``, ``rejoin``,
-  ``gap_join`` and ``map_retain`` check them.
-- Retained slices (``unused_late``, ``map_retain``). From the commit or
+  ``gap_join``, ``map_retain``, ``withdraw_stall`` and ``first_unused`` check
+  them.
+- Retained slices (``unused_late``, ``map_retain``, ``late_slice``). From the commit or
   withdraw that retains a slice, for three AM periods, the read side neither
   stalls nor skips, no optical lane is dark, ``EVENTS[6:0]`` stays 0, the
   retained slices stay aligned with ``DROPS`` and ``OVERFLOW`` unchanged, and
@@ -135,6 +136,44 @@ Optical side, every cycle from the 32nd cycle of the first reset:
   retained lane stops, its slices leave by underflow and the next AM skips
   over exactly the retained lead (``EVENTS`` ``42``), after which the limit is
   14 again.
+- Withdraw in a join stall (``withdraw_stall``). From the commit until three
+  AM periods after the withdraw resolves: one stall, no shorter than the late
+  lane's lateness in words less two and no longer than its lateness and two
+  cycles; no skip; no optical lane dark outside the stall; ``EVENTS[6:0]``
+  0; the late lane aligned (``ALIGNED`` all but the dead lane) with
+  ``DROPS`` unchanged, and the latest slice shown at the limit raised by the
+  late lane's lead or one cycle less. Then the retained lane stops, with the
+  checks of the retained slices above.
+- First commit (``first_unused``). No optical word is valid before the first
+  switch. A first commit that leaves the latest lane unused and reaches the
+  core in the middle of an AM period: from the switch, one switch, every lane
+  in service, no stall or skip, the limit of 14 in every cycle and the latest
+  slice shown at 13 or 14, and the unused lane's slices out by underflow
+  before the switch (``EVENTS`` ``42``, ``DROPS`` 1 each, ``ALIGNED``
+  without them). One that reaches the core a few cycles before the read of
+  its switching AM word: the bench works out from the stimulus whether the
+  commit reaches the needed slices before the used lanes' last mark of that
+  AM counts. Before it, the checks of the first commit above; in the same
+  cycle or after it, the checks of the retained slices above, from the
+  switch. In both, no skip from the switch on.
+- Timed ``CONTROL`` writes (``withdraw_stall``, ``first_unused``). The read
+  side reads an AM word 5 cycles after the latest slice that paces it has
+  captured that AM's word, and the core takes a ``CONTROL`` write 83 or 84
+  cycles after the falling ``ring_clk`` edge at which the ring driver sets
+  its byte 0, both measured at the default clock periods. The bench computes
+  the capture cycle from the stimulus and sends the write at the ring edge
+  nearest to the cycle wanted, less 79 (``CONTROL_REACH``). The ring edges
+  move 1.4 cycles against an AM period of 350 cycles, so ``first_unused``
+  takes, of the next six AMs, the one whose ring edge falls nearest, within
+  0.72 cycles. Which of 83 and 84 follows from where the ring edge falls:
+  the core takes the write in the 84th cycle after the last core edge at
+  least a quarter cycle before it. Over 42 commits on seeds 1 to 3 the step
+  lay between 0.23 and 0.28 cycles, so ``first_unused`` leaves out the AMs
+  whose ring edge falls 0.2 to 0.3 cycles after the core edge. A slice's
+  mark counts for recovery 3 cycles after the slice captures the AM's word,
+  and a commit changes the needed slices 1 cycle after the core takes it.
+  These were measured with signal probes in a scratch build of the bench,
+  which the bench itself does not use.
 
 Ring side:
 
@@ -252,6 +291,23 @@ Readings of the documents
   over exactly that many words. The
   latest slice shown reads 13 or 14 cycles by its rotators alone, so a window
   that keeps the retained delay reaches the raised limit or one cycle less.
+- A withdraw that reaches the core during a join stall for a slice that only
+  the pending commit names ends neither the stall nor the slice's lateness
+  (Joining). The stall ends when the slice marks its AM, which the bench
+  takes as no earlier than its lateness in words less two; on seed 1 of
+  ``withdraw_stall`` it lasts 42 cycles for 42 words, and in ``map_retain``
+  53 cycles for 54 words. The slice joins while not needed and is retained.
+- Before the first switch of a lane map no optical lane is valid, so the
+  first commit costs no word however the read side moves before it. "No word
+  lost" for the first commit counts from the switch. The bench aims the
+  second first commit ``+switch_ahead`` cycles before the core's read of
+  the AM word at which it switches (default 1, and 6 in the sign-off
+  configurations). "After every slice
+  it names has marked" is taken from the cycle in which the commit changes
+  the needed slices: a mark that counts in that same cycle is before it. On
+  seed 1 (host lane 4 23 words behind) aims at up to 25 cycles keep the
+  lead, and from 26 cycles on (there with the ring edge 0.09 cycles early)
+  the skip gives it back before the switch (Open findings).
 - A quiet host lane returns with current data, as after a retrain. Valid gaps
   hold every count and the stream.
 - "Without loss" for the seven running lanes means no lost alignment and no
@@ -462,8 +518,14 @@ with the simulated time beside them.
        5 us with ``ALIGNED`` all ones (optical lane 6 stays in service across
        the switch), after one stall of at most the lane's lateness and two
        cycles. Then a steady window, and no new drop or overflow on lane 6.
-       Without ``+late_lane`` and ``+late_slice`` the seed picks the lane and
-       slice
+       A second commit leaves host lane 6 unused again with its slice 2 the
+       latest aligned slice: host lane 6 is retained, with the checks of the
+       ``unused_late`` row, and then stops. Without ``+late_lane`` and
+       ``+late_slice`` the seed picks the lane and slice
+     - not measured
+   * - ``+test=late_slice +seed=1 +late_lane=0 +late_slice=2``
+     - As above for host lane 0 and its slice 2, behind host lane 1: host lane
+       0 is retained with slice 2 the latest slice
      - not measured
    * - ``+test=map_retain +seed=1``
      - P = 1745, identity map committed before any slice aligns, random slot
@@ -480,6 +542,36 @@ with the simulated time beside them.
        host lane ``d``. One AM period later a withdraw retains host lane
        ``q``, with the same checks for three AM periods
      - not measured
+   * - ``+test=withdraw_stall +seed=1``
+     - P = 1950, identity map but optical lanes 4 and 1 from host lane 5, in
+       use from bring-up. Host lane 4 runs 42 words behind the seven others
+       and locks without aligning, host lane 1 is dead. A commit of the
+       identity map waits for host lane 1 and stalls the read side at the
+       next AM word for host lane 4, and the withdraw, the next ring access,
+       reaches the core during that stall (on seed 1, 21 cycles into it).
+       The stall runs its 42 cycles until host lane 4 joins, the commit ends
+       withdrawn, and host lane 4 is retained: no skip, no lane dark outside
+       the stall, and the latency limit raised by its 42 words for three AM
+       periods. Then it stops, which gives its lead back in one skip. The
+       seed sets the commit's place in the AM period and the withdraw's in
+       the stall (``+withdraw_at``, cycles into the stall)
+     - not measured
+   * - ``+test=first_unused +seed=1 +switch_ahead=6``
+     - P = 1750, identity map but optical lane ``q`` from host lane ``q + 1``
+       (``+unused_lane``, else the seed; 4 on seed 1), host lane ``q`` 21 to
+       47 words behind the seven others. No commit until ``ALIGNED`` reads all
+       ones, and no optical word valid before it. The first commit reaches
+       the core in the middle of an AM period: the read side gives host lane
+       ``q``'s lead back before the switch, and from the switch every lane is
+       in service with no stall or skip at the limit of 14 cycles, host lane
+       ``q`` out by underflow. After a core reset the first commit reaches the
+       core ``+switch_ahead`` cycles (default 1) before the read of the AM
+       word at which it switches. After the used lanes' marks of that AM,
+       host lane ``q`` is retained from the switch, with the checks of the
+       ``unused_late`` row for three AM periods, and then stops, which gives
+       its lead back in one skip. Before them, the checks of the first
+       commit
+     - not measured
 
 The twelve runs of that sign-off run, with the ``skew`` run as it stood before
 the change for the unused latest lane, simulated 274 us and took 9.9 s in all
@@ -487,7 +579,11 @@ the change for the unused latest lane, simulated 274 us and took 9.9 s in all
 and 8 us. The first five took 0.8 to 4.3 s each when run alone outside sign-off
 with the load average near eight, and the seventeen runs before ``gap_join``
 took 32.6 s one after another at that load. ``gap_join`` and ``late_slice``
-took 8.0 and 4.4 s alone in a build without optimisation; no sign-off run has timed the deskew runs. The time follows the machine's load:
+took 8.0 and 4.4 s alone in a build without optimisation; no sign-off run has timed the deskew runs.
+In a build without optimisation (Verilator ``-O0``), seven runs side by side
+with the load average near five took 18.6 s for ``withdraw_stall`` (13 us),
+22.0 s for ``first_unused`` (17 us), 20.2 s for ``late_slice`` (15 us, 9 us
+before its second commit) and 31.3 s for ``map_retain`` (23 us). The time follows the machine's load:
 an earlier run of the twelve, with the load average near ten, took 19.1 s. Plusargs for
 diagnosis: ``+dump`` (registers), ``+trace_from=N +trace_to=M`` (outputs per
 cycle), ``+no_check``.
@@ -650,8 +746,8 @@ only after a mark since it last left alignment or missed a stall and for at
 most two missed stalls until a mark shows it within reach of a stall again,
 the broadcast names the coming AM while no slice is aligned, a stall ends at
 120 words, and a mark whose lane left 100 idle cycles or more before its three
-words is discarded. With the current RTL all twenty runs pass, each run alone
-outside sign-off, and ``map_retain`` also on seeds 2 to 4 (RTL of de1d3b4). The
+words is discarded. With the current RTL the twenty runs before
+``withdraw_stall`` pass, each run alone outside sign-off, and ``map_retain`` also on seeds 2 to 4 (RTL of de1d3b4). The
 ``rejoin`` run passed on seeds 1 to 12 before the retained slices were added
 and has not been run on other seeds since.
 
@@ -670,12 +766,76 @@ The retained-slice checks leave these cases uncovered:
 - an AM at a position other than 0 in ``map_retain`` (P = 1,745 is a multiple
   of five), which ``unused_late`` (P = 1,507) covers for the commit case.
 
-Mutant 23 of the top's draw in the CI run of 42f82c3 survives every run: it
+Mutant 23 of the top's draw in the CI run of 42f82c3 survived every run: it
 inverts ``restart`` in the register of ``retained`` for slice 2 alone (host
-lane 0), so that slice is never retained. No run retains host lane 0 with
-slice 2 as the latest slice, since ``map_retain`` on seed 1 retains host lanes
-6 and 4 and ``unused_late`` host lane 3. A run that retains each slice as the
-latest in turn is still to be written.
+lane 0), so that slice is never retained. ``map_retain`` on seed 1 retains
+host lanes 6 and 4 and ``unused_late`` host lane 3. ``late_slice`` now
+retains its late lane with the late slice the latest aligned slice, and with
+``+late_lane=0 +late_slice=2`` it fails on the mutant (seeds 1 to 3, the
+mutation made by hand on the RTL with the deskew repair below) and passes on
+that RTL. Once the retaining commit applies, host lane 0's other three slices
+have marked the coming AM while slice 2 has not, and the read side skips 3
+words to it: ``read side skipped 3 words to an AM word outside a recovery``,
+slice 2 out by underflow (``DROPS`` ``00010000``, ``EVENTS`` ``42``), and
+when host lane 0 stops the skip passes over 26 words, not 29. ``map_retain``,
+``unused_late`` and ``+late_lane=6`` still pass on it. No sign-off run has
+drawn the top's mutants with the run yet. A run that retains each slice as
+the latest in turn is still to be written.
+
+The deskew repair, in the RTL since ef0548a, follows three rules that the
+runs ``withdraw_stall`` and ``first_unused`` check. A withdraw that meets a join
+stall for a slice that only the pending commit names neither ends nor
+shortens the stall, and the slice that joins at its end is retained. The
+first commit after every slice has aligned, with none before it, gives the
+lead of the lane it leaves unused back before its switch. One that reaches
+the core too close to its switching AM word for a skip keeps the lead
+instead, retained from the switch. On the RTL of aab453d ``withdraw_stall``
+fails on seed 1: the withdraw ends the stall after 25 of its 42 cycles, and
+the next AM skips those 25 words on every lane (``read side skipped 25 words
+to an AM word outside a recovery``); host lane 4 stays out (``ALIGNED``
+``fff0ff0f``). ``first_unused`` fails on its first commit: the latest slice
+shown reads 35 cycles, 13 and host lane 4's 22 words, against the limit of
+14. Its second commit, which keeps the lead on both RTLs, passes. With the
+repair both runs pass on seeds 1 to 5, and ``map_retain``, ``unused_late``,
+``workload`` and ``late_slice`` (``+late_lane=6 +late_slice=2``) on seed 1.
+
+The RTL of ef0548a holds recovery until the AM word's read when the first
+commit comes after the used lanes' marks, and loses no word at any
+``+switch_ahead`` we tried. On seed 1 (host lane 4 23 words behind),
+``+switch_ahead`` 1, 3, 6, 15, 20, 22, 24 and 25 keep the lead, retained
+from the switch (the commit 25 to 1 cycles after the last mark counts), and
+26, 27, 28, 30, 35 and 60 give it back before the switch, host lane 4 out by
+underflow (1 to 35 cycles before). Seeds 2 and 3 keep the lead at the
+default of 1 cycle and at 41 to 43 and 39 to 40, with the commit down to 0
+cycles after the mark on seed 2, and give it back at 44 and 45 and at 41 to
+43. Every one of these runs passes.
+
+Five hand mutants of the repair in ``deskew_ctrl``, each alone on a copy of
+the RTL of ef0548a, were run with ``withdraw_stall``, ``first_unused``
+(default and ``+switch_ahead=6``), ``late_slice`` (``+late_lane=0
++late_slice=2``), ``map_retain`` and ``unused_late``, all on seed 1. Every
+one fails at least one run:
+
+- ``late_next`` without the term that keeps a late slice late through the
+  stall: ``withdraw_stall`` fails. The withdraw ends the stall after 25
+  cycles and the next AM skips them (``read side skipped 25 words to an AM
+  word outside a recovery``).
+- ``retained`` without the term for a slice that joins, not needed, at the
+  end of a stall that waited for it: ``withdraw_stall`` fails. Host lane 4
+  joins unretained and the next AM skips its 42 words, host lane 4 out by
+  underflow.
+- ``retained_next`` without the term for the first switch of a map
+  (``in_use && !in_use_q``): ``first_unused`` fails in both variants. Host
+  lane 4 is not retained from the switch and the next AM skips its 23 words.
+- ``retained_next`` with ``needed_q`` alone in place of ``needed_q &&
+  mapped_q``: ``first_unused`` fails in both variants on its first commit,
+  the latest slice at 35 cycles against the limit of 14.
+- ``skip_ready`` without ``!skip_held``: only ``first_unused`` with
+  ``+switch_ahead=6`` fails. The skip before the switch leaves 19 words,
+  which the next AM skips with every lane valid. At the default of 1 cycle
+  the run passes, so ``first_unused`` catches it only with an aim of a few
+  cycles, and both sign-off configurations list it with
+  ``+switch_ahead=6``.
 
 The checker does not work out which slices are retained. The run gives it the
 retained lead, computed from the lane plan, and the lower bound on the latency

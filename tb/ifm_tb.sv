@@ -45,6 +45,25 @@ module ifm_tb;
   localparam int          CORE_RESET_MIN   = 64;
   localparam int          RING_RESET_MIN   = 16;
   localparam int          CORE_RESET_REACH = 4;
+  localparam real         RING_PHASE       = 3.3137;
+
+  // Core cycles from the falling ring_clk edge at which the ring driver sets
+  // byte 0 of a CONTROL write until the core takes it (83 or 84), less those
+  // from the capture of an AM word by the latest slice that paces the read
+  // side until the read of that AM word (5), at the default clock periods
+  localparam int          CONTROL_REACH    = 79;
+
+  // The core takes a CONTROL write in the 84th cycle after the last core_clk
+  // edge at least TAKE_STEP cycles before the ring edge that sets byte 0. The
+  // step lies between 0.23 and 0.28 cycles at the default clock periods, so
+  // timed writes keep clear of 0.2 to 0.3.
+  localparam int          CONTROL_TAKE     = 84;
+  localparam real         TAKE_STEP        = 0.25;
+
+  // Core cycles from the capture of an AM word by a slice until its mark
+  // counts for recovery (3), less those from the take of a commit until it
+  // changes the needed slices (1)
+  localparam int          MARK_REACH       = 2;
 
   // PLUSARGS
   string test_name;
@@ -187,7 +206,7 @@ module ifm_tb;
   initial begin : ring_clock
     if (!$value$plusargs("ring_period_ns=%f", ring_period)) ring_period = 8.0;
     ring_clk = 0;
-    #(3.3137);
+    #(RING_PHASE);
     forever begin
       #(ring_period / 2.0) ring_clk = 1;
       #(ring_period / 2.0) ring_clk = 0;
@@ -715,16 +734,18 @@ module ifm_tb;
   // latest of the used ones on the read side. A slice word leaves the ingress
   // rotator one host word after the word that holds its position 0, so each
   // PCS lane counts from the host word that carries the index at position 0
-  // of a read word. All these lanes run at full rate.
-  function automatic int retained_words(logic [7:0] retained, logic [7:0] used);
+  // of a read word, by default the last one read. All these lanes run at
+  // full rate.
+  function automatic int retained_words(logic [7:0] retained, logic [7:0] used, longint read = -1);
     longint arrival;
     longint latest [2];
     bit     any    [2];
     any = '{0, 0};
     latest = '{0, 0};
+    if (read < 0) read = scoreboard.last_read;
     for (int h = 0; h < LANES; h++)
       for (int g = 0; g < SLICES; g++) begin
-        arrival = (4 * (scoreboard.last_read + stimulus.delay[h][g]) + g - stimulus.boundary[h]) / 20 -
+        arrival = (4 * (read + stimulus.delay[h][g]) + g - stimulus.boundary[h]) / 20 -
                   stimulus.word[h];
         for (int k = 0; k < 2; k++)
           if ((k == 0 ? retained[h] : used[h]) && (!any[k] || arrival > latest[k])) begin
@@ -813,8 +834,9 @@ module ifm_tb;
   endtask
 
   // Ring-side configuration: lanes, lane map and its commit while no slice
-  // can be aligned, then the AM period
-  task automatic configure(bit slice_lanes_too);
+  // can be aligned, then the AM period. Without commit_too the shadow waits
+  // for a later commit and the active map stays empty.
+  task automatic configure(bit slice_lanes_too, bit commit_too = 1);
     int tag;
     if (period_first) post_write(NODE_GLOBAL, REG_AM_PERIOD, 32'(period));
     for (int h = 0; h < LANES; h++) begin
@@ -827,9 +849,11 @@ module ifm_tb;
       model.slot_offset[h] = slot_offset[h];
     end
     write_shadow();
-    commit();
-    wait_resolved(1);
-    note("commit applied");
+    if (commit_too) begin
+      commit();
+      wait_resolved(1);
+      note("commit applied");
+    end
     if (!period_first) ring_write(NODE_GLOBAL, REG_AM_PERIOD, 32'(period));
   endtask
 
@@ -1077,6 +1101,53 @@ module ifm_tb;
     distance = (a - scoreboard.last_read) / 5;
     return int'(positive_mod(a - scoreboard.last_read, 5));
   endfunction
+
+  // TIMED CONTROL WRITES
+  // A CONTROL write is timed from the host side: the read side reads an AM
+  // word a fixed number of cycles after the latest slice that paces it has
+  // captured that AM's word (CONTROL_REACH).
+
+  // Rising core_clk edge at which core_cycle took a known value
+  real    edge_time;
+  longint edge_cycle;
+
+  task automatic mark_edge();
+    @(posedge core_clk);
+    #(0.2);
+    edge_time  = $realtime - 0.2;
+    edge_cycle = core_cycle;
+  endtask
+
+  // Core cycle at which the latest PCS lane of hosts captures the word that
+  // holds stream index a, every lane of hosts at full rate. Valid in the
+  // cycle of mark_edge, when the coming host word is the one for the next edge.
+  function automatic longint capture_cycle(logic [7:0] hosts, longint a);
+    return edge_cycle + 1 + (a - hosts_index(hosts, 1)) / 5;
+  endfunction
+
+  // Falling ring_clk edge nearest to the rising core_clk edge of cycle at,
+  // and how far from it in core cycles
+  function automatic real ring_edge_near(longint at, output real error);
+    real when;
+    real fall;
+    when  = edge_time + real'(at - edge_cycle) * core_period;
+    fall  = RING_PHASE + ring_period * $floor((when - RING_PHASE) / ring_period + 0.5);
+    error = (fall - when) / core_period;
+    return fall;
+  endfunction
+
+  // Core cycle in which the core takes a CONTROL write with byte 0 set at the
+  // falling ring_clk edge at time fall
+  function automatic longint take_cycle(real fall);
+    return edge_cycle + CONTROL_TAKE + longint'($floor((fall - edge_time) / core_period - TAKE_STEP));
+  endfunction
+
+  // CONTROL write with byte 0 set at the falling ring_clk edge at time fall
+  task automatic control_at(logic [31:0] value, real fall, output int tag);
+    if ($realtime > fall - 0.01) bench_fail($sformatf("CONTROL %0d due at %.3f ns, sent late", value, fall));
+    while ($realtime < fall - ring_period - 0.01) @(negedge ring_clk);
+    ring_post(OP_WRITE, NODE_GLOBAL, REG_CONTROL, value, RESP_DONE, tag);
+  endtask
 
   // TESTS
 
@@ -2901,14 +2972,17 @@ module ifm_tb;
   // Host lane q runs unused behind the others, and the PCS lane of its slice p
   // is 15 to 19 symbols later than the other three, which mark their AMs two
   // words or more before it. A commit that names host lane q therefore needs a
-  // stall that waits for slice p itself. Lane and slice come from +late_lane
-  // and +late_slice, or from the seed.
+  // stall that waits for slice p itself. A second commit leaves host lane q
+  // unused again with slice p the latest aligned slice, which is retained
+  // with the lane until it stops. Lane and slice come from +late_lane and
+  // +late_slice, or from the seed.
   task automatic test_late_slice();
     int          q;
     int          p;
     int          g;
     int          behind;
     int          stall;
+    int          words;
     bit          ended;
     logic [31:0] aligned;
     logic [31:0] drops;
@@ -2967,6 +3041,18 @@ module ifm_tb;
     steady(600, 8'hff, $sformatf("host lane %0d in use", q));
     expect_register(NODE_LANE + q, REG_DROPS, drops, $sformatf("LANE[%0d].DROPS after the join", q));
     expect_register(NODE_LANE + q, REG_OVERFLOW, 32'h0, $sformatf("LANE[%0d].OVERFLOW after the join", q));
+
+    // UNUSED AGAIN, SLICE P THE LATEST
+    // The other three slices of host lane q mark each AM before slice p, so
+    // a recovery that did not wait for slice p would skip over the words
+    // between their marks and its own
+    for (int s = 0; s < SLICES; s++) begin
+      shadow[q][s].source = 3'((q + 1) % LANES);
+      write_shadow_entry(q, s);
+    end
+    words = retained_words(8'h1 << q, ~(8'h1 << q));
+    retain_change($sformatf("host lane %0d unused again, slice %0d the latest", q, p), q, words, 1, 32'hffff_ffff);
+    retained_leave($sformatf("host lane %0d retained and stopped", q), q, words, ~(32'hf << (4 * q)));
   endtask
 
   // Map changes that retain the latest aligned slices. First a commit that
@@ -3069,6 +3155,295 @@ module ifm_tb;
     retain_change($sformatf("host lane %0d retained by a withdraw", q), q, words, 0, ~slices_of(8'h1 << d));
   endtask
 
+  // Host lane q, 42 words behind the others, is unused and host lane d dead
+  // from bring-up: optical lanes q and d take host lane q + 1. A commit of
+  // the identity map waits for host lane d, and the read side stalls at the
+  // next AM word for host lane q. The withdraw that follows in the next ring
+  // access reaches the core during that stall, which must run on until host
+  // lane q marks its AM and joins. The joined lane is retained, so every
+  // lane carries every word after the stall. The withdraw's place in the
+  // stall and the commit's place in the AM period come from the seed, or
+  // +withdraw_at (cycles into the stall).
+  task automatic test_withdraw_stall();
+    int          q;
+    int          d;
+    int          behind;
+    int          stall;
+    int          words;
+    int          into;
+    int          ahead;
+    int          tag;
+    real         commit_edge;
+    real         withdraw_edge;
+    real         error;
+    longint      a;
+    longint      read_at;
+    longint      stalls;
+    longint      blanks;
+    longint      skips;
+    longint      skipped;
+    longint      dark [LANES];
+    logic [7:0]  others;
+    logic [31:0] drops;
+    string       name;
+    q = 4;
+    d = 1;
+    others = ~((8'h1 << q) | (8'h1 << d));
+    period = 1950;
+    behind = 42;
+    plan_lanes(0);
+    for (int h = 0; h < LANES; h++) begin
+      lead[h] = (h == q) ? 0 : behind;
+      stimulus.word[h]     = BASE_WORD + lead[h];
+      stimulus.boundary[h] = random.below(20);
+      for (int g = 0; g < SLICES; g++) stimulus.delay[h][g] = random.below(5);
+    end
+    stimulus.dead[d] = 1;
+    plan_identity();
+    for (int p = 0; p < SLICES; p++) begin
+      shadow[q][p].source = 3'(q + 1);
+      shadow[d][p].source = 3'(q + 1);
+    end
+    plan_offsets(1);
+    power_up();
+    bring_up(others, 0);
+    steady(600, 8'hff, $sformatf("host lane %0d late and unused, host lane %0d dead", q, d));
+    expect_register(NODE_GLOBAL, REG_ALIGNED, slices_of(others), $sformatf("ALIGNED with host lane %0d unused", q));
+    expect_register(NODE_LANE + q, REG_LOCK, 32'h0000_000f, $sformatf("LANE[%0d].LOCK, unused", q));
+
+    // Identity map in the shadow
+    for (int p = 0; p < SLICES; p++) begin
+      shadow[q][p].source = 3'(q);
+      shadow[d][p].source = 3'(d);
+      post_write(NODE_MAP, 4 * (4 * q + p), entry_word(shadow[q][p]));
+      post_write(NODE_MAP, 4 * (4 * d + p), entry_word(shadow[d][p]));
+    end
+    ring_drain();
+    ring_read(NODE_LANE + q, REG_DROPS, drops);
+    clear_events();
+
+    // Commit and withdraw, timed from the AM word of the coming stall. The
+    // commit's snapshot ends before the withdraw is sent, so the withdraw's
+    // own snapshot follows without waiting.
+    stall = words_apart(hosts_index(others, 1), hosts_index(8'h1 << q, 1)) + 2;
+    if (!$value$plusargs("withdraw_at=%d", into)) into = random.between(8, stall - 16);
+    ahead = random.between(150, am_cycles() - 60);
+    mark_edge();
+    a = model.next_am(hosts_index(others, 1) + 5 * (ahead + CONTROL_REACH + 40));
+    read_at       = capture_cycle(others, a);
+    words         = retained_words(8'h1 << q, others, a);
+    withdraw_edge = ring_edge_near(read_at + into - CONTROL_REACH, error);
+    commit_edge   = ring_edge_near(read_at + into - CONTROL_REACH - ahead, error);
+    name = $sformatf("withdraw %0d cycles into the stall for host lane %0d", into, q);
+    note($sformatf("%s: AM of index %0d captured by the used lanes at cycle %0d, commit and withdraw due at cycles %0d and %0d",
+                   name, a, read_at, read_at + into - CONTROL_REACH - ahead, read_at + into - CONTROL_REACH));
+    stalls   = scoreboard.stalls;
+    blanks   = scoreboard.blanks;
+    skips    = scoreboard.skips;
+    skipped  = scoreboard.skipped;
+    for (int o = 0; o < LANES; o++) dark[o] = scoreboard.dark[o];
+    scoreboard.skip_allowed  = 0;
+    scoreboard.latency_check = 1;
+    scoreboard.latency_extra = words;
+    scoreboard.latency_worst = 0;
+    scoreboard.commit_issued(shadow);
+    control_at(32'h1, commit_edge, tag);
+    control_at(32'h2, withdraw_edge, tag);
+    wait_resolved(0);
+    steady(3 * am_cycles(), 8'hff, name);
+
+    // One stall, as long as host lane q's lateness, and no lane dark outside it
+    $display("WITHDRAW %s: %0d stalls of %0d cycles in all, %0d to %0d allowed, %0d skips, latest-slice latency at most %0d, limit %0d",
+             name, scoreboard.stalls - stalls, scoreboard.blanks - blanks, stall - 4, stall,
+             scoreboard.skips - skips, scoreboard.latency_worst, scoreboard.latency_limit());
+    if (scoreboard.stalls - stalls != 1)
+      bench_fail($sformatf("%s: the read side stalled %0d times, not once", name, scoreboard.stalls - stalls));
+    if (scoreboard.blanks - blanks > stall)
+      bench_fail($sformatf("%s: the read side stalled %0d cycles, more than %0d", name, scoreboard.blanks - blanks,
+                           stall));
+    if (scoreboard.blanks - blanks < stall - 4)
+      bench_fail($sformatf("%s: the stall ended after %0d cycles, before host lane %0d could mark its AM (%0d)",
+                           name, scoreboard.blanks - blanks, q, stall - 4));
+    if (scoreboard.skips != skips)
+      bench_fail($sformatf("%s: %0d skips over %0d words after the stall", name, scoreboard.skips - skips,
+                           scoreboard.skipped - skipped));
+    for (int o = 0; o < LANES; o++)
+      if (scoreboard.dark[o] - dark[o] != scoreboard.blanks - blanks)
+        bench_fail($sformatf("%s: optical lane %0d dark in %0d cycles outside the stall", name, o,
+                             scoreboard.dark[o] - dark[o] - (scoreboard.blanks - blanks)));
+    if (scoreboard.latency_worst < scoreboard.latency_limit() - 1)
+      bench_fail($sformatf("%s: latest-slice latency at most %0d cycles with host lane %0d retained, not %0d or %0d",
+                           name, scoreboard.latency_worst, q, scoreboard.latency_limit() - 1,
+                           scoreboard.latency_limit()));
+    expect_register(NODE_GLOBAL, REG_EVENTS, 32'h00, $sformatf("%s: EVENTS", name), 32'h7f);
+    expect_register(NODE_GLOBAL, REG_ALIGNED, ~slices_of(8'h1 << d), $sformatf("%s: ALIGNED", name));
+    expect_register(NODE_LANE + q, REG_DROPS, drops, $sformatf("%s: LANE[%0d].DROPS", name, q));
+    expect_register(NODE_LANE + q, REG_OVERFLOW, 32'h0, $sformatf("%s: LANE[%0d].OVERFLOW", name, q));
+    expect_active_map();
+
+    retained_leave($sformatf("host lane %0d retained at the stall and stopped", q), q, words, slices_of(others));
+  endtask
+
+  // Leads for the first-commit trials: host lane q 21 to 47 words behind
+  // the seven others, from base word on
+  function automatic int plan_first(int q, longint base);
+    int behind;
+    behind = random.between(21, 47);
+    for (int h = 0; h < LANES; h++) begin
+      lead[h] = (h == q) ? 0 : behind;
+      stimulus.word[h]     = base + lead[h];
+      stimulus.boundary[h] = random.below(20);
+      for (int g = 0; g < SLICES; g++) stimulus.delay[h][g] = random.below(5);
+    end
+    return behind;
+  endfunction
+
+  // The first commit since the core reset, of a shadow that leaves host lane
+  // q unused, reaches the core ahead cycles before the read side reads an AM
+  // word at position 0 (P is a multiple of five). With every slice needed
+  // until then, host lane q paces the read side. A commit that comes before
+  // the used lanes have marked that AM lets a skip give back host lane q's
+  // lead before the switch, and the used lanes run at 14 cycles. One that
+  // comes after their marks holds recovery until the AM word is read: the
+  // switch keeps the lead, and host lane q is retained. With timed, the AM
+  // is the one of the next six whose ring edge falls nearest.
+  task automatic first_commit(string name, int q, int ahead, bit timed);
+    int          words;
+    int          tag;
+    real         fall;
+    real         error;
+    real         best;
+    bit          kept;
+    longint      a;
+    longint      chosen;
+    longint      read_at;
+    longint      take;
+    longint      marked;
+    longint      stalls;
+    longint      skips;
+    longint      switches;
+    logic [31:0] drops;
+    ring_read(NODE_LANE + q, REG_DROPS, drops);
+    clear_events();
+
+    // Of the next six AMs, the one with a ring edge nearest to the time and
+    // clear of the take step. An AM period of 350 cycles moves the ring
+    // edges by 1.4 cycles.
+    mark_edge();
+    a = model.next_am(hosts_index(8'h1 << q, 1) + 5 * (ahead + CONTROL_REACH + 40));
+    chosen = a;
+    best   = 1.0e9;
+    for (int k = 0; k < (timed ? 6 : 1); k++) begin
+      void'(ring_edge_near(capture_cycle(8'h1 << q, a) - ahead - CONTROL_REACH, error));
+      if ((error < 0.0 ? -error : error) < best &&
+          !(timed && error > TAKE_STEP - 0.05 && error < TAKE_STEP + 0.05)) begin
+        best   = error < 0.0 ? -error : error;
+        chosen = a;
+      end
+      a = model.next_am(a);
+    end
+    read_at = capture_cycle(8'h1 << q, chosen);
+    fall    = ring_edge_near(read_at - ahead - CONTROL_REACH, error);
+    words   = retained_words(8'h1 << q, ~(8'h1 << q), chosen);
+    take    = take_cycle(fall);
+    marked  = capture_cycle(~(8'h1 << q), chosen) + MARK_REACH;
+    kept    = take >= marked;
+    note($sformatf("%s: commit %0d cycles before the AM word of index %0d (ring edge %.2f cycles off), host lane %0d %0d words later",
+                   name, ahead, chosen, error, q, words));
+    if (kept) note($sformatf("%s: commit taken at cycle %0d, %0d cycles after the used lanes' last mark of that AM: lead kept",
+                             name, take, take - marked));
+    else note($sformatf("%s: commit taken at cycle %0d, %0d cycles before the used lanes' last mark of that AM: lead given back",
+                        name, take, marked - take));
+    if (ahead < 1) bench_fail($sformatf("%s: the commit is due after its AM word", name));
+    if (!timed && kept) bench_fail($sformatf("%s: the commit is due after the used lanes' marks", name));
+
+    stalls   = scoreboard.stalls;
+    skips    = scoreboard.skips;
+    switches = scoreboard.switches;
+    scoreboard.skip_allowed  = 0;
+    scoreboard.latency_check = 1;
+    scoreboard.latency_extra = 0;
+    scoreboard.latency_worst = 0;
+    if (kept) scoreboard.switch_extra = words;
+    scoreboard.commit_issued(shadow);
+    control_at(32'h1, fall, tag);
+    ring_wait(tag);
+    wait_resolved(1);
+    steady(3 * am_cycles(), 8'hff, name);
+
+    $display("FIRST %s: %0d stalls, %0d skips after the switch, latest-slice latency at most %0d, limit %0d",
+             name, scoreboard.stalls - stalls, scoreboard.skips - skips, scoreboard.latency_worst,
+             scoreboard.latency_limit());
+    if (scoreboard.switches != switches + 1)
+      bench_fail($sformatf("%s: the output switched %0d times, not once", name, scoreboard.switches - switches));
+    if (scoreboard.stalls != stalls || scoreboard.skips != skips)
+      bench_fail($sformatf("%s: %0d stalls and %0d skips after the switch", name, scoreboard.stalls - stalls,
+                           scoreboard.skips - skips));
+    if (kept) begin
+      if (scoreboard.latency_worst < scoreboard.latency_limit() - 1)
+        bench_fail($sformatf("%s: latest-slice latency at most %0d cycles, not %0d or %0d: the switch did not keep host lane %0d's lead",
+                             name, scoreboard.latency_worst, scoreboard.latency_limit() - 1,
+                             scoreboard.latency_limit(), q));
+      expect_register(NODE_GLOBAL, REG_EVENTS, 32'h00, $sformatf("%s: EVENTS", name), 32'h7f);
+      expect_register(NODE_GLOBAL, REG_ALIGNED, 32'hffff_ffff, $sformatf("%s: ALIGNED", name));
+      expect_register(NODE_LANE + q, REG_DROPS, drops, $sformatf("%s: LANE[%0d].DROPS", name, q));
+    end else begin
+      // The checker holds the limit of 14 in every cycle; the rotators alone
+      // give the latest slice shown 13 or 14
+      if (scoreboard.latency_worst < LATENCY_LIMIT - 1)
+        bench_fail($sformatf("%s: latest-slice latency at most %0d cycles after the switch, not %0d or %0d", name,
+                             scoreboard.latency_worst, LATENCY_LIMIT - 1, LATENCY_LIMIT));
+      // The skip passes host lane q's slices before they mark the AM
+      expect_register(NODE_GLOBAL, REG_EVENTS, 32'h42, $sformatf("%s: EVENTS", name), 32'h7f);
+      expect_register(NODE_GLOBAL, REG_ALIGNED, ~(32'hf << (4 * q)), $sformatf("%s: ALIGNED", name));
+      expect_register(NODE_LANE + q, REG_DROPS, drops + 32'h0101_0101, $sformatf("%s: LANE[%0d].DROPS", name, q));
+    end
+    expect_register(NODE_LANE + q, REG_OVERFLOW, 32'h0, $sformatf("%s: LANE[%0d].OVERFLOW", name, q));
+    expect_active_map();
+    if (kept) retained_leave($sformatf("%s, host lane %0d stopped", name, q), q, words, ~(32'hf << (4 * q)));
+  endtask
+
+  // No commit until every slice has aligned; then the first commit, of the
+  // identity map except optical lane q from host lane q + 1, leaves host
+  // lane q unused. Once in the middle of an AM period, and after a core
+  // reset once a few cycles before the AM word at which it switches
+  // (+switch_ahead, cycles). Host lane q from +unused_lane, or the seed.
+  task automatic test_first_unused();
+    int     q;
+    int     behind;
+    int     ahead;
+    longint base;
+    if (!$value$plusargs("unused_lane=%d", q)) q = random.below(LANES - 1);
+    period = 1750;
+    plan_lanes(0);
+    behind = plan_first(q, BASE_WORD);
+    plan_identity();
+    for (int p = 0; p < SLICES; p++) shadow[q][p].source = 3'(q + 1);
+    plan_offsets(1);
+    power_up();
+    configure(0, 0);
+    note("configured without a commit");
+    wait_aligned(32'hffff_ffff);
+    core_cycles(am_cycles());
+    if (scoreboard.reads != 0) bench_fail($sformatf("%0d optical words valid before the first commit", scoreboard.reads));
+    ahead = random.between(behind + 20, am_cycles() - 40);
+    first_commit($sformatf("first commit, host lane %0d %0d words behind", q, behind), q, ahead, 0);
+
+    // FIRST COMMIT AT ITS SWITCHING AM WORD
+    for (int h = 0; h < LANES; h++) stimulus.dead[h] = 1;
+    core_reset(CORE_RESET_MIN, 0.27);
+    base = 0;
+    for (int h = 0; h < LANES; h++) if (stimulus.word[h] > base) base = stimulus.word[h];
+    behind = plan_first(q, base + random.below(am_cycles()));
+    scoreboard.free = 0;
+    for (int h = 0; h < LANES; h++) stimulus.dead[h] = 0;
+    wait_aligned(32'hffff_ffff);
+    core_cycles(am_cycles());
+    if (!$value$plusargs("switch_ahead=%d", ahead)) ahead = 1;
+    first_commit($sformatf("first commit after a core reset, %0d cycles before its AM word, host lane %0d %0d words behind",
+                           ahead, q, behind), q, ahead, 1);
+  endtask
+
   // RUN
   initial begin : run
     realtime started;
@@ -3133,27 +3508,29 @@ module ifm_tb;
     join_none
 
     case (test_name)
-      "workload":    test_workload();
-      "gaps":        test_gaps();
-      "period":      test_period();
-      "skew":        test_skew();
-      "ring":        test_ring();
-      "offsets":     test_offsets();
-      "reset_core":  test_reset_core();
-      "reset_ring":  test_reset_ring();
-      "reset_both":  test_reset_both();
-      "reset_sweep": test_reset_sweep();
-      "faults":      test_faults();
-      "retrain":     test_retrain();
-      "skew_range":  test_skew_range();
-      "quiet_lane":  test_quiet_lane();
-      "stale_mark":  test_stale_mark();
-      "unused_late": test_unused_late();
-      "rejoin":      test_rejoin();
-      "gap_join":    test_gap_join();
-      "late_slice":  test_late_slice();
-      "map_retain":  test_map_retain();
-      default:       bench_fail($sformatf("unknown test %s", test_name));
+      "workload":       test_workload();
+      "gaps":           test_gaps();
+      "period":         test_period();
+      "skew":           test_skew();
+      "ring":           test_ring();
+      "offsets":        test_offsets();
+      "reset_core":     test_reset_core();
+      "reset_ring":     test_reset_ring();
+      "reset_both":     test_reset_both();
+      "reset_sweep":    test_reset_sweep();
+      "faults":         test_faults();
+      "retrain":        test_retrain();
+      "skew_range":     test_skew_range();
+      "quiet_lane":     test_quiet_lane();
+      "stale_mark":     test_stale_mark();
+      "unused_late":    test_unused_late();
+      "rejoin":         test_rejoin();
+      "gap_join":       test_gap_join();
+      "late_slice":     test_late_slice();
+      "map_retain":     test_map_retain();
+      "withdraw_stall": test_withdraw_stall();
+      "first_unused":   test_first_unused();
+      default:          bench_fail($sformatf("unknown test %s", test_name));
     endcase
     ring_drain();
     if (dump) dump_registers("end");
