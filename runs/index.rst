@@ -709,3 +709,13 @@ and routing. The commit is the one whose files made the run.
      - top 76,687 after the router's 0th round, route unfinished
      - 133,278 top die; 39,087 top cells after synthesis
      - de1d3b4
+   * - `full-03 <full-03-withdraw-and-first-commit.rst>`_
+     - both
+     - ``make -j3 lane`` from a clean checkout of aab453d on a new machine, then ``make -j3 signoff`` in the same folder at d13dec7: the partition to GDS, views (equal to the committed ones) and sign-off (SIGNOFF PASS); the top from synthesis through the global route with repair; the top's detailed route running at landing
+     - partition +3.7 (sign-off); top -6.49 at placement, -17.07 after the tree, -115.55 after the global route's repair (estimate)
+     - top -6,089.6 after the global route's repair (estimate)
+     - partition +3.3 FF (sign-off); top -35.07 after the global route's repair (estimate)
+     - top 1,091 after the tree
+     - partition sign-off DRC and LVS pass; top route unfinished
+     - 6,438.5 partition die; 133,278 top die; 39,448 top cells after synthesis
+     - d13dec7
