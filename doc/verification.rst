@@ -527,6 +527,10 @@ with the simulated time beside them.
      - As above for host lane 0 and its slice 2, behind host lane 1: host lane
        0 is retained with slice 2 the latest slice
      - not measured
+   * - ``+test=late_slice +seed=1 +late_lane=1 +late_slice=2``
+     - As above for host lane 1 and its slice 2 (slice 6 of the top), behind
+       host lane 2
+     - not measured
    * - ``+test=map_retain +seed=1``
      - P = 1745, identity map committed before any slice aligns, random slot
        offsets, host lane 6 40 words behind the seven level lanes and pacing
@@ -555,6 +559,15 @@ with the simulated time beside them.
        periods. Then it stops, which gives its lead back in one skip. The
        seed sets the commit's place in the AM period and the withdraw's in
        the stall (``+withdraw_at``, cycles into the stall)
+     - not measured
+   * - ``+test=withdraw_stall +seed=1 +start_lane=3``
+     - As above with host lane 3 the dead lane. While host lane 4 is retained,
+       host lane 3 starts 21 words behind the used lanes, halfway to host
+       lane 4, and its slices join on time while not needed: no stall or
+       skip, ``ALIGNED`` all ones. They are not retained, so when host lane 4
+       stops the skip still passes over its whole lead, and host lane 3's
+       slices, which have not marked that AM, leave by underflow (``DROPS``
+       one more each)
      - not measured
    * - ``+test=first_unused +seed=1 +switch_ahead=6``
      - P = 1750, identity map but optical lane ``q`` from host lane ``q + 1``
@@ -781,6 +794,31 @@ when host lane 0 stops the skip passes over 26 words, not 29. ``map_retain``,
 ``unused_late`` and ``+late_lane=6`` still pass on it. No sign-off run has
 drawn the top's mutants with the run yet. A run that retains each slice as
 the latest in turn is still to be written.
+
+Two mutants of ``deskew_ctrl`` survived every run of both sign-off
+configurations on the RTL of d13dec7. Each was made by hand on a copy of that
+RTL and run on seed 1:
+
+- ``restart`` inverted in the register of ``retained`` for slice 6 alone
+  (host lane 1, slice 2), which is then never retained. ``late_slice`` with
+  ``+late_lane=1 +late_slice=2`` fails on it as on mutant 23: once the
+  retaining commit applies, the read side skips 3 words to slice 6's AM
+  (``read side skipped 3 words to an AM word outside a recovery``), slice 6
+  out by underflow (``ALIGNED`` ``ffffffbf``, ``DROPS`` ``00010000``), and
+  when host lane 1 stops the skip passes over 25 words, not 28.
+- The stall term of ``waited`` inverted for slice 13 alone (host lane 3,
+  slice 1), which then counts as waited for outside any stall and is
+  retained when it joins on time while not needed. ``withdraw_stall`` with
+  ``+start_lane=3`` fails on it: recovery waits for slice 13's mark, so when
+  host lane 4 stops the skip passes over 21 words, not 42, host lane 3 stays
+  aligned (``ALIGNED`` ``fff0ffff``, ``DROPS`` unchanged) and the latest
+  slice reads 34 cycles against the limit of 14.
+
+Both runs pass on the RTL of d13dec7 (15 and 14 us), as do
+``withdraw_stall``, ``first_unused`` (``+switch_ahead=6``), ``map_retain``,
+``unused_late``, ``workload`` and ``late_slice`` (``+late_lane=0`` and
+``+late_lane=6``, ``+late_slice=2``) on seed 1. Both sign-off
+configurations list the two variants.
 
 The deskew repair, in the RTL since ef0548a, follows three rules that the
 runs ``withdraw_stall`` and ``first_unused`` check. A withdraw that meets a join

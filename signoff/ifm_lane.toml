@@ -29,7 +29,8 @@ files = ["rtl/sync_bit.sv", "rtl/sync_reset.sv", "rtl/deskew_ctrl.sv", "rtl/even
 plusargs = ["+test=skew_range +seed=1", "+test=quiet_lane +seed=1", "+test=stale_mark +seed=1", "+test=unused_late +seed=1",
   "+test=rejoin +seed=1", "+test=gap_join +seed=1", "+test=late_slice +seed=1 +late_lane=6 +late_slice=2",
   "+test=map_retain +seed=1", "+test=withdraw_stall +seed=1", "+test=first_unused +seed=1 +switch_ahead=6",
-  "+test=late_slice +seed=1 +late_lane=0 +late_slice=2"]
+  "+test=late_slice +seed=1 +late_lane=0 +late_slice=2", "+test=late_slice +seed=1 +late_lane=1 +late_slice=2",
+  "+test=withdraw_stall +seed=1 +start_lane=3"]
 
 [[macro]]
 name = "fakeregfile_128x64"

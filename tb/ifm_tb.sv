@@ -3163,7 +3163,8 @@ module ifm_tb;
   // lane q marks its AM and joins. The joined lane is retained, so every
   // lane carries every word after the stall. The withdraw's place in the
   // stall and the commit's place in the AM period come from the seed, or
-  // +withdraw_at (cycles into the stall).
+  // +withdraw_at (cycles into the stall). With +start_lane, host lane d is
+  // that lane and starts, unused, before host lane q stops.
   task automatic test_withdraw_stall();
     int          q;
     int          d;
@@ -3185,9 +3186,14 @@ module ifm_tb;
     longint      dark [LANES];
     logic [7:0]  others;
     logic [31:0] drops;
+    logic [31:0] started;
     string       name;
     q = 4;
-    d = 1;
+    if (!$value$plusargs("start_lane=%d", d)) d = 1;
+    if (d == q || d == q + 1 || d < 0 || d >= LANES) begin
+      bench_fail($sformatf("host lane %0d cannot be the dead lane", d));
+      return;
+    end
     others = ~((8'h1 << q) | (8'h1 << d));
     period = 1950;
     behind = 42;
@@ -3281,7 +3287,30 @@ module ifm_tb;
     expect_register(NODE_LANE + q, REG_OVERFLOW, 32'h0, $sformatf("%s: LANE[%0d].OVERFLOW", name, q));
     expect_active_map();
 
+    // HOST LANE D STARTS, UNUSED
+    // Halfway between the used lanes and host lane q: its slices join on
+    // time while not needed, outside a join stall, and are not retained
+    // (Read enable). The skip after host lane q stops passes them before
+    // they mark that AM, and gives back host lane q's whole lead.
+    if ($test$plusargs("start_lane")) begin
+      stimulus.step(d, -(behind / 2));
+      lead[d] -= behind / 2;
+      ring_read(NODE_LANE + d, REG_DROPS, started);
+      stalls = scoreboard.stalls;
+      skips  = scoreboard.skips;
+      stimulus.dead[d] = 0;
+      note($sformatf("host lane %0d starts unused, %0d words behind the used lanes", d, behind / 2));
+      wait_aligned(slices_of(8'h1 << d), 20);
+      core_cycles(am_cycles());
+      if (scoreboard.stalls != stalls || scoreboard.skips != skips)
+        bench_fail($sformatf("%0d stalls and %0d skips while unused host lane %0d joined", scoreboard.stalls - stalls,
+                             scoreboard.skips - skips, d));
+      expect_register(NODE_GLOBAL, REG_ALIGNED, 32'hffff_ffff, $sformatf("ALIGNED with host lane %0d started", d));
+    end
+
     retained_leave($sformatf("host lane %0d retained at the stall and stopped", q), q, words, slices_of(others));
+    if ($test$plusargs("start_lane"))
+      expect_register(NODE_LANE + d, REG_DROPS, started + 32'h0101_0101, $sformatf("LANE[%0d].DROPS, unused", d));
   endtask
 
   // Leads for the first-commit trials: host lane q 21 to 47 words behind
