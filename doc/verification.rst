@@ -917,6 +917,18 @@ latest slice from 12 to 14 cycles.
 
 Weak spots that stay:
 
+- A join stall that ends without its candidate, by the timeout or at 120
+  words, adds delay that the running lanes carry, and the next AM gives it
+  back by a skip, so those lanes lose one word for each cycle of the stall
+  (specification, Joining). A pending commit that names a lane beyond the
+  skew range therefore costs the lanes that it does not change words. This
+  was found by reading the RTL and the specification; no run measures it.
+- Before the first switch, a needed slice that leaves alignment after the
+  other slices have marked the coming AM lets the read side skip only the
+  words left before that AM word. If a first commit switches in that word,
+  its lanes carry the rest, which the next AM skips. Held recovery covers
+  only a slice that the commit takes out of the needed set. This was found
+  by reasoning; no run makes it.
 - The partition's mutants are caught 26 of 30 (bar 85%) only with the
   extra bench. The twelve runs of the design's bench, which alone count at a
   release, catch 23 (76.7%), and no run can be added to that list. The

@@ -39,8 +39,11 @@ former survivor 23. CI of d13dec7 passed in 44 minutes: bench 16 of 16 at
 the top and 15 of 15 at the partition, coverage, and mutants (top 28 of 30,
 18 of 20 in control logic with the extra bench, 83.3% and 90% by the design's
 own bench alone; partition 76.7% and 80% by the design's own bench alone).
-Two of the top's survivors are in the new logic (the ``waited`` bit of slice
-13 and the ``retained`` bit of slice 6); see the verification note.
+Two of the top's survivors were in the new logic (the ``waited`` bit of
+slice 13 and the ``retained`` bit of slice 6). The bench of 04e1895 kills
+both, and its CI passed in 42 minutes: top mutants 30 of 30 and 18 of 20 in
+control logic with the extra bench (83.3% and 90% by the design's own bench
+alone), partition unchanged.
 
 Results
 -------
@@ -71,7 +74,7 @@ Results
      - overflow 1,091, 927 of it on M5 (full-02 618); before repair -18.16 ps at SS and -32.98 ps hold; 700 slew buffers on 863 nets, 10 cells resized, 1,637 hold buffers; after repair -115.55 ps, TNS -6,089.6 ps, hold -35.07 ps (full-02 -134.23, -3,289.9 and -21.48 ps)
    * - top detailed route (12 threads)
      - started about 03:10 UTC
-     - running when this record was written; no routed figure
+     - 76,672 violations after the 0th round (full-02 76,687), 18,108 after the 1st; in its 2nd round at landing, so no routed figure
 
 The worst path after the global route's repair runs, as in full-02, from a
 partition's crossbar output (``u_lane3``) to the crossbar register
