@@ -413,9 +413,10 @@ lane's lead as extra latency on the lanes in use, up to the skew range of 117
 cycles beyond the 14, until the lane leaves alignment (for example on loss of
 lock). The next AM then gives the delay back by a skip, and the words skipped
 are lost on every lane. A map committed before the lanes align, or a first
-commit made after they have aligned, avoids this, unless that first commit
-reaches the core after the lanes it names have marked the AM word at which it
-switches, at most the skew range of 117 cycles before that word.
+commit made after they have aligned, avoids this. Where a lane that such a
+commit leaves unused has set the timing of the AM word at which it would
+switch, the switch waits for a later AM word at position 0, so that the
+unused lane's lead is given back first.
 
 Clock trunks and reserved tracks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -212,15 +212,15 @@ that valid optical words carry:
   active map names no slice, since the optical lanes that it switches on carry
   the read side's delay from then on;
 - a slice that joins while not needed in the read that ends a join stall in
-  which it was late (Joining).
+  which it was late (Joining), while the active map is in use.
 
 A retained slice gates no read and never stalls the read side, but latency
 recovery waits for its mark as for a needed slice (Latency recovery). The read
 side therefore keeps the delay that the slice gave it, and the change costs the
 lanes whose entries it does not change no word. A slice stays retained until it
 leaves alignment or is needed again. Before the first switch no optical lane is
-valid, so the slices that a first commit leaves unnamed are not retained when
-it becomes pending.
+valid, so the slices that a first commit leaves unnamed are not retained, when
+it becomes pending or when they join after a stall that waited for them.
 
 Joining
 ~~~~~~~
@@ -361,9 +361,12 @@ leaves unnamed by a skip before the switch, while no optical lane is valid.
 A first commit that becomes pending after every slice it names has already
 marked the coming AM could only skip the words left before that AM word, and
 its lanes would carry the rest from the switch. Recovery therefore waits for
-the read of that AM word. If the commit switches there, its lanes keep the
-whole delay as after a later change, the unnamed slices retained; if not, the
-next AM gives the delay back whole before the switch.
+the read of that AM word, and the commit does not switch there. Nor does a
+first commit switch at an AM word whose read a slice that it leaves unnamed
+has timed: a slice that was aligned or joined in that read and was needed,
+retained or waited for by a stall. The commit then switches at the next AM
+word at position 0, and the skip before that word gives the unnamed slices'
+lead back.
 
 Crossbar and lane map
 ---------------------
@@ -383,7 +386,10 @@ periods. Every symbol of that AM word belongs to the new AM period, so no
 symbol of the old period follows the new map.
 
 A commit waits until every slice named by the shadow is aligned and an AM word
-at position 0 is read. While no slice is aligned a commit applies at once. While
+at position 0 is read. A first commit, made while the active map names no
+slice, also passes over an AM word that a slice it leaves unnamed has timed or
+at which recovery was held (Latency recovery), which delays its switch by at
+most five AM periods. While no slice is aligned a commit applies at once. While
 a commit is pending the shadow refuses writes, counts them in
 ``GLOBAL.REFUSED``, and ``STATUS[0]`` shows it. A withdraw
 (``CONTROL[1]``) ends a pending commit without applying it. Each commit ends as

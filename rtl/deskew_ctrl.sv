@@ -21,6 +21,8 @@ module deskew_ctrl (
   output logic        xbar_am_word,
   output logic [2:0]  xbar_am_pos,
   output logic        xbar_am_zero_next, // AM word at position 0 at the crossbar in the next cycle
+  output logic [31:0] am_timed,      // slices that timed the last AM word's read
+  output logic        am_held,       // recovery was held at that read
   output logic [31:0] overflow_event,
   output logic [31:0] underflow_event,
   output logic [31:0] gap_event,
@@ -324,8 +326,8 @@ module deskew_ctrl (
     // first switch of a map, whose lanes then carry the read side's delay; and
     // a slice that joins, not needed, at the end of a stall that waited for it.
     // Before the first switch no optical lane is valid, so the slices that the
-    // first commit leaves unnamed are not retained and recovery gives their
-    // delay back.
+    // first commit leaves unnamed are not retained, also after a stall that
+    // waited for them, and recovery gives their delay back.
     assign aligned_next[s]  = read ? !drop_read && (aligned[s] || join_read) : !drop_idle && aligned[s];
     assign retained_next[s] = aligned[s] && !needed[s] && (retained[s] || (needed_q[s] && mapped_q[s]) || (in_use && !in_use_q));
 
@@ -369,7 +371,7 @@ module deskew_ctrl (
         since_full[s]   <= since_next >= LIMIT;
         marked[s]       <= !restart && mark_kept;
         live[s]         <= !restart && live_next;
-        retained[s]     <= !restart && aligned_next[s] && (retained_next[s] || (join_now[s] && waited[s] && !needed[s]));
+        retained[s]     <= !restart && aligned_next[s] && (retained_next[s] || (in_use && join_now[s] && waited[s] && !needed[s]));
         late[s]         <= !restart && late_next[s];
         waited[s]       <= !restart && !am_read && (waited[s] || (late[s] && (stall || stall_start)));
         misses[s]       <= restart ? 2'd0 : misses_next;
@@ -486,6 +488,21 @@ module deskew_ctrl (
       skip_held <= 1'b0;
     end else begin
       skip_held <= !am_read && (skip_held || left_marked);
+    end
+  end
+
+  // TIMING OF THE AM WORD
+  // The slices whose marks or stall set the time of an AM word's read, and
+  // whether recovery was held there. A first commit does not switch in a word
+  // that a slice it leaves unnamed has timed, since its lanes would then carry
+  // that slice's lead.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      am_timed <= 32'd0;
+      am_held  <= 1'b0;
+    end else if (am_read) begin
+      am_timed <= (aligned | join_now) & (needed_q | retained | waited);
+      am_held  <= skip_held;
     end
   end
 

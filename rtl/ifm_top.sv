@@ -78,6 +78,8 @@ module ifm_top (
   logic [31:0]  needed;
   logic [31:0]  mapped;
   logic         in_use;
+  logic [31:0]  am_timed;
+  logic         am_held;
   logic         named_aligned;
   logic         commit_resolved;
   logic         commit_applied;
@@ -184,6 +186,8 @@ module ifm_top (
     .xbar_am_word   (read_am_word),
     .xbar_am_pos    (read_am_pos),
     .xbar_am_zero_next(read_am_zero_next),
+    .am_timed       (am_timed),
+    .am_held        (am_held),
     .overflow_event (overflow_event),
     .underflow_event(underflow_event),
     .gap_event      (gap_event),
@@ -201,6 +205,8 @@ module ifm_top (
     .aligned          (aligned),
     .reading          (reading),
     .next_am_zero     (read_am_zero_next),
+    .am_timed         (am_timed),
+    .am_held          (am_held),
     .active_map       (active_map),
     .select_pick      (select_pick),
     .select_lane_num  (select_lane_num),

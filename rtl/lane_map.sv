@@ -11,6 +11,8 @@ module lane_map (
   input  logic [31:0]  aligned,
   input  logic         reading,
   input  logic         next_am_zero,
+  input  logic [31:0]  am_timed,
+  input  logic         am_held,
 
   output logic [287:0] active_map,
   output logic [255:0] select_pick,
@@ -48,6 +50,7 @@ module lane_map (
   logic         withdraw_requested;
   logic         pending;
   logic         switch_next;
+  logic         first_blocked;
   logic         switch_word;
   logic [7:0]   lane_switch;
   logic         apply;
@@ -82,7 +85,21 @@ module lane_map (
     end
   end
 
-  assign switch_next = pending & ~apply & ~withdraw & (&(aligned | ~named_q)) & commit_request & next_am_zero;
+  // First switch
+  // Into an empty active map, a commit passes over an AM word whose read a
+  // slice that it leaves unnamed has timed, or where recovery was held, and
+  // switches at the next AM word at position 0, by when recovery has given
+  // that slice's lead back. Registered from the shadow one cycle ahead, as
+  // named_q is, to keep it off the switch's late select.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      first_blocked <= 1'b0;
+    end else begin
+      first_blocked <= used == '0 && (am_held || (am_timed & ~named) != '0);
+    end
+  end
+
+  assign switch_next = pending & ~apply & ~withdraw & ~first_blocked & (&(aligned | ~named_q)) & commit_request & next_am_zero;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
