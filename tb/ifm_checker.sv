@@ -38,6 +38,7 @@ package ifm_checker_pkg;
     bit        commit_due;
     bit        switched;
     longint    switch_index;
+    longint    switch_cycle;    // cycle of the first read shown on the new map
     longint    old_confirmed;
     int        switches;
 
@@ -111,6 +112,7 @@ package ifm_checker_pkg;
       commit_due = 0;
       switched = 0;
       switch_index = 0;
+      switch_cycle = -1;
       old_confirmed = 0;
       switches = 0;
       measuring = 0;
@@ -199,6 +201,7 @@ package ifm_checker_pkg;
       commit_due     = 0;
       switched       = 1;
       switch_index   = at;
+      switch_cycle   = now_cycle;
       switches++;
       if (switch_extra >= 0) latency_extra = switch_extra;
       switch_extra = -1;

@@ -65,6 +65,14 @@ module ifm_tb;
   // changes the needed slices (1)
   localparam int          MARK_REACH       = 2;
 
+  // Core cycles from the capture of an AM word by the latest slice that
+  // paces the read side until the edge of rd_en for that word's read
+  localparam int          READ_REACH       = CONTROL_TAKE - CONTROL_REACH;
+
+  // AMs from the start of the host lanes to the AM word of a timed first
+  // commit, enough for every slice to align and run a period at full rate
+  localparam int          FIRST_TIMED_AMS  = 6;
+
   // PLUSARGS
   string test_name;
   int    seed;
@@ -234,6 +242,51 @@ module ifm_tb;
       host_valid <= valid;
       for (int h = 0; h < LANES; h++) scoreboard.host_gaps[h] = stimulus.gaps[h];
     end
+  end
+
+  // READ-SIDE PROBES
+  // Before the first switch no optical word is valid, so the runs that time a
+  // first commit against the read side watch the spine's deskew and snapshot
+  // nets to place the commit and to report where it landed. The probes judge
+  // nothing of the design; they only fail a run whose commit missed its
+  // window. Each figure is the core_clk edge at which the register loads.
+  longint probe_am_read    [$];           // rd_en of each read-side AM word
+  int     probe_am_pos     [$];
+  longint probe_stall_from [$];           // stretches of rd_en low while a slice is aligned
+  longint probe_stall_to   [$];
+  longint probe_mark       [PCS_LANES];   // last mark presented, by slice 4h + p
+  longint probe_join       [PCS_LANES];
+  longint probe_take       = -1;          // commit request loaded into the core
+  bit     probe_request    = 1'b0;
+  bit     probe_stalled    = 1'b0;
+
+  initial for (int s = 0; s < PCS_LANES; s++) begin
+    probe_mark[s] = -1;
+    probe_join[s] = -1;
+  end
+
+  // The read word and its AM flag reach the crossbar three edges after rd_en
+  always @(negedge core_clk) begin : read_side_probe
+    if (!bench_ready) disable read_side_probe;
+    if (dut.read_valid && dut.read_am_word) begin
+      probe_am_read.push_back(core_cycle - 3);
+      probe_am_pos.push_back(int'(dut.read_am_pos));
+    end
+    if (dut.reading && !dut.dsk_rd_en) begin
+      if (!probe_stalled) begin
+        probe_stall_from.push_back(core_cycle);
+        probe_stall_to.push_back(core_cycle);
+      end else begin
+        probe_stall_to[probe_stall_to.size() - 1] = core_cycle;
+      end
+    end
+    probe_stalled = dut.reading && !dut.dsk_rd_en;
+    for (int s = 0; s < PCS_LANES; s++) begin
+      if (dut.dsk_am_mark[s] && dut.dsk_wr_valid[s / SLICES]) probe_mark[s] = core_cycle;
+      if (dut.dsk_join[s]) probe_join[s] = core_cycle;
+    end
+    if (dut.commit_request && !probe_request) probe_take = core_cycle;
+    probe_request = dut.commit_request;
   end
 
   // RING RESET AT THE PIN
@@ -3318,13 +3371,17 @@ module ifm_tb;
   function automatic int plan_first(int q, longint base);
     int behind;
     behind = random.between(21, 47);
+    plan_behind(q, base, behind);
+    return behind;
+  endfunction
+
+  function automatic void plan_behind(int q, longint base, int behind);
     for (int h = 0; h < LANES; h++) begin
       lead[h] = (h == q) ? 0 : behind;
       stimulus.word[h]     = base + lead[h];
       stimulus.boundary[h] = random.below(20);
       for (int g = 0; g < SLICES; g++) stimulus.delay[h][g] = random.below(5);
     end
-    return behind;
   endfunction
 
   // The first commit since the core reset, of a shadow that leaves host lane
@@ -3332,17 +3389,18 @@ module ifm_tb;
   // word at position 0 (P is a multiple of five). With every slice needed
   // until then, host lane q paces the read side. A commit that comes before
   // the used lanes have marked that AM lets a skip give back host lane q's
-  // lead before the switch, and the used lanes run at 14 cycles. One that
-  // comes after their marks holds recovery until the AM word is read: the
-  // switch keeps the lead, and host lane q is retained. With timed, the AM
-  // is the one of the next six whose ring edge falls nearest.
+  // lead before the switch. One that comes after their marks must give it
+  // back as well, at a later AM word if need be, since no optical lane is
+  // valid before the first switch. The used lanes run at 14 cycles either
+  // way. With timed, the AM is the one of the next six whose ring edge falls
+  // nearest.
   task automatic first_commit(string name, int q, int ahead, bit timed);
     int          words;
     int          tag;
     real         fall;
     real         error;
     real         best;
-    bit          kept;
+    bit          after_marks;
     longint      a;
     longint      chosen;
     longint      read_at;
@@ -3376,15 +3434,15 @@ module ifm_tb;
     words   = retained_words(8'h1 << q, ~(8'h1 << q), chosen);
     take    = take_cycle(fall);
     marked  = capture_cycle(~(8'h1 << q), chosen) + MARK_REACH;
-    kept    = take >= marked;
+    after_marks = take >= marked;
     note($sformatf("%s: commit %0d cycles before the AM word of index %0d (ring edge %.2f cycles off), host lane %0d %0d words later",
                    name, ahead, chosen, error, q, words));
-    if (kept) note($sformatf("%s: commit taken at cycle %0d, %0d cycles after the used lanes' last mark of that AM: lead kept",
-                             name, take, take - marked));
-    else note($sformatf("%s: commit taken at cycle %0d, %0d cycles before the used lanes' last mark of that AM: lead given back",
+    if (after_marks) note($sformatf("%s: commit taken at cycle %0d, %0d cycles after the used lanes' last mark of that AM",
+                                    name, take, take - marked));
+    else note($sformatf("%s: commit taken at cycle %0d, %0d cycles before the used lanes' last mark of that AM",
                         name, take, marked - take));
     if (ahead < 1) bench_fail($sformatf("%s: the commit is due after its AM word", name));
-    if (!timed && kept) bench_fail($sformatf("%s: the commit is due after the used lanes' marks", name));
+    if (!timed && after_marks) bench_fail($sformatf("%s: the commit is due after the used lanes' marks", name));
 
     stalls   = scoreboard.stalls;
     skips    = scoreboard.skips;
@@ -3393,7 +3451,6 @@ module ifm_tb;
     scoreboard.latency_check = 1;
     scoreboard.latency_extra = 0;
     scoreboard.latency_worst = 0;
-    if (kept) scoreboard.switch_extra = words;
     scoreboard.commit_issued(shadow);
     control_at(32'h1, fall, tag);
     ring_wait(tag);
@@ -3408,28 +3465,17 @@ module ifm_tb;
     if (scoreboard.stalls != stalls || scoreboard.skips != skips)
       bench_fail($sformatf("%s: %0d stalls and %0d skips after the switch", name, scoreboard.stalls - stalls,
                            scoreboard.skips - skips));
-    if (kept) begin
-      if (scoreboard.latency_worst < scoreboard.latency_limit() - 1)
-        bench_fail($sformatf("%s: latest-slice latency at most %0d cycles, not %0d or %0d: the switch did not keep host lane %0d's lead",
-                             name, scoreboard.latency_worst, scoreboard.latency_limit() - 1,
-                             scoreboard.latency_limit(), q));
-      expect_register(NODE_GLOBAL, REG_EVENTS, 32'h00, $sformatf("%s: EVENTS", name), 32'h7f);
-      expect_register(NODE_GLOBAL, REG_ALIGNED, 32'hffff_ffff, $sformatf("%s: ALIGNED", name));
-      expect_register(NODE_LANE + q, REG_DROPS, drops, $sformatf("%s: LANE[%0d].DROPS", name, q));
-    end else begin
-      // The checker holds the limit of 14 in every cycle; the rotators alone
-      // give the latest slice shown 13 or 14
-      if (scoreboard.latency_worst < LATENCY_LIMIT - 1)
-        bench_fail($sformatf("%s: latest-slice latency at most %0d cycles after the switch, not %0d or %0d", name,
-                             scoreboard.latency_worst, LATENCY_LIMIT - 1, LATENCY_LIMIT));
-      // The skip passes host lane q's slices before they mark the AM
-      expect_register(NODE_GLOBAL, REG_EVENTS, 32'h42, $sformatf("%s: EVENTS", name), 32'h7f);
-      expect_register(NODE_GLOBAL, REG_ALIGNED, ~(32'hf << (4 * q)), $sformatf("%s: ALIGNED", name));
-      expect_register(NODE_LANE + q, REG_DROPS, drops + 32'h0101_0101, $sformatf("%s: LANE[%0d].DROPS", name, q));
-    end
+    // The checker holds the limit of 14 in every cycle; the rotators alone
+    // give the latest slice shown 13 or 14
+    if (scoreboard.latency_worst < LATENCY_LIMIT - 1)
+      bench_fail($sformatf("%s: latest-slice latency at most %0d cycles after the switch, not %0d or %0d", name,
+                           scoreboard.latency_worst, LATENCY_LIMIT - 1, LATENCY_LIMIT));
+    // The skip passes host lane q's slices before they mark the AM
+    expect_register(NODE_GLOBAL, REG_EVENTS, 32'h42, $sformatf("%s: EVENTS", name), 32'h7f);
+    expect_register(NODE_GLOBAL, REG_ALIGNED, ~(32'hf << (4 * q)), $sformatf("%s: ALIGNED", name));
+    expect_register(NODE_LANE + q, REG_DROPS, drops + 32'h0101_0101, $sformatf("%s: LANE[%0d].DROPS", name, q));
     expect_register(NODE_LANE + q, REG_OVERFLOW, 32'h0, $sformatf("%s: LANE[%0d].OVERFLOW", name, q));
     expect_active_map();
-    if (kept) retained_leave($sformatf("%s, host lane %0d stopped", name, q), q, words, ~(32'hf << (4 * q)));
   endtask
 
   // No commit until every slice has aligned; then the first commit, of the
@@ -3471,6 +3517,450 @@ module ifm_tb;
     if (!$value$plusargs("switch_ahead=%d", ahead)) ahead = 1;
     first_commit($sformatf("first commit after a core reset, %0d cycles before its AM word, host lane %0d %0d words behind",
                            ahead, q, behind), q, ahead, 1);
+  endtask
+
+  // FIRST COMMITS AGAINST THE READ SIDE
+  // Every host lane stays dead until the period has reached the core, and
+  // the run then places the stream against the read side, which runs free
+  // while no slice is aligned. The probes place the commit and report where
+  // it landed; a commit outside its window fails the run.
+
+  // Identity map except optical lane q from host lane q + 1; host lane q
+  // behind words later than the others, every lane dead
+  function automatic void plan_unused(int q, int behind);
+    plan_lanes(0);
+    plan_behind(q, BASE_WORD, behind);
+    plan_identity();
+    for (int p = 0; p < SLICES; p++) shadow[q][p].source = 3'(q + 1);
+    plan_offsets(1);
+    for (int h = 0; h < LANES; h++) stimulus.dead[h] = 1;
+  endfunction
+
+  // Moves every host lane on, leads kept, so that the latest PCS lane of
+  // hosts captures the word that holds a stream AM in cycle at or the one
+  // before; returns that AM's stream index. Valid in the cycle of mark_edge.
+  function automatic longint place_stream(logic [7:0] hosts, longint at);
+    longint index;
+    longint target;
+    longint shift;
+    index  = hosts_index(hosts, 1) + 5 * (at - edge_cycle - 1);
+    target = model.next_am(index - 1);
+    shift  = (target - index + 4) / 5;
+    for (int h = 0; h < LANES; h++) stimulus.word[h] += shift;
+    return target;
+  endfunction
+
+  function automatic longint probe_latest_mark(logic [7:0] hosts);
+    longint latest;
+    latest = -1;
+    for (int s = 0; s < PCS_LANES; s++)
+      if (hosts[s / SLICES] && probe_mark[s] > latest) latest = probe_mark[s];
+    return latest;
+  endfunction
+
+  function automatic longint probe_latest_join(logic [7:0] hosts);
+    longint latest;
+    latest = -1;
+    for (int s = 0; s < PCS_LANES; s++)
+      if (hosts[s / SLICES] && probe_join[s] > latest) latest = probe_join[s];
+    return latest;
+  endfunction
+
+  // Index of the read-side AM word read within slack cycles of at, or -1
+  function automatic int probe_am_near(longint at, int slack);
+    for (int k = probe_am_read.size() - 1; k >= 0; k--)
+      if (probe_am_read[k] >= at - slack && probe_am_read[k] <= at + slack) return k;
+    return -1;
+  endfunction
+
+  // From the first switch on: one switch, no stall or skip, every lane in
+  // service, the limit of 14 in every cycle with the latest slice shown at
+  // 13 or 14, the used lanes aligned, and no overflow, gap drop or lock
+  // loss. How host lane q's lead went back before the switch is the
+  // design's choice, so EVENTS[1] (underflow) and EVENTS[6] (recovery) are
+  // free and host lane q may be aligned or not.
+  task automatic first_switched(string name, int q, longint am_read, longint stalls, longint skips,
+                                longint skipped, longint switches, longint losses);
+    logic [31:0] aligned;
+    logic [31:0] drops;
+    logic [7:0]  used;
+    longint      switch_read;
+    int          later;
+    used = ~(8'h1 << q);
+    wait_resolved(1);
+    steady(3 * am_cycles(), 8'hff, name);
+
+    // AM word of the switch: the last read before the first word on the new map
+    switch_read = -1;
+    later       = -1;
+    foreach (probe_am_read[k])
+      if (probe_am_read[k] >= am_read && probe_am_read[k] <= scoreboard.switch_cycle) begin
+        switch_read = probe_am_read[k];
+        later++;
+      end
+    ring_read(NODE_GLOBAL, REG_ALIGNED, aligned);
+    ring_read(NODE_LANE + q, REG_DROPS, drops);
+    $display("FIRST %s: switch at the AM word read at cycle %0d (AM word k + %0d), first word on the new map at cycle %0d; after it %0d stalls, %0d skips over %0d words, %0d lanes out of service; latest-slice latency at most %0d, limit %0d; ALIGNED %08h, LANE[%0d].DROPS %08h",
+             name, switch_read, later, scoreboard.switch_cycle, scoreboard.stalls - stalls, scoreboard.skips - skips,
+             scoreboard.skipped - skipped, scoreboard.losses - losses, scoreboard.latency_worst,
+             scoreboard.latency_limit(), aligned, q, drops);
+    if (scoreboard.switches != switches + 1)
+      bench_fail($sformatf("%s: the output switched %0d times, not once", name, scoreboard.switches - switches));
+    if (scoreboard.stalls != stalls || scoreboard.skips != skips)
+      bench_fail($sformatf("%s: %0d stalls and %0d skips over %0d words after the switch", name,
+                           scoreboard.stalls - stalls, scoreboard.skips - skips, scoreboard.skipped - skipped));
+    if (scoreboard.losses != losses)
+      bench_fail($sformatf("%s: optical lanes left service %0d times after the switch", name,
+                           scoreboard.losses - losses));
+    if (scoreboard.latency_worst < LATENCY_LIMIT - 1)
+      bench_fail($sformatf("%s: latest-slice latency at most %0d cycles after the switch, not %0d or %0d", name,
+                           scoreboard.latency_worst, LATENCY_LIMIT - 1, LATENCY_LIMIT));
+    expect_register(NODE_GLOBAL, REG_EVENTS, 32'h00, $sformatf("%s: EVENTS", name), 32'h3d);
+    expect_register(NODE_GLOBAL, REG_ALIGNED, slices_of(used), $sformatf("%s: ALIGNED, used lanes", name),
+                    slices_of(used));
+    expect_register(NODE_LANE + q, REG_OVERFLOW, 32'h0, $sformatf("%s: LANE[%0d].OVERFLOW", name, q));
+    expect_active_map();
+  endtask
+
+  // Starts every host lane, the others' first AM at least 400 cycles on and
+  // halfway between two read-side AM words, so that it serves the later one
+  // whatever a cycle's error. With lag at 0 or more, the pair is chosen so
+  // that the AM lag on from there lies at position want. Returns the others'
+  // first AM and, as prior, the probe index of the read-side AM word before it.
+  task automatic start_lanes(string name, logic [7:0] others, int lag, int want, output longint first,
+                             output int prior);
+    int     start;
+    int     offset;
+    int     position;
+    longint read_start;
+    longint middle;
+    start  = probe_am_read.size() - 1;
+    offset = 0;
+    first  = -1;
+    prior = -1;
+    if (start < 0) begin
+      bench_fail($sformatf("%s: the read side read no AM word after the reset", name));
+      return;
+    end
+    do begin
+      offset++;
+      read_start = probe_am_read[start] + (probe_am_pos[start] + offset * period) / 5;
+      position   = (probe_am_pos[start] + (offset + lag + 1) * period) % 5;
+    end while ((read_start < core_cycle + 400 || (lag >= 0 && position != want)) && offset < 20);
+    if (lag >= 0 && position != want) begin
+      bench_fail($sformatf("%s: no read-side AM at position %0d with P = %0d", name, want, period));
+      return;
+    end
+    middle = read_start + period / 10;
+    mark_edge();
+    first = place_stream(others, middle);
+    core_cycles(middle - 150 - core_cycle);
+    for (int h = 0; h < LANES; h++) stimulus.dead[h] = 0;
+    prior = start + offset;
+    note($sformatf("%s: every host lane starts, the others' first AM due at cycle %0d between read-side AM words read at %0d and %0d",
+                   name, middle, read_start, read_start + period / 5));
+  endtask
+
+  // Every host lane starts after the core reset, host lane q behind words
+  // later than the others, with no commit. At the first AM that the others
+  // mark as candidates, AM k, the read side moves to AM word k and stalls
+  // there for host lane q, which marked an earlier AM, until it marks AM k;
+  // then every slice joins. A trial bring-up without a commit measures from
+  // the stream which AM that is and when its stall begins and ends. After a
+  // core reset the bring-up is repeated with AM k at position want, and the
+  // first commit, which leaves host lane q unused, reaches the core in the
+  // middle of the stall. No optical lane is valid before the first switch,
+  // so the used lanes must switch at 14 cycles and keep every word from the
+  // switch on.
+  task automatic first_stall(string name, int q, int behind, int want);
+    logic [7:0] others;
+    int         lag;
+    int         tag;
+    int         prior;
+    int         joined;
+    int         found;
+    int         read_k;
+    int         stall_start;
+    int         stall_read;
+    real        fall;
+    real        error;
+    longint     first;
+    longint     am_k;
+    longint     join_read;
+    longint     limit;
+    longint     stall_due;
+    longint     read_due;
+    longint     aim;
+    longint     take;
+    longint     stalls;
+    longint     skips;
+    longint     skipped;
+    longint     switches;
+    longint     losses;
+    others = ~(8'h1 << q);
+    power_up();
+    configure(0, 0);
+    note($sformatf("%s: configured without a commit, every host lane dead", name));
+
+    // TRIAL BRING-UP
+    core_cycles(300);
+    start_lanes(name, others, -1, want, first, prior);
+    if (first < 0) return;
+    limit = core_cycle + 8 * am_cycles();
+    while ((dut.aligned & slices_of(others)) != slices_of(others) && core_cycle < limit) @(posedge core_clk);
+    core_cycles(5);
+    join_read = probe_latest_join(others);
+    joined    = probe_am_near(join_read, 0);
+    found     = -1;
+    foreach (probe_stall_from[k])
+      if (probe_stall_to[k] + 1 == join_read) found = k;
+    if (joined < 0 || found < 0) begin
+      bench_fail($sformatf("%s: trial bring-up, the other host lanes joined at cycle %0d, not at the end of a stall",
+                           name, join_read));
+      return;
+    end
+    lag  = joined - prior - 1;
+    am_k = first;
+    for (int k = 0; k < lag; k++) am_k = model.next_am(am_k);
+    mark_edge();
+    stall_start = int'(probe_stall_from[found] - capture_cycle(others, am_k));
+    stall_read  = int'(join_read - capture_cycle(8'h1 << q, am_k));
+    note($sformatf("%s: trial bring-up, stall from cycle %0d to %0d at the AM word at position %0d, %0d AMs after the others' first; %0d cycles after their capture of that AM, read %0d cycles after host lane %0d's",
+                   name, probe_stall_from[found], probe_stall_to[found], probe_am_pos[joined], lag, stall_start,
+                   stall_read, q));
+
+    // BRING-UP WITH THE COMMIT
+    for (int h = 0; h < LANES; h++) stimulus.dead[h] = 1;
+    core_reset(CORE_RESET_MIN, 0.27);
+    scoreboard.free = 0;
+    clear_events();
+    core_cycles(300);
+    start_lanes(name, others, lag, want, first, prior);
+    if (first < 0) return;
+    am_k = first;
+    for (int k = 0; k < lag; k++) am_k = model.next_am(am_k);
+    mark_edge();
+    stall_due = capture_cycle(others, am_k) + stall_start;
+    read_due  = capture_cycle(8'h1 << q, am_k) + stall_read;
+    aim       = stall_due + (read_due - 2 - stall_due) / 2;
+    fall      = ring_edge_near(aim - CONTROL_TAKE, error);
+    take      = take_cycle(fall);
+    note($sformatf("%s: stall due from cycle %0d to the read at %0d, commit due at cycle %0d (ring edge %.2f cycles off)",
+                   name, stall_due, read_due, take, error));
+    if (scoreboard.reads != 0) bench_fail($sformatf("%s: %0d optical words valid before the first commit", name,
+                                                      scoreboard.reads));
+    stalls   = scoreboard.stalls;
+    skips    = scoreboard.skips;
+    skipped  = scoreboard.skipped;
+    switches = scoreboard.switches;
+    losses   = scoreboard.losses;
+    scoreboard.skip_allowed  = 0;
+    scoreboard.latency_check = 1;
+    scoreboard.latency_extra = 0;
+    scoreboard.switch_extra  = -1;
+    scoreboard.latency_worst = 0;
+    scoreboard.commit_issued(shadow);
+    control_at(32'h1, fall, tag);
+    ring_wait(tag);
+    while (core_cycle < read_due + 20) @(posedge core_clk);
+
+    // WHERE THE COMMIT LANDED
+    read_k = probe_am_near(read_due, 5);
+    found  = -1;
+    if (read_k >= 0)
+      foreach (probe_stall_from[k])
+        if (probe_stall_to[k] + 1 == probe_am_read[read_k]) found = k;
+    if (read_k < 0 || found < 0) begin
+      bench_fail($sformatf("%s: no stall ended by an AM word's read near cycle %0d (commit taken at cycle %0d)", name,
+                           read_due, probe_take));
+      return;
+    end
+    $display("FIRST %s: commit taken at cycle %0d (due %0d); stall from cycle %0d to %0d, AM word k read at cycle %0d at position %0d; last marks at cycle %0d (others) and %0d (host lane %0d)",
+             name, probe_take, take, probe_stall_from[found], probe_stall_to[found], probe_am_read[read_k],
+             probe_am_pos[read_k], probe_latest_mark(others), probe_latest_mark(8'h1 << q), q);
+    // The commit changes the needed slices an edge after the take, which the
+    // stall's end must still see
+    if (probe_take < probe_stall_from[found] || probe_take > probe_am_read[read_k] - 2)
+      bench_fail($sformatf("%s: the commit, taken at cycle %0d, missed the stall from cycle %0d to %0d", name,
+                           probe_take, probe_stall_from[found], probe_stall_to[found]));
+    if (probe_am_pos[read_k] != want)
+      bench_fail($sformatf("%s: the stall's AM word lies at position %0d, not %0d", name, probe_am_pos[read_k], want));
+    first_switched(name, q, probe_am_read[read_k], stalls, skips, skipped, switches, losses);
+  endtask
+
+  // Every slice aligned with no commit, host lane q behind words later than
+  // the others, so it paces the read side; every read-side AM at position 0.
+  // The first commit, which leaves host lane q unused, reaches the core
+  // commit_at cycles from the read of AM word k: with commit_at below 0
+  // after the used lanes have marked AM k and before its read, with 0 or 1
+  // in the read's cycle or the next, before the word reaches the crossbar.
+  // Either way host lane q timed that read, and a switch there would keep
+  // its lead. The used lanes must switch at 14 cycles, at AM word k or a
+  // later one, and keep every word from the switch on.
+  task automatic first_marked(string name, int q, int behind, int commit_at);
+    logic [7:0] others;
+    int         tag;
+    int         shift;
+    int         read_k;
+    real        fall;
+    real        error;
+    real        best;
+    longint     first;
+    longint     chosen;
+    longint     read_at;
+    longint     take;
+    longint     mark_used;
+    longint     mark_q;
+    longint     low;
+    longint     high;
+    longint     stalls;
+    longint     skips;
+    longint     skipped;
+    longint     switches;
+    longint     losses;
+    others = ~(8'h1 << q);
+    power_up();
+    configure(0, 0);
+    note($sformatf("%s: configured without a commit, every host lane dead", name));
+
+    // START, PLACED FOR THE TAKE
+    // An AM period of 340 cycles moves the ring edges by only 0.06 cycles,
+    // so no choice of AM brings a ring edge to the take. The stream is
+    // placed instead: a word later moves the take a cycle against the ring
+    // edges, and the next ring edge lies 8.5 cycles on. The run takes the
+    // shift, up to 13 words, that puts a ring edge nearest 0.75 cycles after
+    // the core edge CONTROL_TAKE before the take, the middle of the range
+    // that gives that take and clear of the take step.
+    mark_edge();
+    first   = place_stream(8'h1 << q, core_cycle + 300);
+    chosen  = first;
+    for (int k = 0; k < FIRST_TIMED_AMS; k++) chosen = model.next_am(chosen);
+    read_at = capture_cycle(8'h1 << q, chosen) + READ_REACH;
+    best    = 1.0e9;
+    shift   = 0;
+    for (int d = -13; d <= 13; d++) begin
+      void'(ring_edge_near(read_at + commit_at + d - CONTROL_TAKE, error));
+      if ((error > 0.75 ? error - 0.75 : 0.75 - error) < best) begin
+        best  = error > 0.75 ? error - 0.75 : 0.75 - error;
+        shift = d;
+      end
+    end
+    for (int h = 0; h < LANES; h++) stimulus.word[h] -= shift;
+    read_at = capture_cycle(8'h1 << q, chosen) + READ_REACH;
+    fall    = ring_edge_near(read_at + commit_at - CONTROL_TAKE, error);
+    take    = take_cycle(fall);
+    core_cycles(capture_cycle(others, first) - 100 - core_cycle);
+    for (int h = 0; h < LANES; h++) stimulus.dead[h] = 0;
+    note($sformatf("%s: every host lane starts; AM word k of index %0d due to be read at cycle %0d, commit due at cycle %0d (ring edge %.2f cycles off)",
+                   name, chosen, read_at, take, error));
+    if (take != read_at + commit_at)
+      bench_fail($sformatf("%s: the commit is due at cycle %0d, not %0d", name, take, read_at + commit_at));
+
+    wait_aligned(32'hffff_ffff);
+    clear_events();
+    if (scoreboard.reads != 0) bench_fail($sformatf("%s: %0d optical words valid before the first commit", name,
+                                                      scoreboard.reads));
+    read_k = probe_am_near(read_at - period / 5, 3);
+    if (read_k >= 0)
+      note($sformatf("%s: the AM word before k read at cycle %0d, due at %0d", name, probe_am_read[read_k],
+                     read_at - period / 5));
+
+    stalls   = scoreboard.stalls;
+    skips    = scoreboard.skips;
+    skipped  = scoreboard.skipped;
+    switches = scoreboard.switches;
+    losses   = scoreboard.losses;
+    scoreboard.skip_allowed  = 0;
+    scoreboard.latency_check = 1;
+    scoreboard.latency_extra = 0;
+    scoreboard.switch_extra  = -1;
+    scoreboard.latency_worst = 0;
+    scoreboard.commit_issued(shadow);
+    control_at(32'h1, fall, tag);
+    ring_wait(tag);
+    while (core_cycle < read_at + 10) @(posedge core_clk);
+
+    // WHERE THE COMMIT LANDED
+    read_k = probe_am_near(read_at, 3);
+    if (read_k < 0) begin
+      bench_fail($sformatf("%s: no read-side AM word read near cycle %0d (commit taken at cycle %0d)", name, read_at,
+                           probe_take));
+      return;
+    end
+    mark_used = probe_latest_mark(others);
+    mark_q    = probe_latest_mark(8'h1 << q);
+    $display("FIRST %s: commit taken at cycle %0d (due %0d); AM word k read at cycle %0d (due %0d) at position %0d; used lanes' last mark at cycle %0d, host lane %0d's at %0d",
+             name, probe_take, take, probe_am_read[read_k], read_at, probe_am_pos[read_k], mark_used, q, mark_q);
+    if (commit_at >= 0) begin
+      low  = probe_am_read[read_k];
+      high = probe_am_read[read_k] + 1;
+    end else begin
+      low  = mark_used;
+      high = probe_am_read[read_k] - 3;
+    end
+    if (probe_take < low || probe_take > high)
+      bench_fail($sformatf("%s: the commit, taken at cycle %0d, missed its window of cycles %0d to %0d", name,
+                           probe_take, low, high));
+    if (probe_am_pos[read_k] != 0)
+      bench_fail($sformatf("%s: AM word k lies at position %0d, not 0", name, probe_am_pos[read_k]));
+    first_switched(name, q, probe_am_read[read_k], stalls, skips, skipped, switches, losses);
+  endtask
+
+  // Case of a first commit in the bring-up join stall for the lane that it
+  // leaves unused, at an AM word at position 4 with the switch due at the
+  // next. P = 1961 steps the read-side AM through all five positions.
+  // Host lane q from +unused_lane (3), its lateness from +behind or the seed.
+  task automatic test_first_stall();
+    int q;
+    int behind;
+    if (!$value$plusargs("unused_lane=%d", q)) q = 3;
+    if (!$value$plusargs("behind=%d", behind)) behind = random.between(25, 49);
+    if (q < 0 || q >= LANES - 1) begin
+      bench_fail($sformatf("host lane %0d cannot be left unused", q));
+      return;
+    end
+    period = 1961;
+    plan_unused(q, behind);
+    first_stall($sformatf("first commit in the stall for host lane %0d, %0d words behind", q, behind), q, behind, 4);
+  endtask
+
+  // As first_stall, with P = 1720: the stall's AM word lies at position 0,
+  // where the commit could switch. Host lane q from +unused_lane (6), its
+  // lateness from +behind (20).
+  task automatic test_first_stall_zero();
+    int q;
+    int behind;
+    if (!$value$plusargs("unused_lane=%d", q)) q = 6;
+    if (!$value$plusargs("behind=%d", behind)) behind = 20;
+    if (q < 0 || q >= LANES - 1) begin
+      bench_fail($sformatf("host lane %0d cannot be left unused", q));
+      return;
+    end
+    period = 1720;
+    plan_unused(q, behind);
+    first_stall($sformatf("first commit in the stall at position 0 for host lane %0d, %0d words behind", q, behind),
+                q, behind, 0);
+  endtask
+
+  // P = 1700, host lane q (+unused_lane, 0) +behind (25) words later. The
+  // commit reaches the core +commit_at cycles from the read of AM word k:
+  // -20 by default, after the used lanes' marks; 0 or 1 in the read's cycle
+  // or the next.
+  task automatic test_first_marked();
+    int q;
+    int behind;
+    int commit_at;
+    if (!$value$plusargs("unused_lane=%d", q)) q = 0;
+    if (!$value$plusargs("behind=%d", behind)) behind = 25;
+    if (!$value$plusargs("commit_at=%d", commit_at)) commit_at = -20;
+    if (q < 0 || q >= LANES - 1) begin
+      bench_fail($sformatf("host lane %0d cannot be left unused", q));
+      return;
+    end
+    period = 1700;
+    plan_unused(q, behind);
+    first_marked($sformatf("first commit %0d cycles from the read of AM word k, host lane %0d %0d words behind",
+                           commit_at, q, behind), q, behind, commit_at);
   endtask
 
   // RUN
@@ -3559,6 +4049,9 @@ module ifm_tb;
       "map_retain":     test_map_retain();
       "withdraw_stall": test_withdraw_stall();
       "first_unused":   test_first_unused();
+      "first_stall":    test_first_stall();
+      "first_stall_zero": test_first_stall_zero();
+      "first_marked":   test_first_marked();
       default:          bench_fail($sformatf("unknown test %s", test_name));
     endcase
     ring_drain();
