@@ -48,7 +48,11 @@ if {$step eq "global"} {
   # placement, and never calls the router: with the route's own parasitics each change sends the
   # router through its whole grid again, and the electrical pass had not reported after 13 minutes
   # on top-29's route, or after 45 minutes on top-18's. The router's incremental session then
-  # routes only the nets that repair and legalisation changed. TOP_ROUTE_REPAIR = 0 leaves it out.
+  # routes only the nets that repair and legalisation changed, with the long wires on M4 to M7 as
+  # in the first route. Left to the router's choice, those nets took M2 and M3, and the repaired
+  # netlist of run full-04 timed -66.5 ps on the parasitics from before the repair and -160.4 ps
+  # on those after it: one crossbar net that the repair split ran 128 um on M2 and 134 um on M3,
+  # and its stage took 205 ps. TOP_ROUTE_REPAIR = 0 leaves the repair out.
   if {$::env(TOP_ROUTE_REPAIR)} {
     set block [ord::get_db_block]
     source $::env(TOP_DIR)/eco_state.tcl
@@ -89,7 +93,9 @@ if {$step eq "global"} {
     detailed_placement -max_displacement {1000 160}
     global_connect
     open_partition_tracks
-    global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_1_groute_congestion_repair.rpt
+    route_long_wires_high {
+      global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_1_groute_congestion_repair.rpt
+    }
     close_partition_tracks
   }
 
