@@ -73,6 +73,31 @@ module ifm_tb;
   // commit, enough for every slice to align and run a period at full rate
   localparam int          FIRST_TIMED_AMS  = 6;
 
+  // AMs from a host lane's first AM to the one at which it can stall the
+  // read side: its phases lock at the second, its slices first mark the
+  // third, and a late slice stalls only once it has marked an AM
+  localparam int          JOIN_AMS         = 3;
+
+  // Core cycles from the capture of an AM word by the latest slice of the
+  // aligned, needed lanes until a join stall at that AM word begins: their
+  // marks move the schedule to the AM word as they count
+  localparam int          STALL_REACH      = MARK_REACH + 1;
+
+  // Core cycles from the capture of an AM word by a late slice until the
+  // read that ends its join stall, at the edge after its mark counts
+  localparam int          JOIN_REACH       = MARK_REACH + 2;
+
+  // Core cycles from the edge of rd_en for a read word until the checker
+  // sees the optical word that carries it
+  localparam int          OUTPUT_REACH     = 7;
+
+  // Core cycles from the core_clk edge before core_rst_n falls, in a core
+  // reset of CORE_RESET_MIN cycles, until the read side reads its first AM
+  // word, at position 0, and runs free from there while no slice is
+  // aligned. The reset waits for a configuration snapshot from ring_clk, so
+  // the figure holds to a few cycles only.
+  localparam int          SCHEDULE_REACH   = 93;
+
   // PLUSARGS
   string test_name;
   int    seed;
@@ -143,6 +168,7 @@ module ifm_tb;
   bit     period_first;
   longint trace_to;
   longint ring_cycle;
+  longint core_reset_cycle = -1;
   bit     check_on;
   bit     host_on;
   int     bench_errors;
@@ -242,51 +268,6 @@ module ifm_tb;
       host_valid <= valid;
       for (int h = 0; h < LANES; h++) scoreboard.host_gaps[h] = stimulus.gaps[h];
     end
-  end
-
-  // READ-SIDE PROBES
-  // Before the first switch no optical word is valid, so the runs that time a
-  // first commit against the read side watch the spine's deskew and snapshot
-  // nets to place the commit and to report where it landed. The probes judge
-  // nothing of the design; they only fail a run whose commit missed its
-  // window. Each figure is the core_clk edge at which the register loads.
-  longint probe_am_read    [$];           // rd_en of each read-side AM word
-  int     probe_am_pos     [$];
-  longint probe_stall_from [$];           // stretches of rd_en low while a slice is aligned
-  longint probe_stall_to   [$];
-  longint probe_mark       [PCS_LANES];   // last mark presented, by slice 4h + p
-  longint probe_join       [PCS_LANES];
-  longint probe_take       = -1;          // commit request loaded into the core
-  bit     probe_request    = 1'b0;
-  bit     probe_stalled    = 1'b0;
-
-  initial for (int s = 0; s < PCS_LANES; s++) begin
-    probe_mark[s] = -1;
-    probe_join[s] = -1;
-  end
-
-  // The read word and its AM flag reach the crossbar three edges after rd_en
-  always @(negedge core_clk) begin : read_side_probe
-    if (!bench_ready) disable read_side_probe;
-    if (dut.read_valid && dut.read_am_word) begin
-      probe_am_read.push_back(core_cycle - 3);
-      probe_am_pos.push_back(int'(dut.read_am_pos));
-    end
-    if (dut.reading && !dut.dsk_rd_en) begin
-      if (!probe_stalled) begin
-        probe_stall_from.push_back(core_cycle);
-        probe_stall_to.push_back(core_cycle);
-      end else begin
-        probe_stall_to[probe_stall_to.size() - 1] = core_cycle;
-      end
-    end
-    probe_stalled = dut.reading && !dut.dsk_rd_en;
-    for (int s = 0; s < PCS_LANES; s++) begin
-      if (dut.dsk_am_mark[s] && dut.dsk_wr_valid[s / SLICES]) probe_mark[s] = core_cycle;
-      if (dut.dsk_join[s]) probe_join[s] = core_cycle;
-    end
-    if (dut.commit_request && !probe_request) probe_take = core_cycle;
-    probe_request = dut.commit_request;
   end
 
   // RING RESET AT THE PIN
@@ -998,6 +979,7 @@ module ifm_tb;
     @(posedge core_clk);
     #(phase);
     core_rst_n = 0;
+    core_reset_cycle = core_cycle;
     note("core reset asserted");
     // Two synchronizer edges, the partition reset register and the optical
     // output register: no valid word from the fourth edge on
@@ -3522,8 +3504,10 @@ module ifm_tb;
   // FIRST COMMITS AGAINST THE READ SIDE
   // Every host lane stays dead until the period has reached the core, and
   // the run then places the stream against the read side, which runs free
-  // while no slice is aligned. The probes place the commit and report where
-  // it landed; a commit outside its window fails the run.
+  // while no slice is aligned. Before the first switch no optical word is
+  // valid, so the commit is aimed from the host side alone: the capture
+  // cycles of the AM words and the fixed reach figures above. What the
+  // ports can tell is checked from the switch on.
 
   // Identity map except optical lane q from host lane q + 1; host lane q
   // behind words later than the others, every lane dead
@@ -3550,60 +3534,50 @@ module ifm_tb;
     return target;
   endfunction
 
-  function automatic longint probe_latest_mark(logic [7:0] hosts);
-    longint latest;
-    latest = -1;
-    for (int s = 0; s < PCS_LANES; s++)
-      if (hosts[s / SLICES] && probe_mark[s] > latest) latest = probe_mark[s];
-    return latest;
+  // Cycle in which the read side reads its AM word of the given index since
+  // the last core reset, while it runs free
+  function automatic longint schedule_read(longint index);
+    return core_reset_cycle + SCHEDULE_REACH + index * period / 5;
   endfunction
 
-  function automatic longint probe_latest_join(logic [7:0] hosts);
-    longint latest;
-    latest = -1;
-    for (int s = 0; s < PCS_LANES; s++)
-      if (hosts[s / SLICES] && probe_join[s] > latest) latest = probe_join[s];
-    return latest;
+  function automatic int schedule_position(longint index);
+    return int'(index * period % 5);
   endfunction
 
-  // Index of the read-side AM word read within slack cycles of at, or -1
-  function automatic int probe_am_near(longint at, int slack);
-    for (int k = probe_am_read.size() - 1; k >= 0; k--)
-      if (probe_am_read[k] >= at - slack && probe_am_read[k] <= at + slack) return k;
-    return -1;
+  // Read words from the switch's AM word to the first optical word wholly
+  // on the new map: none on a lane without a slot offset, one on the
+  // others, whose first slots hold the read word before it
+  function automatic int first_whole_word();
+    for (int o = 0; o < LANES; o++) if (slot_offset[o] == 0) return 0;
+    return 1;
   endfunction
 
   // From the first switch on: one switch, no stall or skip, every lane in
   // service, the limit of 14 in every cycle with the latest slice shown at
-  // 13 or 14, the used lanes aligned, and no overflow, gap drop or lock
-  // loss. How host lane q's lead went back before the switch is the
-  // design's choice, so EVENTS[1] (underflow) and EVENTS[6] (recovery) are
-  // free and host lane q may be aligned or not.
-  task automatic first_switched(string name, int q, longint am_read, longint stalls, longint skips,
-                                longint skipped, longint switches, longint losses);
+  // 13 or 14, and no overflow, gap drop or lock loss. The switch must come
+  // at switch_am, the next AM word at position 0 after AM word k, with its
+  // first word where the used lanes' latency puts it. Host lane q was
+  // aligned when the commit became pending, and it is then neither needed
+  // nor retained, so the skip that gives its lead back before the switch
+  // finds it without a mark: each of its slices leaves once by underflow,
+  // and the skip counts as a recovery.
+  task automatic first_switched(string name, int q, longint switch_am, longint switch_due, logic [31:0] drops,
+                                longint stalls, longint skips, longint skipped, longint switches, longint losses);
     logic [31:0] aligned;
-    logic [31:0] drops;
+    logic [31:0] drops_now;
     logic [7:0]  used;
-    longint      switch_read;
-    int          later;
+    longint      switched_am;
     used = ~(8'h1 << q);
     wait_resolved(1);
     steady(3 * am_cycles(), 8'hff, name);
 
-    // AM word of the switch: the last read before the first word on the new map
-    switch_read = -1;
-    later       = -1;
-    foreach (probe_am_read[k])
-      if (probe_am_read[k] >= am_read && probe_am_read[k] <= scoreboard.switch_cycle) begin
-        switch_read = probe_am_read[k];
-        later++;
-      end
+    switched_am = model.last_am(scoreboard.switch_index);
     ring_read(NODE_GLOBAL, REG_ALIGNED, aligned);
-    ring_read(NODE_LANE + q, REG_DROPS, drops);
-    $display("FIRST %s: switch at the AM word read at cycle %0d (AM word k + %0d), first word on the new map at cycle %0d; after it %0d stalls, %0d skips over %0d words, %0d lanes out of service; latest-slice latency at most %0d, limit %0d; ALIGNED %08h, LANE[%0d].DROPS %08h",
-             name, switch_read, later, scoreboard.switch_cycle, scoreboard.stalls - stalls, scoreboard.skips - skips,
-             scoreboard.skipped - skipped, scoreboard.losses - losses, scoreboard.latency_worst,
-             scoreboard.latency_limit(), aligned, q, drops);
+    ring_read(NODE_LANE + q, REG_DROPS, drops_now);
+    $display("FIRST %s: switch at the AM of index %0d (due %0d), first word on the new map at cycle %0d (due %0d); after it %0d stalls, %0d skips over %0d words, %0d lanes out of service; latest-slice latency at most %0d, limit %0d; ALIGNED %08h, LANE[%0d].DROPS %08h",
+             name, switched_am, switch_am, scoreboard.switch_cycle, switch_due, scoreboard.stalls - stalls,
+             scoreboard.skips - skips, scoreboard.skipped - skipped, scoreboard.losses - losses,
+             scoreboard.latency_worst, scoreboard.latency_limit(), aligned, q, drops_now);
     if (scoreboard.switches != switches + 1)
       bench_fail($sformatf("%s: the output switched %0d times, not once", name, scoreboard.switches - switches));
     if (scoreboard.stalls != stalls || scoreboard.skips != skips)
@@ -3615,138 +3589,113 @@ module ifm_tb;
     if (scoreboard.latency_worst < LATENCY_LIMIT - 1)
       bench_fail($sformatf("%s: latest-slice latency at most %0d cycles after the switch, not %0d or %0d", name,
                            scoreboard.latency_worst, LATENCY_LIMIT - 1, LATENCY_LIMIT));
-    expect_register(NODE_GLOBAL, REG_EVENTS, 32'h00, $sformatf("%s: EVENTS", name), 32'h3d);
-    expect_register(NODE_GLOBAL, REG_ALIGNED, slices_of(used), $sformatf("%s: ALIGNED, used lanes", name),
-                    slices_of(used));
+
+    // Where the switch came
+    if (switched_am != switch_am)
+      bench_fail($sformatf("%s: the map switched at the AM of index %0d, %0d AMs from the one due (%0d)", name,
+                           switched_am, (switched_am - switch_am) / period, switch_am));
+    if (scoreboard.switch_cycle < switch_due - 2 || scoreboard.switch_cycle > switch_due + 2)
+      bench_fail($sformatf("%s: first word on the new map at cycle %0d, due at %0d", name,
+                           scoreboard.switch_cycle, switch_due));
+
+    expect_register(NODE_GLOBAL, REG_EVENTS, 32'h42, $sformatf("%s: EVENTS", name), 32'h7f);
+    expect_register(NODE_GLOBAL, REG_ALIGNED, slices_of(used), $sformatf("%s: ALIGNED", name));
+    expect_register(NODE_LANE + q, REG_DROPS, drops + 32'h0101_0101, $sformatf("%s: LANE[%0d].DROPS", name, q));
     expect_register(NODE_LANE + q, REG_OVERFLOW, 32'h0, $sformatf("%s: LANE[%0d].OVERFLOW", name, q));
     expect_active_map();
   endtask
 
   // Starts every host lane, the others' first AM at least 400 cycles on and
   // halfway between two read-side AM words, so that it serves the later one
-  // whatever a cycle's error. With lag at 0 or more, the pair is chosen so
-  // that the AM lag on from there lies at position want. Returns the others'
-  // first AM and, as prior, the probe index of the read-side AM word before it.
-  task automatic start_lanes(string name, logic [7:0] others, int lag, int want, output longint first,
-                             output int prior);
-    int     start;
-    int     offset;
-    int     position;
-    longint read_start;
+  // whatever a few cycles' error in the schedule. The pair is chosen so that
+  // the read-side AM JOIN_AMS on from there lies at position want. Returns
+  // the others' first AM.
+  task automatic start_lanes(string name, logic [7:0] others, int want, output longint first);
+    longint index;
     longint middle;
-    start  = probe_am_read.size() - 1;
-    offset = 0;
-    first  = -1;
-    prior = -1;
-    if (start < 0) begin
-      bench_fail($sformatf("%s: the read side read no AM word after the reset", name));
+    first = -1;
+    if (core_reset_cycle < 0) begin
+      bench_fail($sformatf("%s: no core reset to time the read side from", name));
       return;
     end
-    do begin
-      offset++;
-      read_start = probe_am_read[start] + (probe_am_pos[start] + offset * period) / 5;
-      position   = (probe_am_pos[start] + (offset + lag + 1) * period) % 5;
-    end while ((read_start < core_cycle + 400 || (lag >= 0 && position != want)) && offset < 20);
-    if (lag >= 0 && position != want) begin
+    index = 0;
+    while (schedule_read(index) < core_cycle + 400) index++;
+    for (int k = 0; k < 5 && schedule_position(index + 1 + JOIN_AMS) != want; k++) index++;
+    if (schedule_position(index + 1 + JOIN_AMS) != want) begin
       bench_fail($sformatf("%s: no read-side AM at position %0d with P = %0d", name, want, period));
       return;
     end
-    middle = read_start + period / 10;
+
+    middle = schedule_read(index) + period / 10;
     mark_edge();
     first = place_stream(others, middle);
     core_cycles(middle - 150 - core_cycle);
     for (int h = 0; h < LANES; h++) stimulus.dead[h] = 0;
-    prior = start + offset;
-    note($sformatf("%s: every host lane starts, the others' first AM due at cycle %0d between read-side AM words read at %0d and %0d",
-                   name, middle, read_start, read_start + period / 5));
+    note($sformatf("%s: every host lane starts, the others' first AM due at cycle %0d between read-side AM words %0d and %0d, due at %0d and %0d",
+                   name, middle, index, index + 1, schedule_read(index), schedule_read(index + 1)));
   endtask
 
-  // Every host lane starts after the core reset, host lane q behind words
-  // later than the others, with no commit. At the first AM that the others
-  // mark as candidates, AM k, the read side moves to AM word k and stalls
-  // there for host lane q, which marked an earlier AM, until it marks AM k;
-  // then every slice joins. A trial bring-up without a commit measures from
-  // the stream which AM that is and when its stall begins and ends. After a
-  // core reset the bring-up is repeated with AM k at position want, and the
-  // first commit, which leaves host lane q unused, reaches the core in the
-  // middle of the stall. No optical lane is valid before the first switch,
-  // so the used lanes must switch at 14 cycles and keep every word from the
-  // switch on.
+  // Every host lane starts after a core reset, host lane q behind words
+  // later than the others, with no commit. The phases lock at the others'
+  // second AM, and their slices first mark the third, which moves the free
+  // read side to that AM word; host lane q marks it too late to stall. At
+  // the fourth, AM k, the others' marks move the schedule to AM word k and
+  // the read side stalls there for host lane q until it marks AM k; the read
+  // that ends the stall joins it. The core reset restarts the read-side
+  // schedule, so AM k is placed at position want, and the first commit,
+  // which leaves host lane q unused, reaches the core in the middle of the
+  // stall. No optical lane is valid before the first switch, so the used
+  // lanes must switch at 14 cycles and keep every word from the switch on.
   task automatic first_stall(string name, int q, int behind, int want);
-    logic [7:0] others;
-    int         lag;
-    int         tag;
-    int         prior;
-    int         joined;
-    int         found;
-    int         read_k;
-    int         stall_start;
-    int         stall_read;
-    real        fall;
-    real        error;
-    longint     first;
-    longint     am_k;
-    longint     join_read;
-    longint     limit;
-    longint     stall_due;
-    longint     read_due;
-    longint     aim;
-    longint     take;
-    longint     stalls;
-    longint     skips;
-    longint     skipped;
-    longint     switches;
-    longint     losses;
+    logic [7:0]  others;
+    logic [31:0] drops;
+    int          tag;
+    real         fall;
+    real         error;
+    longint      first;
+    longint      am_k;
+    longint      am_next;
+    longint      stall_from;
+    longint      read_due;
+    longint      switch_due;
+    longint      aim;
+    longint      take;
+    longint      stalls;
+    longint      skips;
+    longint      skipped;
+    longint      switches;
+    longint      losses;
     others = ~(8'h1 << q);
     power_up();
     configure(0, 0);
     note($sformatf("%s: configured without a commit, every host lane dead", name));
 
-    // TRIAL BRING-UP
-    core_cycles(300);
-    start_lanes(name, others, -1, want, first, prior);
-    if (first < 0) return;
-    limit = core_cycle + 8 * am_cycles();
-    while ((dut.aligned & slices_of(others)) != slices_of(others) && core_cycle < limit) @(posedge core_clk);
-    core_cycles(5);
-    join_read = probe_latest_join(others);
-    joined    = probe_am_near(join_read, 0);
-    found     = -1;
-    foreach (probe_stall_from[k])
-      if (probe_stall_to[k] + 1 == join_read) found = k;
-    if (joined < 0 || found < 0) begin
-      bench_fail($sformatf("%s: trial bring-up, the other host lanes joined at cycle %0d, not at the end of a stall",
-                           name, join_read));
-      return;
-    end
-    lag  = joined - prior - 1;
-    am_k = first;
-    for (int k = 0; k < lag; k++) am_k = model.next_am(am_k);
-    mark_edge();
-    stall_start = int'(probe_stall_from[found] - capture_cycle(others, am_k));
-    stall_read  = int'(join_read - capture_cycle(8'h1 << q, am_k));
-    note($sformatf("%s: trial bring-up, stall from cycle %0d to %0d at the AM word at position %0d, %0d AMs after the others' first; %0d cycles after their capture of that AM, read %0d cycles after host lane %0d's",
-                   name, probe_stall_from[found], probe_stall_to[found], probe_am_pos[joined], lag, stall_start,
-                   stall_read, q));
-
-    // BRING-UP WITH THE COMMIT
-    for (int h = 0; h < LANES; h++) stimulus.dead[h] = 1;
+    // CORE RESET
     core_reset(CORE_RESET_MIN, 0.27);
     scoreboard.free = 0;
     clear_events();
-    core_cycles(300);
-    start_lanes(name, others, lag, want, first, prior);
+    ring_read(NODE_LANE + q, REG_DROPS, drops);
+
+    // BRING-UP WITH THE COMMIT
+    start_lanes(name, others, want, first);
     if (first < 0) return;
     am_k = first;
-    for (int k = 0; k < lag; k++) am_k = model.next_am(am_k);
+    for (int k = 0; k < JOIN_AMS; k++) am_k = model.next_am(am_k);
+    am_next = model.next_am(am_k);
     mark_edge();
-    stall_due = capture_cycle(others, am_k) + stall_start;
-    read_due  = capture_cycle(8'h1 << q, am_k) + stall_read;
-    aim       = stall_due + (read_due - 2 - stall_due) / 2;
-    fall      = ring_edge_near(aim - CONTROL_TAKE, error);
-    take      = take_cycle(fall);
-    note($sformatf("%s: stall due from cycle %0d to the read at %0d, commit due at cycle %0d (ring edge %.2f cycles off)",
-                   name, stall_due, read_due, take, error));
+    stall_from = capture_cycle(others, am_k) + STALL_REACH;
+    read_due   = capture_cycle(8'h1 << q, am_k) + JOIN_REACH;
+    switch_due = capture_cycle(others, am_next) + READ_REACH + OUTPUT_REACH + first_whole_word();
+    aim        = stall_from + (read_due - 2 - stall_from) / 2;
+    fall       = ring_edge_near(aim - CONTROL_TAKE, error);
+    take       = take_cycle(fall);
+    $display("FIRST %s: AM k of index %0d at read-side position %0d; stall due from cycle %0d to %0d, AM word k read at %0d; commit due at cycle %0d (ring edge %.2f cycles off); switch due at the AM of index %0d, first word at cycle %0d",
+             name, am_k, want, stall_from, read_due - 1, read_due, take, error, am_next, switch_due);
+    // The commit changes the needed slices an edge after the take, which the
+    // stall's end must still see
+    if (take < stall_from || take > read_due - 2)
+      bench_fail($sformatf("%s: the commit is due at cycle %0d, outside the stall from cycle %0d to %0d", name,
+                           take, stall_from, read_due - 1));
     if (scoreboard.reads != 0) bench_fail($sformatf("%s: %0d optical words valid before the first commit", name,
                                                       scoreboard.reads));
     stalls   = scoreboard.stalls;
@@ -3764,28 +3713,12 @@ module ifm_tb;
     ring_wait(tag);
     while (core_cycle < read_due + 20) @(posedge core_clk);
 
-    // WHERE THE COMMIT LANDED
-    read_k = probe_am_near(read_due, 5);
-    found  = -1;
-    if (read_k >= 0)
-      foreach (probe_stall_from[k])
-        if (probe_stall_to[k] + 1 == probe_am_read[read_k]) found = k;
-    if (read_k < 0 || found < 0) begin
-      bench_fail($sformatf("%s: no stall ended by an AM word's read near cycle %0d (commit taken at cycle %0d)", name,
-                           read_due, probe_take));
-      return;
-    end
-    $display("FIRST %s: commit taken at cycle %0d (due %0d); stall from cycle %0d to %0d, AM word k read at cycle %0d at position %0d; last marks at cycle %0d (others) and %0d (host lane %0d)",
-             name, probe_take, take, probe_stall_from[found], probe_stall_to[found], probe_am_read[read_k],
-             probe_am_pos[read_k], probe_latest_mark(others), probe_latest_mark(8'h1 << q), q);
-    // The commit changes the needed slices an edge after the take, which the
-    // stall's end must still see
-    if (probe_take < probe_stall_from[found] || probe_take > probe_am_read[read_k] - 2)
-      bench_fail($sformatf("%s: the commit, taken at cycle %0d, missed the stall from cycle %0d to %0d", name,
-                           probe_take, probe_stall_from[found], probe_stall_to[found]));
-    if (probe_am_pos[read_k] != want)
-      bench_fail($sformatf("%s: the stall's AM word lies at position %0d, not %0d", name, probe_am_pos[read_k], want));
-    first_switched(name, q, probe_am_read[read_k], stalls, skips, skipped, switches, losses);
+    // The stall itself shows at no port. A commit taken before it began
+    // would leave host lane q out of the needed set, so that it never joins
+    // and its DROPS stay put (and, at position 0, the map would switch at AM
+    // word k). One taken after the read of AM word k looks the same at the
+    // ports as one in the stall.
+    first_switched(name, q, am_next, switch_due, drops, stalls, skips, skipped, switches, losses);
   endtask
 
   // Every slice aligned with no commit, host lane q behind words later than
@@ -3795,29 +3728,29 @@ module ifm_tb;
   // after the used lanes have marked AM k and before its read, with 0 or 1
   // in the read's cycle or the next, before the word reaches the crossbar.
   // Either way host lane q timed that read, and a switch there would keep
-  // its lead. The used lanes must switch at 14 cycles, at AM word k or a
-  // later one, and keep every word from the switch on.
+  // its lead. The used lanes must switch at 14 cycles at the next AM word,
+  // and keep every word from the switch on.
   task automatic first_marked(string name, int q, int behind, int commit_at);
-    logic [7:0] others;
-    int         tag;
-    int         shift;
-    int         read_k;
-    real        fall;
-    real        error;
-    real        best;
-    longint     first;
-    longint     chosen;
-    longint     read_at;
-    longint     take;
-    longint     mark_used;
-    longint     mark_q;
-    longint     low;
-    longint     high;
-    longint     stalls;
-    longint     skips;
-    longint     skipped;
-    longint     switches;
-    longint     losses;
+    logic [7:0]  others;
+    logic [31:0] drops;
+    int          tag;
+    int          shift;
+    real         fall;
+    real         error;
+    real         best;
+    longint      first;
+    longint      chosen;
+    longint      am_next;
+    longint      read_at;
+    longint      marks_used;
+    longint      mark_q;
+    longint      switch_due;
+    longint      take;
+    longint      stalls;
+    longint      skips;
+    longint      skipped;
+    longint      switches;
+    longint      losses;
     others = ~(8'h1 << q);
     power_up();
     configure(0, 0);
@@ -3846,24 +3779,28 @@ module ifm_tb;
       end
     end
     for (int h = 0; h < LANES; h++) stimulus.word[h] -= shift;
-    read_at = capture_cycle(8'h1 << q, chosen) + READ_REACH;
-    fall    = ring_edge_near(read_at + commit_at - CONTROL_TAKE, error);
-    take    = take_cycle(fall);
+    am_next    = model.next_am(chosen);
+    read_at    = capture_cycle(8'h1 << q, chosen) + READ_REACH;
+    marks_used = capture_cycle(others, chosen) + MARK_REACH;
+    mark_q     = capture_cycle(8'h1 << q, chosen) + MARK_REACH;
+    switch_due = capture_cycle(others, am_next) + READ_REACH + OUTPUT_REACH + first_whole_word();
+    fall       = ring_edge_near(read_at + commit_at - CONTROL_TAKE, error);
+    take       = take_cycle(fall);
     core_cycles(capture_cycle(others, first) - 100 - core_cycle);
     for (int h = 0; h < LANES; h++) stimulus.dead[h] = 0;
-    note($sformatf("%s: every host lane starts; AM word k of index %0d due to be read at cycle %0d, commit due at cycle %0d (ring edge %.2f cycles off)",
-                   name, chosen, read_at, take, error));
+    note($sformatf("%s: every host lane starts", name));
+    $display("FIRST %s: AM k of index %0d; used lanes' marks of it count from cycle %0d, host lane %0d's from %0d; AM word k read at cycle %0d; commit due at cycle %0d (ring edge %.2f cycles off); switch due at the AM of index %0d, first word at cycle %0d",
+             name, chosen, marks_used + 1, q, mark_q + 1, read_at, take, error, am_next, switch_due);
     if (take != read_at + commit_at)
       bench_fail($sformatf("%s: the commit is due at cycle %0d, not %0d", name, take, read_at + commit_at));
+    if (take < marks_used)
+      bench_fail($sformatf("%s: the commit is due at cycle %0d, before the used lanes' marks", name, take));
 
     wait_aligned(32'hffff_ffff);
     clear_events();
+    ring_read(NODE_LANE + q, REG_DROPS, drops);
     if (scoreboard.reads != 0) bench_fail($sformatf("%s: %0d optical words valid before the first commit", name,
                                                       scoreboard.reads));
-    read_k = probe_am_near(read_at - period / 5, 3);
-    if (read_k >= 0)
-      note($sformatf("%s: the AM word before k read at cycle %0d, due at %0d", name, probe_am_read[read_k],
-                     read_at - period / 5));
 
     stalls   = scoreboard.stalls;
     skips    = scoreboard.skips;
@@ -3880,30 +3817,11 @@ module ifm_tb;
     ring_wait(tag);
     while (core_cycle < read_at + 10) @(posedge core_clk);
 
-    // WHERE THE COMMIT LANDED
-    read_k = probe_am_near(read_at, 3);
-    if (read_k < 0) begin
-      bench_fail($sformatf("%s: no read-side AM word read near cycle %0d (commit taken at cycle %0d)", name, read_at,
-                           probe_take));
-      return;
-    end
-    mark_used = probe_latest_mark(others);
-    mark_q    = probe_latest_mark(8'h1 << q);
-    $display("FIRST %s: commit taken at cycle %0d (due %0d); AM word k read at cycle %0d (due %0d) at position %0d; used lanes' last mark at cycle %0d, host lane %0d's at %0d",
-             name, probe_take, take, probe_am_read[read_k], read_at, probe_am_pos[read_k], mark_used, q, mark_q);
-    if (commit_at >= 0) begin
-      low  = probe_am_read[read_k];
-      high = probe_am_read[read_k] + 1;
-    end else begin
-      low  = mark_used;
-      high = probe_am_read[read_k] - 3;
-    end
-    if (probe_take < low || probe_take > high)
-      bench_fail($sformatf("%s: the commit, taken at cycle %0d, missed its window of cycles %0d to %0d", name,
-                           probe_take, low, high));
-    if (probe_am_pos[read_k] != 0)
-      bench_fail($sformatf("%s: AM word k lies at position %0d, not 0", name, probe_am_pos[read_k]));
-    first_switched(name, q, probe_am_read[read_k], stalls, skips, skipped, switches, losses);
+    // A commit taken before the used lanes' marks would let the skip give
+    // the lead back before AM word k, and the map would switch there. Where
+    // the take fell between those marks and the next AM's, whether before
+    // the read of AM word k or at it, shows at no port.
+    first_switched(name, q, am_next, switch_due, drops, stalls, skips, skipped, switches, losses);
   endtask
 
   // Case of a first commit in the bring-up join stall for the lane that it
