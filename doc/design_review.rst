@@ -7,7 +7,7 @@ corners, the clock and power plans, and the design's own hazards. A second
 reading of the plan added rows 14 to 19, and row 20 came later from bench runs
 on seeds other than the sign-off ones. Rows 21 to 25 come from the same kind of
 review of the change to a lower partition and to port pins within the spine's
-height, and rows 26 to 36 from flow runs of both levels. Rows 38 to 46 come
+height, and rows 26 to 36 from flow runs of both levels. Rows 38 to 48 come
 from simulation of the read side of the deskew at the block's ports. Every row below was a fault of the
 plan as written. The fix is in the specification, and the last column names the
 testbench run or flow run that must show it. Runs are those of the top-level
@@ -253,6 +253,16 @@ testbench (see the verification note) unless a flow stage is named.
      - serious
      - Before the first switch, a commit that takes a slice out of the needed set after every remaining slice has marked holds recovery until that AM word is read. A switch there retains the slice, and otherwise the next AM gives the delay back whole (Latency recovery).
      - run ``first_unused`` with ``+switch_ahead`` of 1, 3, 6, 15, 25 and 35
+   * - 47
+     - A first commit that reached the core during the bring-up join stall for host lane 3 (49 words later than the others, P = 1,961), which it left unused, let host lane 3 join unneeded at the stall's end and retained it, because the stall had waited for it. The map switched at the next AM, and the used lanes ran at 63 cycles for as long as host lane 3 stayed aligned, although no optical lane had carried the stall's delay.
+     - moderate
+     - A slice that joins while not needed after a stall that waited for it is retained only while the active map is in use. Before the first switch the next AM gives its lead back (Read enable).
+     - run ``first_stall``
+   * - 48
+     - With row 46's fix, a first commit still switched at an AM word whose read a lane that it left unused had timed: when it reached the core after the named lanes had marked that word (recovery held), in the cycle of the word's read or the cycle after, or during a join stall at that word that waited for the unused lane. The unused lane was then retained and the used lanes ran at 14 cycles plus its lead (34 to 63 cycles with leads of 20 to 49 words).
+     - moderate
+     - The read side records with each AM word the slices that timed its read (aligned or joining, and needed, retained or waited for) and whether recovery was held. A first commit does not switch at such a word when a slice it leaves unnamed is among them or recovery was held, and switches at the next AM word at position 0 after the skip has given the lead back (Latency recovery, Crossbar and lane map).
+     - runs ``first_marked`` (``+commit_at`` of -20, 0 and 1), ``first_stall_zero`` and ``first_unused`` with ``+switch_ahead=6``
 
 The budgets recomputed in the first reading held: the partition area and
 aspect, the 3:2 die with 10 um channels, the crossbar hop (about 730 of 941 ps at

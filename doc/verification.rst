@@ -28,8 +28,8 @@ Bench design
 - ``ifm_checker_pkg``: the cycle checker (rules below) and the figures.
 - ``ifm_tb``: clocks, resets, the host driver, a ring driver that sends six-byte
   frames with one idle cycle between them, a ring monitor that checks every
-  returning frame, register helpers and the twenty-two runs: twelve that the
-  design's bench lists, and the ten deskew runs, which both sign-off
+  returning frame, register helpers and the twenty-five runs: twelve that the
+  design's bench lists, and the thirteen deskew runs, which both sign-off
   configurations add as an extra bench because a bench may list twelve runs at
   most. They count for mutants and coverage, but not at a release.
 
@@ -151,11 +151,8 @@ Optical side, every cycle from the 32nd cycle of the first reset:
   slice shown at 13 or 14, and the unused lane's slices out by underflow
   before the switch (``EVENTS`` ``42``, ``DROPS`` 1 each, ``ALIGNED``
   without them). One that reaches the core a few cycles before the read of
-  its switching AM word: the bench works out from the stimulus whether the
-  commit reaches the needed slices before the used lanes' last mark of that
-  AM counts. Before it, the checks of the first commit above; in the same
-  cycle or after it, the checks of the retained slices above, from the
-  switch. In both, no skip from the switch on.
+  its switching AM word, before or after the used lanes' last mark of that
+  AM: the same checks, whatever its timing.
 - Timed ``CONTROL`` writes (``withdraw_stall``, ``first_unused``). The read
   side reads an AM word 5 cycles after the latest slice that paces it has
   captured that AM's word, and the core takes a ``CONTROL`` write 83 or 84
@@ -301,13 +298,13 @@ Readings of the documents
   first commit costs no word however the read side moves before it. "No word
   lost" for the first commit counts from the switch. The bench aims the
   second first commit ``+switch_ahead`` cycles before the core's read of
-  the AM word at which it switches (default 1, and 6 in the sign-off
-  configurations). "After every slice
-  it names has marked" is taken from the cycle in which the commit changes
-  the needed slices: a mark that counts in that same cycle is before it. On
-  seed 1 (host lane 4 23 words behind) aims at up to 25 cycles keep the
-  lead, and from 26 cycles on (there with the ring edge 0.09 cycles early)
-  the skip gives it back before the switch (Open findings).
+  the AM word at which it would switch (default 1, and 6 in the sign-off
+  configurations). A first commit that comes after the used lanes' marks
+  of that AM, with the read of that word or just after it, or during a join
+  stall that waits for the lane it leaves unused, switches at a later AM
+  word (specification, Crossbar and lane map). The bench checks the limit
+  of 14 from the switch in every case and does not require a particular
+  switching AM for ``first_unused``.
 - A quiet host lane returns with current data, as after a retrain. Valid gaps
   hold every count and the stream.
 - "Without loss" for the seven running lanes means no lost alignment and no
@@ -579,11 +576,31 @@ with the simulated time beside them.
        in service with no stall or skip at the limit of 14 cycles, host lane
        ``q`` out by underflow. After a core reset the first commit reaches the
        core ``+switch_ahead`` cycles (default 1) before the read of the AM
-       word at which it switches. After the used lanes' marks of that AM,
-       host lane ``q`` is retained from the switch, with the checks of the
-       ``unused_late`` row for three AM periods, and then stops, which gives
-       its lead back in one skip. Before them, the checks of the first
-       commit
+       word at which it would switch, with the same checks whether it comes
+       before or after the used lanes' marks of that AM
+     - not measured
+   * - ``+test=first_stall +seed=1``
+     - P = 1961, the identity map but optical lane 3 from host lane 4, host
+       lane 3 25 to 49 words behind the others (``+behind``, else the seed;
+       ``+unused_lane`` moves it). After a core reset the stream is placed so
+       that the AM word k at which the slices first join lies at position 4,
+       and the first commit reaches the core in the middle of the join stall
+       for host lane 3. From the switch, at the AM after k in the predicted
+       cycle: one switch, every used lane in service, no stall or skip, the
+       limit of 14 in every cycle, ``EVENTS`` ``42``, ``ALIGNED`` without
+       host lane 3, and its ``DROPS`` one more each
+     - not measured
+   * - ``+test=first_stall_zero +seed=1``
+     - As ``first_stall`` with P = 1720, host lane 6 unused and 20 words
+       behind, and AM word k at position 0, so that a map that switched at
+       k would keep the lead
+     - not measured
+   * - ``+test=first_marked +seed=1 +commit_at=0``
+     - P = 1700, host lane 0 unused and 25 words behind, every slice aligned.
+       The first commit reaches the core ``+commit_at`` cycles from the read
+       of AM word k (default -20, after the used lanes' marks; 0 and 1 at
+       the read and just after it). The checks of ``first_stall``, with the
+       switch at the AM after k
      - not measured
 
 The twelve runs of that sign-off run, with the ``skew`` run as it stood before
@@ -825,28 +842,43 @@ runs ``withdraw_stall`` and ``first_unused`` check. A withdraw that meets a join
 stall for a slice that only the pending commit names neither ends nor
 shortens the stall, and the slice that joins at its end is retained. The
 first commit after every slice has aligned, with none before it, gives the
-lead of the lane it leaves unused back before its switch. One that reaches
-the core too close to its switching AM word for a skip keeps the lead
-instead, retained from the switch. On the RTL of aab453d ``withdraw_stall``
+lead of the lane it leaves unused back before its switch. On the RTL of aab453d ``withdraw_stall``
 fails on seed 1: the withdraw ends the stall after 25 of its 42 cycles, and
 the next AM skips those 25 words on every lane (``read side skipped 25 words
 to an AM word outside a recovery``); host lane 4 stays out (``ALIGNED``
 ``fff0ff0f``). ``first_unused`` fails on its first commit: the latest slice
 shown reads 35 cycles, 13 and host lane 4's 22 words, against the limit of
-14. Its second commit, which keeps the lead on both RTLs, passes. With the
-repair both runs pass on seeds 1 to 5, and ``map_retain``, ``unused_late``,
-``workload`` and ``late_slice`` (``+late_lane=6 +late_slice=2``) on seed 1.
+14. With the repair both runs pass on seeds 1 to 5, and ``map_retain``,
+``unused_late``, ``workload`` and ``late_slice`` (``+late_lane=6
++late_slice=2``) on seed 1.
 
-The RTL of ef0548a holds recovery until the AM word's read when the first
-commit comes after the used lanes' marks, and loses no word at any
-``+switch_ahead`` we tried. On seed 1 (host lane 4 23 words behind),
-``+switch_ahead`` 1, 3, 6, 15, 20, 22, 24 and 25 keep the lead, retained
-from the switch (the commit 25 to 1 cycles after the last mark counts), and
-26, 27, 28, 30, 35 and 60 give it back before the switch, host lane 4 out by
-underflow (1 to 35 cycles before). Seeds 2 and 3 keep the lead at the
-default of 1 cycle and at 41 to 43 and 39 to 40, with the commit down to 0
-cycles after the mark on seed 2, and give it back at 44 and 45 and at 41 to
-43. Every one of these runs passes.
+The RTL of ef0548a held recovery until the AM word's read when the first
+commit came after the used lanes' marks, and lost no word at any
+``+switch_ahead`` tried, but a commit that came after the marks then kept
+the unused lane's lead, retained from the switch. Since 31d0008 a first
+commit never keeps that lead: it passes over an AM word whose read the
+unused lane timed, or at which recovery was held, and switches at the next
+AM word at position 0 after the skip (specification, Latency recovery).
+On the RTL of 48a8976 the runs ``first_stall``, ``first_stall_zero`` and
+``first_marked`` fail on latency alone, with the map switching and no word
+lost: ``first_stall`` 55 cycles on seed 1 (host lane 3 42 words behind) and
+61 with ``+behind=49``, ``first_stall_zero`` 33, ``first_marked`` 38 at
+``+commit_at`` of -20, 0 and 1, and ``first_unused`` with
+``+switch_ahead=6`` 36. On 31d0008 all of them pass on seed 1 at 13 or 14
+cycles, switching at the AM after AM word k in the output cycle that the
+bench predicts, and ``map_retain``, ``withdraw_stall`` and ``workload`` pass
+(quick bench, each run alone outside sign-off). Before the first switch no
+optical word is valid, so these runs aim the commit from the stimulus and
+fixed reach figures of the read side (``SCHEDULE_REACH``, ``JOIN_AMS``,
+``STALL_REACH``, ``JOIN_REACH``, ``OUTPUT_REACH``). Two of them,
+``SCHEDULE_REACH`` and ``OUTPUT_REACH``, were measured on the design, not
+derived from the specification. The ports confirm the switching AM, its
+cycle, and the unused lane's join and underflow (``EVENTS``, ``ALIGNED``,
+``DROPS``). They cannot show the stall itself, nor whether
+``first_marked``'s commit came at -20, 0 or 1 cycles from the AM word's
+read: those rest on the aim, which a copy of the bench with probes inside
+the block, not committed, found exact for the take and within one cycle for
+the stall and the AM word's read.
 
 Five hand mutants of the repair in ``deskew_ctrl``, each alone on a copy of
 the RTL of ef0548a, were run with ``withdraw_stall``, ``first_unused``

@@ -28,7 +28,8 @@ plusargs = ["+test=skew_range +seed=1", "+test=quiet_lane +seed=1", "+test=stale
   "+test=rejoin +seed=1", "+test=gap_join +seed=1", "+test=late_slice +seed=1 +late_lane=6 +late_slice=2",
   "+test=map_retain +seed=1", "+test=withdraw_stall +seed=1", "+test=first_unused +seed=1 +switch_ahead=6",
   "+test=late_slice +seed=1 +late_lane=0 +late_slice=2", "+test=late_slice +seed=1 +late_lane=1 +late_slice=2",
-  "+test=withdraw_stall +seed=1 +start_lane=3"]
+  "+test=withdraw_stall +seed=1 +start_lane=3", "+test=first_stall +seed=1", "+test=first_stall_zero +seed=1",
+  "+test=first_marked +seed=1 +commit_at=0"]
 
 [[macro]]
 name = "ifm_lane"
