@@ -719,3 +719,13 @@ and routing. The commit is the one whose files made the run.
      - partition sign-off DRC and LVS pass; top route unfinished
      - 6,438.5 partition die; 133,278 top die; 39,448 top cells after synthesis
      - d13dec7
+   * - `full-04 <full-04-first-switch.rst>`_
+     - both
+     - ``make -j3 lane`` from a clean checkout of 48a8976 on a new machine (views equal to the committed ones); the top beside it from a second checkout of the same build folder with the RTL of 31d0008, through the global route with repair (as committed, then with 3b1cf04); the top's detailed route running at landing
+     - top -7.27 at placement, -41.18 after the tree, -131.23 after the global route's repair as committed, -114.99 with 3b1cf04 (estimate)
+     - top -8,677.3 after the global route's repair with 3b1cf04 (estimate)
+     - top -35.08 after the global route's repair with 3b1cf04 (estimate)
+     - top 534 after the tree
+     - top route unfinished
+     - 133,278 top die; 39,695 top cells after synthesis
+     - 3b1cf04
