@@ -41,6 +41,11 @@ quick bench (Verilator, each run alone) the RTL of 48a8976 fails all of them
 on latency alone (55, 33 and 38 cycles on seed 1) and 31d0008 passes them at
 13 or 14 cycles, switching at the AM after the one that the unused lane
 timed. Both sign-off configurations list the three in their extra bench.
+CI of 750aae5 passed in 60 minutes beside the top's detailed route: bench 16
+of 16 at the top and 15 of 15 at the partition, coverage, and mutants (top
+83.3% and 90% in control logic by the design's own bench alone, every
+survivor in control logic and the same two as before, in ``deskew_port`` and
+an event counter's saturation; partition 76.7%, unchanged).
 
 Results
 -------
@@ -79,8 +84,9 @@ Results
        -8,677.3 ps, hold -35.08 ps (TNS -15,196.1 ps); M2 and M3 12% and 18%
        of the wire (14% and 20% before)
    * - top detailed route (10 threads)
-     - from 19:47 UTC
-     - running at landing, so no routed figure
+     - from 19:47 UTC, beside CI
+     - still in its 0th round at 20:35 UTC and stopped by the landing, so no
+       routed figure
 
 Global route's repair
 ---------------------
